@@ -1,0 +1,143 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the Ajka-AGC plan
+.. ============================================================================
+
+######################
+Ajka-AGC Design Review
+######################
+
+1 First review
+==============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding was worked through a concrete case. Table 1 lists the findings, the
+fix now in the Ajka-AGC Specification or the reason for none, and the test or
+run that covers each.
+
+.. list-table:: Table 1. First review
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - An MBIST start sent as a toggle restarts March C- in traffic after a
+       core reset alone, is started rather than stopped by TRST, and a
+       status read just after a core reset shows done with cleared flags.
+     - high
+     - Four-phase level handshake, run bit cleared by TRST, edge register
+       reset to one, done falls only after run, fail flags held in the TAP
+     - test=resets
+   * - R2
+     - March C- on both ports of a two-port SRAM at once writes one word
+       from both ports on one edge, which the macro leaves undefined.
+     - high
+     - Port A, then port B, 5,120 cycles
+     - test=mbist
+   * - R3
+     - Partition settings and readback ports budgeted against a virtual
+       clk_cfg fail sign-off, since the mean arrival stops on a virtual
+       clock.
+     - high
+     - Every partition port budgeted against clk_core, ls_data registered
+       on clk_core
+     - ``signoff run --early`` on agc_quad
+   * - R4
+     - The top grid has no north-south metal over the partition row, and
+       the channels alone drop about 10 mV, above the top's share.
+     - high
+     - Reserved TopMetal1 slots for top straps across each partition
+     - Top IR run at 0.64 %
+   * - R5
+     - Four SRAMs with one pin channel each and the south band fill the
+       partition height and leave no north band.
+     - high
+     - Back-to-back pairs, three channels, 808 um column
+     - ``make check-floorplan``
+   * - R6
+     - The sizing formula was misworked, the growth factor was below scan
+       plus tree and repair, and the side bands reached 63 to 80 % density.
+     - medium
+     - Growth factor 1.3, about 980 x 1,060 um, early stages in the south
+       band, no region above 60 %, utilization 52 +/- 2 %
+     - ``make check-floorplan``
+   * - R7
+     - A bubble on det_data equals a real zero decision, so the sequence
+       detector slips at every adc_valid gap.
+     - medium
+     - Bubble decision code 2'b10
+     - test=gaps
+   * - R8
+     - Samples taken during BIST subtract BIST data and lose their window
+       writes, which leaves a lasting offset in the running sum.
+     - medium
+     - Valid forced low through the macro-idle cycles of BIST, sums,
+       pointers and fill counters cleared at its end
+     - test=mbist
+   * - R9
+     - At 2 engines alternating by cycle, adc_valid on even cycles only
+       sends every sample of tracks 0 and 2 to a bubble slot, so their
+       coefficients never adapt.
+     - medium
+     - Each engine serves, in turn, the pending tracks of its pair
+     - test=gaps, ``make test-lms2``
+   * - R10
+     - Capture SRAMs flipped to face south would face north, because the
+       macro's pins lie on its lower edge at R0.
+     - medium
+     - Capture SRAMs at R0
+     - ``make check-floorplan``
+   * - N1
+     - The bench figures would not be read, since only a cycle count was
+       thought to be parsed.
+     - not accepted
+     - Every FIGURE line becomes a figure. Each run also fails when its
+       figure misses the target.
+     - test=sustained, test=loops, test=passthrough
+   * - N2
+     - The cell limits of 34,000 and 22,000 were taken to exceed the size
+       bar.
+     - not accepted
+     - The limit is the planned size, set at twice the estimate, and the
+       size check allows 1.5 times it.
+     - Sign-off size check at each synthesis
+
+2 Second review
+===============
+
+A second review of the plan found three further cases. Table 2 lists them
+with the fix now in the specification and its test.
+
+.. list-table:: Table 2. Second review
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronous reset assertion reaches synchronous-reset registers
+       between edges, and those registers feed the other synchronous domain,
+       which can capture a partial change.
+     - high
+     - Assertion synchronized as well as release. reset_sync of 3 flops,
+       crossing registers on the second flop as synchronous reset, the rest
+       on the third as asynchronous reset.
+     - test=resets, with the reset asserted in every phase of a transfer
+   * - S2
+     - During a core reset the detector port shows valid zero decisions,
+       which the sequence detector takes as data.
+     - medium
+     - det_data resets to the bubble value
+     - test=resets, det_data checked in every cycle of a core reset
+   * - S3
+     - A BIST run overwrites a capture that is still reported done.
+     - medium
+     - BIST clears busy, done and the address and sets CAP_STATUS[2].
+       Capture data reads during a capture or BIST return SLVERR.
+     - test=capture, test=mbist

@@ -1,0 +1,138 @@
+.. ============================================================================
+.. integration.rst  Chip integration notes for ajka_agc
+.. ============================================================================
+
+###########################
+Ajka-AGC Integration Notes
+###########################
+
+1 Block
+=======
+
+ajka_agc is delivered as one hard block in IHP SG13G2, planned at about
+4,170 x 1,390 um. The outline is recomputed at the first synthesis and fixed
+at RTL freeze. The block routes signals on Metal1 to TopMetal1 and uses
+TopMetal2 for power only. The ports, registers and their behaviour are given in the Ajka-AGC Interface
+Specification.
+
+2 Clocks
+========
+
+Table 1 lists what the chip must supply.
+
+.. list-table:: Table 1. Clock requirements
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Frequency
+     - Requirement
+   * - clk_core
+     - 137.5 MHz
+     - Enters at the middle of the north edge.
+   * - clk_cfg
+     - 68.75 MHz
+     - clk_core divided by 2 from the same source, with its rising edges
+       aligned to rising edges of clk_core
+   * - jtag_tck
+     - 20 MHz
+     - Asynchronous to both. TDO changes on the falling edge.
+
+The block times every path between clk_cfg and clk_core as a synchronous
+path, with the two edges aligned at the ports and no synchronizer. Skew
+between the two clock ports therefore adds directly to these internal paths.
+The chip must hold that skew within the setup and hold slack that the block's
+sign-off reports show for the clk_cfg to clk_core paths. In shift mode every
+clock port runs at 50 ns.
+
+3 Resets
+========
+
+All three resets are active low and may be asserted asynchronously. The
+block synchronizes the release of each, and also the assertion of
+rst_core_n and rst_cfg_n, in its own domain. Table 2 gives the minimum
+lengths, which hold with the clocks running. The Ajka-AGC Specification,
+section 4.3, derives them.
+
+.. list-table:: Table 2. Minimum reset lengths
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - rst_core_n
+     - clk_core
+     - 32 cycles
+   * - rst_cfg_n
+     - clk_cfg
+     - 16 cycles
+   * - jtag_trst_n
+     - jtag_tck
+     - 4 cycles, or any length with TCK stopped
+
+The resets may be released in any order. At power-up the clocks must run
+while rst_core_n and rst_cfg_n are low, because the synchronizer flops have
+no clear of their own. Software should wait until STATUS[0] reads 0 before it
+accesses the capture or the loop-state readback, which return SLVERR while
+the core is in reset. In shift mode the reset pins must be held high.
+
+4 Power
+=======
+
+The supplies are VDD and VSS. They enter at twelve taps on TopMetal2, three
+per rail on each long edge, at the positions given in the Ajka-AGC
+Specification, section 7.3. Each tap is a 20 um wide landing at the die edge,
+and the positions move with the outline. The block's IR-drop target of 2 % at
+1.25 times the virus power is measured from the taps, so the drop in the
+chip's supply network up to the taps is not part of it. The block is signed
+off at 0.64 % for the top level and 0.96 % for a partition at virus power,
+1.6 % together.
+
+5 Pins
+======
+
+The pin edges and the port budgets are given in the Ajka-AGC Specification,
+section 5.1. The ADC bus sits on the south edge in track order under its
+partitions, and det_data on the north edge in track order above them. The
+pass-through bus enters on the west edge and leaves on the east edge at the
+height of the partition row. AXI4-Lite and JTAG are at the east end of the
+north edge, and the clocks and resets at its middle. The block's timing
+assumes a sg13g2_buf_2 driving every input and 20 fF on every output.
+
+6 Hand-off views
+================
+
+The Makefile builds every view from the repository and the installed tools.
+Table 3 lists the views.
+
+.. list-table:: Table 3. Hand-off views
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - Contents
+     - Variants
+   * - GDS
+     - Layout of ajka_agc with its four partitions
+     - one
+   * - LEF
+     - Abstract with pins, blockages and supply taps
+     - one
+   * - Liberty
+     - Timing model of the block's ports
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+   * - Netlist
+     - Verilog of both levels after scan insertion
+     - one
+   * - SPEF
+     - Extracted parasitics
+     - slow, typical and fast
+   * - SDC
+     - Constraints of the block's ports
+     - func, shift and bist
+
+The make targets follow the flow's stages: ``make synth`` synthesizes both
+levels, ``make place`` runs the physical flow through placement,
+``make signoff`` rebuilds every level from a clean checkout to GDS and runs
+the sign-off checks, and ``make views`` writes the views of Table 3.
