@@ -24,22 +24,22 @@ module agc_asym (
   output logic signed [11:0] c
 );
 
-  localparam int W = 33;
+  localparam int SQUARE_ROWS = 16;
+  localparam int W           = 33;
 
   // --------------------------------------------------------------------------
   // Q1  q = y.y >> 20
   // --------------------------------------------------------------------------
 
-  localparam int SQUARE_ROWS = 16;
-
   // Rows are compressed three to two until two remain.
   function automatic logic [59:0] reduce(input logic [SQUARE_ROWS-1:0][29:0] rows);
     logic [SQUARE_ROWS-1:0][29:0] work;
-    logic [29:0] first;
-    logic [29:0] second;
-    logic [29:0] third;
-    int          count;
-    int          next;
+    logic [29:0]                  first;
+    logic [29:0]                  second;
+    logic [29:0]                  third;
+    int                           count;
+    int                           next;
+
     work  = rows;
     count = SQUARE_ROWS;
     while (count > 2) begin
@@ -65,9 +65,9 @@ module agc_asym (
   endfunction
 
   logic [SQUARE_ROWS-1:0][29:0] square_row;
-  logic        [29:0] square_sum;
-  logic        [29:0] square_carry;
-  logic        [29:0] square;
+  logic [29:0]                  square_sum;
+  logic [29:0]                  square_carry;
+  logic [29:0]                  square;
 
   // With a = y ^ sign (one's complement), y.y = a.a + sign.(2a + 1), so the
   // square needs no increment. The a.a rows use the symmetry of a squarer.

@@ -44,7 +44,7 @@ module agc_gain (
   logic [W-1:0] l2_s0, l2_c0, l2_s1, l2_c1;
   logic [W-1:0] l3_s, l3_c;
   logic [W-1:0] l4_s, l4_c;
-  logic [W-1:0] carry_in;
+  logic [W-1:0] sign_one;
   logic [W-1:0] m1_sum;
   logic [W-1:0] m1_carry;
 
@@ -59,9 +59,9 @@ module agc_gain (
 
   assign {l1_c0, l1_s0} = compress(row[0], row[1], row[2]);
   assign {l1_c1, l1_s1} = compress(row[3], row[4], row[5]);
-  assign carry_in       = l1_c0 | W'(x_in[7]);
+  assign sign_one       = l1_c0 | W'(x_in[7]);
 
-  assign {l2_c0, l2_s0} = compress(l1_s0, carry_in, l1_s1);
+  assign {l2_c0, l2_s0} = compress(l1_s0, sign_one, l1_s1);
   assign {l2_c1, l2_s1} = compress(l1_c1, row[6], row[7]);
 
   assign {l3_c, l3_s}   = compress(l2_s0, l2_c0, l2_s1);
@@ -109,7 +109,7 @@ module agc_gain (
   assign low_mask     = ~(16'hFFFF << mu_g);
   assign low_bits_set = |(e_sl & low_mask);
   assign operand      = decision_pos ? ~18'(e_shifted) : 18'(e_shifted);
-  assign increment     = decision_pos | low_bits_set;
+  assign increment    = decision_pos | low_bits_set;
   assign g_sum        = {6'b0, g, 1'b1} + {operand, increment};
   assign g_wide       = g_sum[18:1];
 

@@ -16,7 +16,7 @@ module agc_lms #(
   input  logic [TRACKS-1:0][11:0] coef,
   input  logic [TRACKS-1:0][3:0]  mu_c,
   output logic [TRACKS-1:0]       coef_we,
-  output logic signed [11:0]      coef_wdata
+  output logic [TRACKS-1:0][11:0] coef_wdata
 );
 
   localparam int INDEX_BITS   = (TRACKS > 1) ? $clog2(TRACKS) : 1;
@@ -62,25 +62,32 @@ module agc_lms #(
   if (TRACKS == 1) begin : g_single
     assign grant = '0;
   end else begin : g_pair
-    logic last;
+    logic [1:0] pending_next;
+    logic       last;
+    logic       last_next;
+    logic       grant_reg;
 
     // With both tracks pending, the one not granted last wins. The reset
-    // value lets the even track win the first tie.
-    always_comb begin
-      if (pending == 2'b11)
-        grant = ~last;
-      else if (pending[1])
-        grant = 1'b1;
-      else
-        grant = 1'b0;
+    // value of last lets the even track win the first tie. The grant is
+    // decided one cycle early from the next pending state and held in a
+    // flop, which keeps the round robin out of the product path.
+    for (genvar t = 0; t < 2; t++) begin : g_next
+      assign pending_next[t] = req[t] | (pending[t] & ~(take & (grant == 1'(t))));
     end
 
+    assign last_next = take ? grant : last;
+
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        last <= 1'b1;
-      else if (take)
-        last <= grant;
+      if (!rst_n) begin
+        last      <= 1'b1;
+        grant_reg <= 1'b0;
+      end else begin
+        last      <= last_next;
+        grant_reg <= (pending_next == 2'b11) ? ~last_next : pending_next[1];
+      end
     end
+
+    assign grant = grant_reg;
   end
 
   // Rows are compressed three to two until two remain.
@@ -189,18 +196,20 @@ module agc_lms #(
     l2_track <= l1_track;
   end
 
-  logic signed [17:0]    c_wide;
+  // Each served track has its own subtractor, so the track select of L2
+  // drives only the write enables.
+  for (genvar t = 0; t < TRACKS; t++) begin : g_update
+    logic signed [17:0] c_wide;
 
-  assign c_wide = 18'($signed(coef[l2_track])) - 18'(l2_delta);
+    assign c_wide = 18'($signed(coef[t])) - 18'(l2_delta);
 
-  always_comb begin
-    if (c_wide[17:11] != {7{c_wide[17]}})
-      coef_wdata = c_wide[17] ? 12'sh800 : 12'sh7FF;
-    else
-      coef_wdata = c_wide[11:0];
-  end
+    always_comb begin
+      if (c_wide[17:11] != {7{c_wide[17]}})
+        coef_wdata[t] = c_wide[17] ? 12'h800 : 12'h7FF;
+      else
+        coef_wdata[t] = c_wide[11:0];
+    end
 
-  for (genvar t = 0; t < TRACKS; t++) begin : g_write
     assign coef_we[t] = l2_valid && (l2_track == INDEX_BITS'(t));
   end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module agc_quad #(
-  parameter int LMS_ENGINES = 4
+  parameter int LMS_ENGINES = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -199,8 +199,6 @@ module agc_quad #(
   for (genvar j = 0; j < LMS_ENGINES; j++) begin : g_lms
     localparam int FIRST = j * TRACKS_PER_ENGINE;
 
-    logic [11:0] wdata;
-
     agc_lms #(
       .TRACKS (TRACKS_PER_ENGINE)
     ) u_lms (
@@ -213,12 +211,8 @@ module agc_quad #(
       .coef        (coef[FIRST +: TRACKS_PER_ENGINE]),
       .mu_c        (mu_c[FIRST +: TRACKS_PER_ENGINE]),
       .coef_we     (coef_we[FIRST +: TRACKS_PER_ENGINE]),
-      .coef_wdata  (wdata)
+      .coef_wdata  (coef_wdata[FIRST +: TRACKS_PER_ENGINE])
     );
-
-    for (genvar t = 0; t < TRACKS_PER_ENGINE; t++) begin : g_share
-      assign coef_wdata[FIRST + t] = wdata;
-    end
   end
 
   // --------------------------------------------------------------------------

@@ -130,14 +130,14 @@ module agc_track (
 
   logic clk_in, clk_m1, clk_m2, clk_q1, clk_q2, clk_q3, clk_sl, clk_up;
 
-  clock_gate u_gate_in (.clk(clk), .enable(in_enable),         .test_enable(test_enable), .gclk(clk_in));
-  clock_gate u_gate_m1 (.clk(clk), .enable(v_in),              .test_enable(test_enable), .gclk(clk_m1));
-  clock_gate u_gate_m2 (.clk(clk), .enable(v_m1),              .test_enable(test_enable), .gclk(clk_m2));
-  clock_gate u_gate_q1 (.clk(clk), .enable(v_m2),              .test_enable(test_enable), .gclk(clk_q1));
-  clock_gate u_gate_q2 (.clk(clk), .enable(v_q1),              .test_enable(test_enable), .gclk(clk_q2));
-  clock_gate u_gate_q3 (.clk(clk), .enable(v_q2),              .test_enable(test_enable), .gclk(clk_q3));
-  clock_gate u_gate_sl (.clk(clk), .enable(v_q3),              .test_enable(test_enable), .gclk(clk_sl));
-  clock_gate u_gate_up (.clk(clk), .enable(v_sl | restart),    .test_enable(test_enable), .gclk(clk_up));
+  clock_gate u_gate_in (.clk(clk), .enable(in_enable),      .test_enable(test_enable), .gclk(clk_in));
+  clock_gate u_gate_m1 (.clk(clk), .enable(v_in),           .test_enable(test_enable), .gclk(clk_m1));
+  clock_gate u_gate_m2 (.clk(clk), .enable(v_m1),           .test_enable(test_enable), .gclk(clk_m2));
+  clock_gate u_gate_q1 (.clk(clk), .enable(v_m2),           .test_enable(test_enable), .gclk(clk_q1));
+  clock_gate u_gate_q2 (.clk(clk), .enable(v_q1),           .test_enable(test_enable), .gclk(clk_q2));
+  clock_gate u_gate_q3 (.clk(clk), .enable(v_q2),           .test_enable(test_enable), .gclk(clk_q3));
+  clock_gate u_gate_sl (.clk(clk), .enable(v_q3),           .test_enable(test_enable), .gclk(clk_sl));
+  clock_gate u_gate_up (.clk(clk), .enable(v_sl | restart), .test_enable(test_enable), .gclk(clk_up));
 
   // --------------------------------------------------------------------------
   // Sample and flag pipeline
@@ -244,57 +244,57 @@ module agc_track (
   );
 
   agc_asym u_asym (
-    .clk        (clk),
-    .clk_q1     (clk_q1),
-    .clk_q2     (clk_q2),
-    .rst_n      (rst_n),
-    .negative_m2  (y_m2[15]),
-    .magnitude_m2 (magnitude_m2),
-    .y_q1         (y_q1),
-    .lms_en     (lms_en),
-    .coef_init  (coef_init),
-    .coef_we    (coef_we),
-    .coef_wdata (coef_wdata),
-    .q_q1       (q_q1),
+    .clk            (clk),
+    .clk_q1         (clk_q1),
+    .clk_q2         (clk_q2),
+    .rst_n          (rst_n),
+    .negative_m2    (y_m2[15]),
+    .magnitude_m2   (magnitude_m2),
+    .y_q1           (y_q1),
+    .lms_en         (lms_en),
+    .coef_init      (coef_init),
+    .coef_we        (coef_we),
+    .coef_wdata     (coef_wdata),
+    .q_q1           (q_q1),
     .pair_sum       (pair_sum),
     .pair_carry     (pair_carry),
     .pair_low_carry (pair_low_carry),
-    .c          (coef)
+    .c              (coef)
   );
 
   agc_baseline u_baseline (
-    .clk         (clk),
-    .clk_q2      (clk_q2),
-    .clk_q3      (clk_q3),
-    .clk_sl      (clk_sl),
-    .clk_up      (clk_up),
-    .rst_n       (rst_n),
-    .restart     (restart),
-    .v_q1        (v_q1),
-    .v_q3        (v_q3),
-    .v_sl        (v_sl),
-    .frozen_q1   (drop_q1),
-    .baseline_en (baseline_en),
-    .k_norm      (k_norm),
-    .k_fast      (k_fast),
+    .clk            (clk),
+    .clk_q2         (clk_q2),
+    .clk_q3         (clk_q3),
+    .clk_sl         (clk_sl),
+    .clk_up         (clk_up),
+    .rst_n          (rst_n),
+    .restart        (restart),
+    .v_q1           (v_q1),
+    .v_q3           (v_q3),
+    .v_sl           (v_sl),
+    .frozen_q1      (drop_q1),
+    .baseline_en    (baseline_en),
+    .k_norm         (k_norm),
+    .k_fast         (k_fast),
     .pair_sum       (pair_sum),
     .pair_carry     (pair_carry),
     .pair_low_carry (pair_low_carry),
-    .e_sl        (e_sl),
-    .e_step      (e_step),
-    .z_low_q3      (z_low_q3),
-    .z_clamp_q3    (z_clamp_q3),
-    .z_negative_q3 (z_negative_q3),
-    .win_rd_en   (win_rd_en),
-    .win_rd_addr (win_rd_addr),
-    .win_rd_dout (win_rd_dout),
-    .win_rd_data (win_rd_data),
-    .win_wr_en   (win_wr_en),
-    .win_wr_addr (win_wr_addr),
-    .win_wr_data (win_wr_data),
-    .sum         (sum),
-    .pointer     (pointer),
-    .fill_done   (fill_done)
+    .e_sl           (e_sl),
+    .e_step         (e_step),
+    .z_low_q3       (z_low_q3),
+    .z_clamp_q3     (z_clamp_q3),
+    .z_negative_q3  (z_negative_q3),
+    .win_rd_en      (win_rd_en),
+    .win_rd_addr    (win_rd_addr),
+    .win_rd_dout    (win_rd_dout),
+    .win_rd_data    (win_rd_data),
+    .win_wr_en      (win_wr_en),
+    .win_wr_addr    (win_wr_addr),
+    .win_wr_data    (win_wr_data),
+    .sum            (sum),
+    .pointer        (pointer),
+    .fill_done      (fill_done)
   );
 
   agc_slicer u_slicer (

@@ -2,9 +2,7 @@
 // ajka_agc.sv  Top level of the 16-track AGC
 // ============================================================================
 
-module ajka_agc #(
-  parameter int LMS_ENGINES = 4
-) (
+module ajka_agc (
   input  logic         clk_core,
   input  logic         clk_cfg,
   input  logic         jtag_tck,
@@ -50,6 +48,9 @@ module ajka_agc #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  // The partitions are hardened at their default LMS_ENGINES, so CONFIG repeats that value
+  localparam int LMS_ENGINES = 2;
 
   // --------------------------------------------------------------------------
   // Resets and test enable
@@ -150,9 +151,7 @@ module ajka_agc #(
   logic         bist_cmp;
   logic         bist_clear;
 
-  agc_quad #(
-    .LMS_ENGINES (LMS_ENGINES)
-  ) u_quad0 (
+  agc_quad u_quad0 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .adc_data      (adc_data[31:0]),
@@ -186,9 +185,7 @@ module ajka_agc #(
     .scan_out      (scan_chain[0])
   );
 
-  agc_quad #(
-    .LMS_ENGINES (LMS_ENGINES)
-  ) u_quad1 (
+  agc_quad u_quad1 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .adc_data      (adc_data[63:32]),
@@ -222,9 +219,7 @@ module ajka_agc #(
     .scan_out      (scan_chain[1])
   );
 
-  agc_quad #(
-    .LMS_ENGINES (LMS_ENGINES)
-  ) u_quad2 (
+  agc_quad u_quad2 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .adc_data      (adc_data[95:64]),
@@ -258,9 +253,7 @@ module ajka_agc #(
     .scan_out      (scan_chain[2])
   );
 
-  agc_quad #(
-    .LMS_ENGINES (LMS_ENGINES)
-  ) u_quad3 (
+  agc_quad u_quad3 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .adc_data      (adc_data[127:96]),

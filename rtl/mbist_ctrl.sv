@@ -39,7 +39,11 @@ module mbist_ctrl (
   logic run_before;
   logic run_rise;
 
-  sync_2ff u_run_sync (
+  // Resets to 1 with the edge register, so a run bit held high through a
+  // core reset shows no rise
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_run_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (run),

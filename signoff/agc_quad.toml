@@ -22,6 +22,10 @@ gds   = "build/agc_quad/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The bench is the top's, so the capture SRAMs are simulated too
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
