@@ -43,6 +43,33 @@ name = "bist"
 sdc  = ["constraints/agc_quad_bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+# The partition's own budgets, against clk_core at the mean arrival of its
+# registers; the top keeps 0.6 to 0.8 ns of each boundary path.
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+against   = "mean"
+
+[[timing.port]]
+name     = ["adc_data*", "adc_valid"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = ["det_data*"]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name      = ["cap_raw*"]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

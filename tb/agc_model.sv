@@ -237,10 +237,11 @@ package agc_model;
     function int ta_enter_len();   return int'(ta[15:8]);                 endfunction
     function int ta_release_len(); return int'(ta[23:16]);                endfunction
 
-    // Core reset. The gain and coefficient restart from gain_init and coef_init.
+    // Core reset. g and c restart from 1.0 and 0, or from their settings
+    // where that loop is held.
     function void reset();
-      g         = gain_init();
-      c         = coef_init();
+      g         = gain_adapt_en() ? 12'h400 : gain_init();
+      c         = lms_en() ? 0 : coef_init();
       ta_state  = TA_TRACK;
       ta_count  = 0;
       held_flag = 1'b0;

@@ -372,7 +372,7 @@ module ajka_agc_tb;
   // ==========================================================================
 
   typedef enum int { VALID_NONE, VALID_ALWAYS, VALID_RANDOM, VALID_PERIOD, VALID_GAPS } valid_mode_t;
-  typedef enum int { DATA_REAL, DATA_VIRUS } data_mode_t;
+  typedef enum int { DATA_REAL, DATA_VIRUS, DATA_WIDE } data_mode_t;
   typedef enum int { PT_NONE, PT_TAGGED, PT_VIRUS } pt_mode_t;
 
   valid_mode_t valid_mode   = VALID_NONE;
@@ -425,6 +425,15 @@ module ajka_agc_tb;
     return clamp(x, -128, 127);
   endfunction
 
+  // Full scale, with one sample in two at an end of the range
+  function automatic bit [7:0] wide_sample();
+    case ($urandom_range(0, 3))
+      0:       return 8'h80;
+      1:       return 8'h7F;
+      default: return 8'($urandom);
+    endcase
+  endfunction
+
   function automatic bit next_valid();
     case (valid_mode)
       VALID_ALWAYS: return 1'b1;
@@ -462,6 +471,9 @@ module ajka_agc_tb;
     end else begin
       if (data_mode == DATA_VIRUS) begin
         data = (adc_data == '0) ? {16{8'h7F}} : ~adc_data;
+      end else if (data_mode == DATA_WIDE) begin
+        for (int t = 0; t < TRACKS; t++)
+          data[8 * t +: 8] = wide_sample();
       end else begin
         for (int t = 0; t < TRACKS; t++)
           data[8 * t +: 8] = 8'(real_sample(t));
@@ -1063,6 +1075,8 @@ module ajka_agc_tb;
     longint  start_edge;
     int      latency;
     int      x;
+    int      large_gain [4] = '{12'hFFF, 12'hC40, 12'h9A0, 12'h7F3};
+    int      large_coef [8] = '{-2048, 2047, -1365, 1024, -700, 1801, -129, 333};
 
     for (int t = 0; t < TRACKS; t++)
       write_setting(trk_address(t, 0), (t < 8) ? 32'h0004_8061 : 32'h0004_4404);
@@ -1106,6 +1120,50 @@ module ajka_agc_tb;
       fail($sformatf("gain loop %0d cycles", gain_latency));
     if (base_latency > 8)
       fail($sformatf("baseline loop %0d cycles", base_latency));
+
+    // Small gain steps, mu_g 0 to 3 on every track over two passes
+    for (int pass = 0; pass < 2; pass++) begin
+      drain();
+      for (int t = 0; t < TRACKS; t++)
+        write_setting(trk_address(t, 0), 32'h0004_8005 | (32'((t + 2 * pass) % 4) << 4));
+      valid_mode = VALID_ALWAYS;
+      core_cycles(400);
+      drain();
+      for (int t = 0; t < TRACKS; t++)
+        check_loop_state(t);
+    end
+
+    // Fixed large gains and coefficients on full-scale samples, so that
+    // y reaches its top bits and q and c.q take their whole range
+    data_mode = DATA_WIDE;
+    for (int pass = 0; pass < 2; pass++) begin
+      drain();
+      for (int t = 0; t < TRACKS; t++) begin
+        write_setting(trk_address(t, 1), {4'd0, 12'(large_coef[(t + pass) % 8]), 4'd0,
+                                          12'(large_gain[(t + 3 * pass) % 4])});
+        write_setting(trk_address(t, 0), 32'h0004_8004);
+      end
+      valid_mode = VALID_ALWAYS;
+      core_cycles(500);
+      drain();
+      for (int t = 0; t < TRACKS; t++)
+        check_loop_state(t);
+    end
+
+    // y equal to x and a small threshold per track, so that z takes every
+    // value around -T and T
+    drain();
+    for (int t = 0; t < TRACKS; t++) begin
+      write_setting(trk_address(t, 1), 32'h0000_0010);
+      write_setting(trk_address(t, 2), {1'b0, 15'(20 + t), 1'b0, 15'(40 + 2 * t)});
+      write_setting(trk_address(t, 0), 32'h0004_8000);
+    end
+    valid_mode = VALID_ALWAYS;
+    core_cycles(600);
+    drain();
+    data_mode = DATA_REAL;
+    for (int t = 0; t < TRACKS; t++)
+      check_loop_state(t);
   endtask
 
   task automatic test_passthrough();
@@ -1203,6 +1261,26 @@ module ajka_agc_tb;
           apply_settings();
           read_expect(address, trk_reg[t][index], reg_checked(address));
         end
+
+    // Every register of every track distinct, written downwards and then
+    // upwards, and read back only after the whole bank is written
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 4 * TRACKS; n++) begin
+        int k = (pass == 0) ? 4 * TRACKS - 1 - n : n;
+        address = trk_address(k / 4, k % 4);
+        data    = {16'($urandom), 8'($urandom), 4'(k / 4), 4'($urandom)};
+        if (k % 4 == 0)
+          data[3] = 1'b0;
+        write_expect(address, data);
+        apply_settings();
+      end
+      for (int t = 0; t < TRACKS; t++)
+        for (int index = 0; index < 4; index++) begin
+          address = trk_address(t, index);
+          read_expect(address, trk_reg[t][index], reg_checked(address));
+        end
+    end
+
     for (int round = 0; round < 4; round++) begin
       data   = $urandom;
       strobe = 4'($urandom);
@@ -1390,6 +1468,7 @@ module ajka_agc_tb;
       core_reset(80);
       begin
         core_cycles(6);
+        valid_mode = VALID_NONE;
         read_expect(ls_address(3, LS_GAIN), 32'h0, 32'h0, RESP_SLVERR);
         read_expect(ADDR_CAP_STATUS, 32'h0, 32'h0, RESP_SLVERR);
         read_expect(ADDR_CAP_RAW + 16'h10, 32'h0, 32'h0, RESP_SLVERR);
@@ -1401,6 +1480,12 @@ module ajka_agc_tb;
     read_value(ADDR_STATUS, data);
     if (data[0])
       $display("note: STATUS[0] still set in the first access after the core reset");
+
+    // Loop state as the reset left it, before any new sample
+    wait_status_bit(0, 1'b0, 8, "core still in reset", hold_seen);
+    for (int t = 0; t < TRACKS; t++)
+      check_loop_state(t);
+    valid_mode = VALID_RANDOM;
     core_cycles(300);
     drain();
     check_loop_state(7);

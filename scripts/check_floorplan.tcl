@@ -1,0 +1,420 @@
+# ============================================================================
+# check_floorplan.tcl  Floorplan and scan targets of the placed agc_quad
+# ============================================================================
+
+# Run by openroad on CHECK_DB. CHECK_STAGE=final holds utilization to its
+# target; any other stage only warns on it. Every failure is listed, and the
+# script exits non-zero when there is one or when the database is unreadable.
+
+set database $::env(CHECK_DB)
+set stage    [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placement"}]
+if {![file readable $database]} {
+    puts "check_floorplan: cannot read $database"
+    exit 2
+}
+if {[catch {read_db $database} message]} {
+    puts "check_floorplan: cannot read $database: $message"
+    exit 2
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "check_floorplan: $database holds no design"
+    exit 2
+}
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL  $message"
+    incr failures
+}
+
+proc pass {message} {
+    puts "ok    $message"
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set target_util     52.0
+set util_tolerance  2.0
+set halo            20.0
+set top_signal      Metal5
+set supply_pin      TopMetal1
+set window_sram     RM_IHPSG13_2P_256x16_c2_bm_bist
+set column_orients  {R0 MX R0 MX}
+set scan_flop       sg13g2_sdfrbpq_*
+set scan_chains     8
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {![$inst isPlaced]} {
+        fail "instance [$inst getName] is not placed"
+    }
+}
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set message     [format "utilization %.1f%% (target %.0f +/- %.0f%%, stage %s)" $utilization $target_util $util_tolerance $stage]
+if {abs($utilization - $target_util) <= $util_tolerance} {
+    pass $message
+} elseif {$stage eq "final"} {
+    fail $message
+} else {
+    puts "warn  $message"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM column
+# ----------------------------------------------------------------------------
+
+set before $failures
+set srams {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $window_sram} {
+        fail "macro [$inst getName] is no $window_sram"
+        continue
+    }
+    lappend srams [list [um [[$inst getBBox] yMin]] $inst]
+}
+if {[llength $srams] != 4} {
+    fail "[llength $srams] window SRAMs placed, 4 expected"
+}
+set srams [lsort -real -index 0 $srams]
+
+set column_x {}
+foreach entry $srams orient $column_orients {
+    set inst [lindex $entry 1]
+    if {$inst eq ""} break
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ne $orient} {
+        fail "$name is [$inst getOrient], the column wants $orient at this height"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        fail "$name is off the manufacturing grid"
+    }
+    lappend column_x [$box xMin]
+}
+if {[llength [lsort -unique $column_x]] > 1} {
+    fail "window SRAMs do not stand in one column"
+}
+for {set i 1} {$i < [llength $srams]} {incr i} {
+    set lower [[lindex $srams [expr {$i - 1}] 1] getBBox]
+    set upper [[lindex $srams $i 1] getBBox]
+    if {[$upper yMin] < [$lower yMax]} {
+        fail "window SRAMs [expr {$i - 1}] and $i overlap"
+    }
+}
+if {$failures == $before} {
+    pass "SRAM column of [llength $srams] macros, bottom to top [join [lmap entry $srams {[lindex $entry 1] getOrient}] { }]"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# No standard cell within the halo of a macro, and no row under one.
+set halo_dbu [expr {round($halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box xMax] > [$keepout xMin] - $halo_dbu && [$box xMin] < [$keepout xMax] + $halo_dbu &&
+            [$box yMax] > [$keepout yMin] - $halo_dbu && [$box yMin] < [$keepout yMax] + $halo_dbu} {
+            if {$intruders < 10} {
+                fail "[$inst getName] lies within $halo um of [$macro getName]"
+            }
+            incr intruders
+        }
+    }
+}
+if {$intruders >= 10} {
+    fail "$intruders cells in all lie within the SRAM halos"
+}
+if {!$intruders} {
+    pass "no cell within $halo um of an SRAM"
+}
+set covered 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
+            [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+            incr covered
+        }
+    }
+}
+if {$covered} {
+    fail "$covered rows run under an SRAM"
+}
+
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+if {$soft < 6} {
+    fail "$soft soft blockages at the channel mouths, 6 expected"
+} else {
+    pass "$soft soft blockages at the channel mouths"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc pin_box {bterm} {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return $box
+        }
+    }
+    return ""
+}
+
+proc edge_of {box} {
+    global die
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+        [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]] \
+        [list west  [expr {$x - [$die xMin]}]] [list east  [expr {[$die xMax] - $x}]]]
+    return [lindex [lsort -integer -index 1 $distances] 0 0]
+}
+
+set sides {
+    adc_*       south
+    pt_west_*   west
+    pt_east_*   east
+    *           north
+}
+set misplaced 0
+set unplaced  0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [pin_box $bterm]
+    if {$box eq ""} {
+        fail "pin $name has no shape"
+        incr unplaced
+        continue
+    }
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} break
+    }
+    set edge [edge_of $box]
+    if {$edge ne $side} {
+        fail "pin $name is on the $edge edge, wanted $side"
+        incr misplaced
+    }
+    set layer [[$box getTechLayer] getName]
+    set wanted [expr {$side in {north south} ? "Metal2" : "Metal3"}]
+    if {$layer ne $wanted} {
+        fail "pin $name is on $layer, wanted $wanted"
+        incr misplaced
+    }
+    set centre($name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pass-through pins face their partners at equal heights.
+for {set bit 0} {$bit <= 128} {incr bit} {
+    set suffix [expr {$bit < 128 ? "data\[$bit\]" : "valid"}]
+    if {![info exists centre(pt_west_$suffix)] || ![info exists centre(pt_east_$suffix)]} continue
+    if {[lindex $centre(pt_west_$suffix) 1] != [lindex $centre(pt_east_$suffix) 1]} {
+        fail "pt_west_$suffix and pt_east_$suffix stand at different heights"
+        incr misplaced
+    }
+}
+
+# ADC and detector bits in track order, west to east.
+foreach {bus width} {adc_data 8 det_data 13 cap_raw 8} {
+    for {set track 0} {$track < 3} {incr track} {
+        set last  "$bus\[[expr {($track + 1) * $width - 1}]\]"
+        set first "$bus\[[expr {($track + 1) * $width}]\]"
+        if {[info exists centre($last)] && [info exists centre($first)] &&
+            [lindex $centre($last) 0] >= [lindex $centre($first) 0]} {
+            fail "$bus of track [expr {$track + 1}] does not stand east of track $track"
+            incr misplaced
+        }
+    }
+}
+
+# Clock and reset at the middle of the north edge.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach name {clk_core rst_core_n} {
+    if {[info exists centre($name)] && abs([lindex $centre($name) 0] - $middle) > 0.05 * [$die dx]} {
+        fail "$name is [format %.0f [um [expr {abs([lindex $centre($name) 0] - $middle)}]]] um from the middle of the north edge"
+        incr misplaced
+    }
+}
+if {!$misplaced && !$unplaced} {
+    pass "[llength [$block getBTerms]] pins on their edges, layers and heights"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set top_level [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            incr high
+            break
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set box [pin_box $bterm]
+    if {$box eq ""} continue
+    set level [[$box getTechLayer] getRoutingLevel]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        if {[[$box getTechLayer] getName] ne $supply_pin} {
+            fail "supply pin [$bterm getName] is on [[$box getTechLayer] getName], wanted $supply_pin"
+        }
+    } elseif {$level > $top_level} {
+        fail "signal pin [$bterm getName] is above $top_signal"
+    }
+}
+if {$high} {
+    fail "$high signal nets are routed above $top_signal"
+} else {
+    pass "no signal net or pin above $top_signal"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set plain 0
+set scan  0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $scan_flop $master]} {
+        incr scan
+    } elseif {[string match sg13g2_dfrbp* $master] || [string match sg13g2_dfrbpq* $master]} {
+        incr plain
+    }
+}
+if {$plain || !$scan} {
+    fail "$scan scan flops and $plain plain flops"
+} else {
+    pass "$scan scan flops, no plain flop"
+}
+
+# Chains, once stitched: each runs from scan_in[k] through SCD pins to
+# scan_out[k]. Port and repair buffers on the way are followed.
+proc next_on_chain {net seen chain} {
+    set queue [list $net]
+    set visited [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $visited [$net getId]]} continue
+        dict set visited [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD" && ![dict exists $seen [[$iterm getInst] getName]]} {
+                return [list flop [$iterm getInst]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                return [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return {}
+}
+
+set stitched 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+        fail "port scan_in\[$chain\] is missing"
+        continue
+    }
+    set net    [$port getNet]
+    set length 0
+    set last   ""
+    set ends_at_port 0
+    set seen   [dict create]
+    while {$net ne "NULL"} {
+        lassign [next_on_chain $net $seen $chain] kind object
+        if {$kind eq "flop"} {
+            dict set seen [$object getName] 1
+            set last $object
+            incr length
+            set net [[$object findITerm Q] getNet]
+        } else {
+            set ends_at_port [expr {$kind eq "port"}]
+            break
+        }
+    }
+    if {!$length} continue
+    incr stitched
+    if {!$ends_at_port} {
+        fail "chain $chain does not reach scan_out\[$chain\]"
+    } elseif {[string match -nocase *sync* [$last getName]]} {
+        fail "chain $chain ends on [$last getName], a synchronizer stage"
+    } else {
+        pass "chain $chain holds $length flops"
+    }
+}
+if {!$stitched} {
+    puts "warn  chains are not stitched yet"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+    puts "check_floorplan: $failures failures in $database"
+    exit 1
+}
+puts "check_floorplan: $database passes"
