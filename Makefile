@@ -10,6 +10,7 @@ include flow/settings.mk
 -include tb/tb.mk
 -include flow/ajka_agc/ajka_agc.mk
 -include flow/agc_quad/backend.mk
+-include scripts/checks.mk
 
 SYNTH_DIR := build/synth
 QUAD_DIR  := build/agc_quad

@@ -41,9 +41,10 @@ flow_start=$SECONDS
 ( make ci-quad > "$out/quad_flow_make.log" 2>&1; echo $? > "$out/quad_flow.status" ) &
 flow_job=$!
 
-step top_function signoff run signoff/ajka_agc.toml -j 4 --only lock,design,bench,mutants --out "$out/ajka_agc_function"
-step quad_function signoff run signoff/agc_quad.toml -j 4 --only lock,design,bench,mutants --out "$out/agc_quad_function"
+step top_function signoff run signoff/ajka_agc.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/ajka_agc_function"
+step quad_function signoff run signoff/agc_quad.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/agc_quad_function"
 step lms2_bench make test-lms2
+step xreset make check-xreset
 
 wait "$flow_job"
 step quad_flow sh -c "test \"\$(cat $out/quad_flow.status 2>/dev/null)\" = 0 || { tail -n 40 $out/quad_flow_make.log; false; }"
@@ -52,6 +53,8 @@ echo "ci: quad_flow took $((SECONDS - flow_start)) s"
 # ----------------------------------------------------------------------------
 # Constraints of the top
 # ----------------------------------------------------------------------------
+
+step scan_shift make check-scan-quad
 
 # make ci-quad already ran the floorplan check and the partition's early run
 step top_early sh -c "make synth-top && signoff run signoff/ajka_agc.toml --early build/synth/ajka_agc.v --out $out/ajka_agc_early"
