@@ -1,0 +1,114 @@
+# ============================================================================
+# ajka_agc.mk  Partition views and top-level flow through placement
+# ============================================================================
+
+TOP_BUILD      := build/ajka_agc
+QUAD_ABSTRACT  := build/agc_quad/abstract
+QUAD_PLACED    ?= build/agc_quad/3_place.odb
+TOP_NETLIST    ?= build/synth/ajka_agc.v
+TOP_SDC        := constraints/ajka_agc_func.sdc
+TOP_SCRIPTS    := flow/ajka_agc
+TYP_CORNER     := typ_1p20V_25C
+
+.PHONY: abstract-quad floorplan-top place-top top-force
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes. Each stamp holds the
+# checksum of those inputs and is rewritten only when the sum differs.
+define top_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+top-force:
+
+# Runs one OpenROAD script with its log; $(1) is the script, $(2) the log.
+define top_openroad
+	@mkdir -p $(TOP_BUILD)/logs
+	$(OPENROAD) -no_init -exit $(TOP_SCRIPTS)/$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+QUAD_LIBS_slow := $(KIT_CELLS)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+                  $(KIT_SRAM)/lib/$(WINDOW_SRAM)_$(SLOW_CORNER).lib
+QUAD_LIBS_typ  := $(KIT_CELLS)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
+                  $(KIT_SRAM)/lib/$(WINDOW_SRAM)_$(TYP_CORNER).lib
+QUAD_LIBS_fast := $(KIT_CELLS)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+                  $(KIT_SRAM)/lib/$(WINDOW_SRAM)_$(FAST_SRAM_CORNER).lib
+
+TOP_INPUTS_abstract := $(QUAD_PLACED) $(TOP_SCRIPTS)/abstract.tcl
+
+$(TOP_BUILD)/stamps/abstract.sum: $(TOP_INPUTS_abstract) top-force
+	$(call top_stamp,$(TOP_INPUTS_abstract))
+
+# One session per corner: with several corners loaded, every view gets the
+# slow corner's clock-to-output.
+$(QUAD_ABSTRACT)/agc_quad_%.lib: $(TOP_BUILD)/stamps/abstract.sum
+	@mkdir -p $(TOP_BUILD)/logs
+	CORNER=$* CORNER_LIBS="$(QUAD_LIBS_$*)" QUAD_ODB=$(QUAD_PLACED) ABSTRACT_DIR=$(QUAD_ABSTRACT) \
+	$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) $(TOP_SCRIPTS)/abstract.tcl \
+	    > $(TOP_BUILD)/logs/abstract_$*.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/abstract_$*.log; exit 1; }
+
+$(QUAD_ABSTRACT)/agc_quad.lef: $(QUAD_ABSTRACT)/agc_quad_slow.lib
+
+abstract-quad: $(QUAD_ABSTRACT)/agc_quad.lef $(QUAD_ABSTRACT)/agc_quad_typ.lib \
+               $(QUAD_ABSTRACT)/agc_quad_fast.lib
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+export BUILD_DIR     = $(TOP_BUILD)
+export TOP_NETLIST
+export TOP_SDC
+export QUAD_LEF      = $(QUAD_ABSTRACT)/agc_quad.lef
+export QUAD_SLOW_LIB = $(QUAD_ABSTRACT)/agc_quad_slow.lib
+
+TOP_LOAD := $(TOP_SCRIPTS)/load.tcl flow/settings.mk $(TOP_SCRIPTS)/ajka_agc.mk
+
+TOP_INPUTS_floorplan := $(TOP_LOAD) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_NETLIST) \
+                        $(QUAD_ABSTRACT)/agc_quad.lef $(QUAD_ABSTRACT)/agc_quad_slow.lib
+TOP_INPUTS_macros    := $(TOP_LOAD) $(TOP_SCRIPTS)/macros.tcl $(TOP_BUILD)/2_1_floorplan.odb
+TOP_INPUTS_grid      := $(TOP_LOAD) $(TOP_SCRIPTS)/grid.tcl $(TOP_BUILD)/2_2_macros.odb
+TOP_INPUTS_pins      := $(TOP_LOAD) $(TOP_SCRIPTS)/pins.tcl $(TOP_BUILD)/2_3_grid.odb
+TOP_INPUTS_place     := $(TOP_LOAD) $(TOP_SCRIPTS)/place.tcl $(TOP_BUILD)/2_4_pins.odb \
+                        constraints/ajka_agc_func.sdc constraints/ajka_agc_common.sdc \
+                        constraints/ajka_agc_budgets.sdc
+
+$(foreach stage,floorplan macros grid pins place,$(eval \
+$(TOP_BUILD)/stamps/$(stage).sum: $(TOP_INPUTS_$(stage)) top-force ; $$(call top_stamp,$(TOP_INPUTS_$(stage)))))
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sum
+	$(call top_openroad,floorplan.tcl,2_1_floorplan)
+
+$(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/stamps/macros.sum
+	$(call top_openroad,macros.tcl,2_2_macros)
+
+$(TOP_BUILD)/2_3_grid.odb: $(TOP_BUILD)/stamps/grid.sum
+	$(call top_openroad,grid.tcl,2_3_grid)
+
+$(TOP_BUILD)/2_4_pins.odb: $(TOP_BUILD)/stamps/pins.sum
+	$(call top_openroad,pins.tcl,2_4_pins)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.sum
+	$(call top_openroad,place.tcl,3_place)
+
+# A small picture of the placement, drawn from its DEF. KLayout takes LEF
+# paths from the DEF's folder, so they are passed whole.
+$(TOP_BUILD)/ajka_agc_place.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/picture.py
+	PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)" \
+	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/picture.py
+
+floorplan-top: $(TOP_BUILD)/2_4_pins.odb
+
+place-top: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/ajka_agc_place.png

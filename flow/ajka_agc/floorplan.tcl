@@ -1,0 +1,63 @@
+# ============================================================================
+# floorplan.tcl  Die outline, rows and tracks of ajka_agc
+# ============================================================================
+
+set start netlist
+source [file join [file dirname [info script]] load.tcl]
+
+# ----------------------------------------------------------------------------
+# Outline from the partition
+# ----------------------------------------------------------------------------
+
+# The die is the partition row plus its margins. Positions snap to the site
+# (0.48 um) and the row (3.78 um), so the partitions' own tracks line up with
+# the top's and their edges with its rows.
+set db          [ord::get_db]
+set quad        [$db findMaster agc_quad]
+set site_width  0.48
+set row_height  3.78
+
+set quad_width  [um [$quad getWidth]]
+set quad_height [um [$quad getHeight]]
+
+set west_margin   [expr {ceil(80.0 / $site_width) * $site_width}]
+set quad_pitch    [expr {floor(($quad_width + 30.0) / $site_width) * $site_width}]
+set channel       [expr {$quad_pitch - $quad_width}]
+set south_margin  [expr {ceil(15.0 / $row_height) * $row_height}]
+set die_width     [expr {ceil((2 * $west_margin + 3 * $quad_pitch + $quad_width) / $site_width) * $site_width}]
+set die_height    [expr {ceil(($south_margin + $quad_height + 315.0) / $row_height) * $row_height}]
+set east_margin   [expr {$die_width - $west_margin - 3 * $quad_pitch - $quad_width}]
+set north_strip   [expr {$die_height - $south_margin - $quad_height}]
+
+puts "floorplan: partition           [format %9.2f $quad_width] x [format %.2f $quad_height] um"
+puts "floorplan: west margin         [format %9.2f $west_margin] um"
+puts "floorplan: channel             [format %9.2f $channel] um (pitch [format %.2f $quad_pitch])"
+puts "floorplan: east margin         [format %9.2f $east_margin] um"
+puts "floorplan: south margin        [format %9.2f $south_margin] um"
+puts "floorplan: north strip         [format %9.2f $north_strip] um"
+puts "floorplan: die                 [format %9.2f $die_width] x [format %.2f $die_height] um"
+
+if {$channel > 30.0} {
+    error "floorplan: channel of $channel um exceeds 30 um"
+}
+
+# ----------------------------------------------------------------------------
+# Rows and tracks
+# ----------------------------------------------------------------------------
+
+# The core stops one row short of the long edges and one site short of the
+# short ones, so that the outer Metal1 rails and the straps ending on them
+# stay inside the die. Port buffers still stand next to the pins.
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $site_width $row_height [expr {$die_width - $site_width}] [expr {$die_height - $row_height}]]
+
+# Metal1 to Metal5 follow the cells' own grid (0.48 by 0.42), which the
+# platform's tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+write_db $build_dir/2_1_floorplan.odb

@@ -1,0 +1,52 @@
+.. ============================================================================
+.. index.rst  Table of implementation runs
+.. ============================================================================
+
+Runs
+====
+
+Every run that decided something has a record beside this file. Timing is at
+the slow corner (1.08 V, 125 C) with 5% derates and the specification's
+uncertainty; before the clock tree, clocks are ideal. Hold is at the slow
+corner with ideal clocks until a tree exists. A dash marks a figure that the
+stage does not produce.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - agc_quad
+     - synthesis, LMS_ENGINES 4 and 2
+     - (pre-placement only)
+     - -
+     - -
+     - -
+     - -
+     - 404,486 / 373,875
+   * - R02
+     - agc_quad
+     - detailed placement
+     - -0.003
+     - -0.00
+     - not judged
+     - -
+     - -
+     - 451,878
+   * - R03
+     - ajka_agc
+     - detailed placement
+     - +0.373
+     - 0
+     - -0.786
+     - 27,000 (trial global route)
+     - -
+     - 203,650 (synthesis)
