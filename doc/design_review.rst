@@ -12,7 +12,8 @@ Ajka-AGC Design Review
 The plan was reviewed before design work against the requirements alone. Each
 finding was worked through a concrete case. Table 1 lists the findings, the
 fix now in the Ajka-AGC Specification or the reason for none, and the test or
-run that covers each.
+run of the repository that covers each. A bench run is named by its test=
+argument.
 
 .. list-table:: Table 1. First review
    :header-rows: 1
@@ -29,14 +30,15 @@ run that covers each.
        status read just after a core reset shows done with cleared flags.
      - high
      - Four-phase level handshake, run bit cleared by TRST, edge register
-       reset to one, done falls only after run, fail flags held in the TAP
-     - test=resets
+       and run-bit synchronizer reset to one, done falls only after run, fail
+       flags held in the TAP
+     - test=resets, test=mbist
    * - R2
      - March C- on both ports of a two-port SRAM at once writes one word
        from both ports on one edge, which the macro leaves undefined.
      - high
      - Port A, then port B, 5,120 cycles
-     - test=mbist
+     - test=mbist, with no assertion (see below)
    * - R3
      - Partition settings and readback ports budgeted against a virtual
        clk_cfg fail sign-off, since the mean arrival stops on a virtual
@@ -44,13 +46,13 @@ run that covers each.
      - high
      - Every partition port budgeted against clk_core, ls_data registered
        on clk_core
-     - ``signoff run --early`` on agc_quad
+     - ``signoff run --early`` on both levels, test=regs
    * - R4
      - The top grid has no north-south metal over the partition row, and
        the channels alone drop about 10 mV, above the top's share.
      - high
      - Reserved TopMetal1 slots for top straps across each partition
-     - Top IR run at 0.64 %
+     - Top IR run at 0.64 %, not yet run
    * - R5
      - Four SRAMs with one pin channel each and the south band fill the
        partition height and leave no north band.
@@ -61,9 +63,11 @@ run that covers each.
      - The sizing formula was misworked, the growth factor was below scan
        plus tree and repair, and the side bands reached 63 to 80 % density.
      - medium
-     - Growth factor 1.3, about 980 x 1,060 um, early stages in the south
-       band, no region above 60 %, utilization 52 +/- 2 %
-     - ``make check-floorplan``
+     - Growth factor 1.3, partition sized from the synthesized area
+       (1,124.16 x 1,251.18 um), early stages in the south band, no region
+       above 60 %, utilization 52 +/- 2 %
+     - ``make check-floorplan``. The densest 40 um bin reached 75 % at
+       placement, which is open.
    * - R7
      - A bubble on det_data equals a real zero decision, so the sequence
        detector slips at every adc_valid gap.
@@ -89,7 +93,8 @@ run that covers each.
        macro's pins lie on its lower edge at R0.
      - medium
      - Capture SRAMs at R0
-     - ``make check-floorplan``
+     - ``make place-top`` places them at R0. No check holds the top's
+       macro orientation yet.
    * - N1
      - The bench figures would not be read, since only a cycle count was
        thought to be parsed.
@@ -103,7 +108,17 @@ run that covers each.
      - not accepted
      - The limit is the planned size, set at twice the estimate, and the
        size check allows 1.5 times it.
-     - Sign-off size check at each synthesis
+     - Size check of a whole sign-off run, not yet run
+
+For R1, test=resets found the run bit restarting a BIST after a core reset
+alone. The run-bit synchronizer cleared to 0 while the edge register behind it
+reset to 1, and the synchronizer's return to 1 then looked like a rise. The
+synchronizer now resets to 1 as well.
+
+R2 is not checked by an assertion. The testbench cannot observe both ports of
+a window SRAM from the top ports and may not bind into the design, so R2
+rests on the mbist_ctrl sequence, which tests port A and then port B, and on
+test=mbist passing on good memories.
 
 2 Second review
 ===============
@@ -128,13 +143,15 @@ with the fix now in the specification and its test.
      - Assertion synchronized as well as release. reset_sync of 3 flops,
        crossing registers on the second flop as synchronous reset, the rest
        on the third as asynchronous reset.
-     - test=resets, with the reset asserted in every phase of a transfer
+     - test=resets, with the reset asserted in every phase of a transfer,
+       ``make check-xreset``
    * - S2
      - During a core reset the detector port shows valid zero decisions,
        which the sequence detector takes as data.
      - medium
      - det_data resets to the bubble value
-     - test=resets, det_data checked in every cycle of a core reset
+     - test=resets, det_data checked in every cycle of a core reset,
+       ``make check-xreset``
    * - S3
      - A BIST run overwrites a capture that is still reported done.
      - medium

@@ -9,11 +9,12 @@ Ajka-AGC Integration Notes
 1 Block
 =======
 
-ajka_agc is delivered as one hard block in IHP SG13G2, planned at about
-4,170 x 1,390 um. The outline is recomputed at the first synthesis and fixed
-at RTL freeze. The block routes signals on Metal1 to TopMetal1 and uses
-TopMetal2 for power only. The ports, registers and their behaviour are given in the Ajka-AGC Interface
-Specification.
+ajka_agc is one hard block in IHP SG13G2. Its outline at placement is
+4,746.24 x 1,583.82 um (3.0 to 1). The Ajka-AGC Specification, section 6.3,
+derives it from the synthesized partition, and it is fixed at RTL freeze.
+The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power
+only. The ports, registers and
+their behaviour are given in the Ajka-AGC Interface Specification.
 
 2 Clocks
 ========
@@ -81,13 +82,33 @@ the core is in reset. In shift mode the reset pins must be held high.
 =======
 
 The supplies are VDD and VSS. They enter at twelve taps on TopMetal2, three
-per rail on each long edge, at the positions given in the Ajka-AGC
-Specification, section 7.3. Each tap is a 20 um wide landing at the die edge,
-and the positions move with the outline. The block's IR-drop target of 2 % at
-1.25 times the virus power is measured from the taps, so the drop in the
-chip's supply network up to the taps is not part of it. The block is signed
-off at 0.64 % for the top level and 0.96 % for a partition at virus power,
-1.6 % together.
+per rail on each long edge. Each tap is a 20 um wide landing at the die edge.
+The taps lie at W/6, W/2 and 5W/6 of the die width W, with VDD 25 um west and
+VSS 25 um east, and they move with the outline. Table 3 gives their centres
+for the present outline, which are the same on the south edge (y = 0) and
+the north edge (y = 1,583.82 um).
+
+.. list-table:: Table 3. Supply taps
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Net
+     - West tap, x
+     - Middle tap, x
+     - East tap, x
+   * - VDD
+     - 766.04 um
+     - 2,348.12 um
+     - 3,930.20 um
+   * - VSS
+     - 816.04 um
+     - 2,398.12 um
+     - 3,980.20 um
+
+The block's IR-drop target of 2 % at 1.25 times the virus power is measured
+from the taps, so the drop in the chip's supply network up to the taps is not
+part of it. The block's limits at virus power are 0.64 % for the top level
+and 0.96 % for a partition, 1.6 % together.
 
 5 Pins
 ======
@@ -103,10 +124,11 @@ assumes a sg13g2_buf_2 driving every input and 20 fF on every output.
 6 Hand-off views
 ================
 
-The Makefile builds every view from the repository and the installed tools.
-Table 3 lists the views.
+The Makefile is to build every view from the repository and the installed
+tools. Table 4 lists the views. Routing, GDS and the hand-off views are not
+built yet, so none of them can be delivered at present.
 
-.. list-table:: Table 3. Hand-off views
+.. list-table:: Table 4. Hand-off views
    :header-rows: 1
    :widths: 22 38 40
 
@@ -132,7 +154,35 @@ Table 3 lists the views.
      - Constraints of the block's ports
      - func, shift and bist
 
-The make targets follow the flow's stages: ``make synth`` synthesizes both
-levels, ``make place`` runs the physical flow through placement,
-``make signoff`` rebuilds every level from a clean checkout to GDS and runs
-the sign-off checks, and ``make views`` writes the views of Table 3.
+Table 5 lists the make targets that exist now. Every result is written under
+build/.
+
+.. list-table:: Table 5. Make targets
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``synth-quad``
+     - Synthesized netlist of agc_quad
+   * - ``synth-top``
+     - Synthesized netlist of the top's own logic, with agc_quad as a black
+       box
+   * - ``place-quad``
+     - agc_quad through floorplan, power grid, scan insertion and placement
+   * - ``abstract-quad``
+     - LEF and slow, typical and fast Liberty of the placed agc_quad, for
+       the top flow
+   * - ``place-top``
+     - ajka_agc through floorplan, macro and pin placement, power grid and
+       placement
+   * - ``check-floorplan``
+     - Floorplan and scan targets of the placed agc_quad
+   * - ``check-xreset``
+     - Four-state reset simulation of the top RTL (Icarus)
+   * - ``check-scan-quad``
+     - Scan shift simulation through every chain of agc_quad
+   * - ``test-lms2``
+     - Testbench of agc_quad alone with LMS_ENGINES at 2
+   * - ``ci``
+     - The checks run on every landing

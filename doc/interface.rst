@@ -203,17 +203,39 @@ registers are not reset.
 ----------------
 
 The slave runs on clk_cfg with a 16-bit byte address and 32-bit little-endian
-data. It handles one transaction at a time in each direction. A write is
-accepted when axi_awvalid and axi_wvalid are both high, and axi_awready and
-axi_wready rise together in that cycle. The write response follows and is
-held until axi_bready. A read is accepted with axi_arready, and its data
-and response are held until axi_rready. The read latency is not fixed. On
-writable registers, axi_wstrb selects the bytes written, and a write with no
-strobe set changes nothing. Accesses are word aligned, and the outcome of an
-address with bits [1:0] not zero is not specified. Table 3 gives the
+data. Registers are word addressed, and address bits [1:0] are ignored. The
+slave serves one transaction at a time. A write is taken only when
+axi_awvalid and axi_wvalid are both high. axi_awready and axi_wready then
+rise together one clk_cfg cycle after both valids are first seen, and stay
+high for one cycle. axi_arready rises one cycle after axi_arvalid is first
+seen, also for one cycle. A response is held until axi_bready or axi_rready.
+On writable registers, axi_wstrb selects the bytes written, and a write with
+no strobe set changes nothing.
+
+Table 3 gives the response timing, counted in clk_cfg cycles from the cycle
+of the address handshake as cycle 0.
+
+.. list-table:: Table 3. Response timing
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - First cycle with the response valid
+   * - Write, any address
+     - 2 (axi_bvalid)
+   * - Read of a global or settings register, or an unmapped address
+     - 2 (axi_rvalid)
+   * - Read of a loop-state register or the capture memory
+     - 4 (axi_rvalid)
+   * - Read of a core resource refused at decode (core in reset, capture
+       busy or BIST holding)
+     - 2 (axi_rvalid)
+
+A read that arrives in the same cycle as a write is served first. The write
+that waited is then served ahead of the next read. Table 4 gives the
 responses.
 
-.. list-table:: Table 3. Responses
+.. list-table:: Table 4. Responses
    :header-rows: 1
    :widths: 14 10 76
 
@@ -228,22 +250,24 @@ responses.
      - 2'b10
      - A capture memory read while the capture is busy or while BIST holds
        the tracks, and an access to a core resource while the core is in
-       reset (section 8.1)
+       reset (section 8.1), with read data 0
    * - DECERR
      - 2'b11
      - An address outside the map, with read data 0
 
 The core resources are the loop-state readback registers, CAP_CTRL,
-CAP_STATUS and the capture memory. The read data of an SLVERR response
-carries no meaning.
+CAP_STATUS and the capture memory. A loop-state or capture memory read is
+checked again at every clk_cfg edge until its response. A core reset seen at
+any of these edges gives SLVERR, and for a capture memory read so does a
+BIST hold.
 
 3.2 Register map
 ----------------
 
-Table 4 lists the registers. Track t is 0 to 15, and every address not listed
+Table 5 lists the registers. Track t is 0 to 15, and every address not listed
 is unmapped. Reserved bits read 0 and ignore writes.
 
-.. list-table:: Table 4. Register map
+.. list-table:: Table 5. Register map
    :header-rows: 1
    :widths: 22 18 10 18 32
 
@@ -260,8 +284,8 @@ is unmapped. Reserved bits read 0 and ignore writes.
    * - 0x0004
      - CONFIG
      - RO
-     - 0x00000444
-     - Structure (0x00000244 at 2 engines)
+     - 0x00000244
+     - Structure
    * - 0x0008
      - STATUS
      - RO
@@ -336,9 +360,9 @@ is unmapped. Reserved bits read 0 and ignore writes.
 3.3 Global registers
 --------------------
 
-Table 5 gives the fields of ID and CONFIG.
+Table 6 gives the fields of ID and CONFIG.
 
-.. list-table:: Table 5. ID and CONFIG
+.. list-table:: Table 6. ID and CONFIG
    :header-rows: 1
    :widths: 16 12 20 52
 
@@ -360,17 +384,17 @@ Table 5 gives the fields of ID and CONFIG.
      - Partitions
    * - CONFIG
      - [11:8]
-     - 4 or 2
+     - 2
      - LMS_ENGINES
    * - CONFIG
      - [31:12]
      - 0
      - Reserved
 
-Table 6 gives the fields of STATUS. Bit 0 is the core's rst_n, inverted, as
+Table 7 gives the fields of STATUS. Bit 0 is the core's rst_n, inverted, as
 seen at clk_cfg edges, and is 0 when the core is out of reset.
 
-.. list-table:: Table 6. STATUS
+.. list-table:: Table 7. STATUS
    :header-rows: 1
    :widths: 12 88
 
@@ -390,11 +414,11 @@ seen at clk_cfg edges, and is 0 when the core is out of reset.
 3.4 Track settings
 ------------------
 
-Table 7 gives the fields of the four settings registers of track t. Every
+Table 8 gives the fields of the four settings registers of track t. Every
 field is read-write. The arithmetic that uses them is given in the Ajka-AGC
 Specification, section 3.
 
-.. list-table:: Table 7. Track settings
+.. list-table:: Table 8. Track settings
    :header-rows: 1
    :widths: 16 12 18 12 42
 
@@ -502,13 +526,14 @@ Specification, section 3.
 3.5 Loop-state readback
 -----------------------
 
-Table 8 gives the fields of the readback registers of track t. A read sets
-the partition's ls_sel to the track and item, waits at least 2 clk_cfg cycles
-for the registered ls_data to follow, and returns it. The value is a snapshot
-of a running loop, and two items read in separate transactions can belong to
-different samples.
+Table 9 gives the fields of the readback registers of track t. The register
+file sets the partition's ls_sel to the track and item at the address
+handshake and samples the registered ls_data 3 clk_cfg cycles later. The
+value is a snapshot of a running loop, and two items read in separate
+transactions can belong to different samples. After a core reset LS_ERR reads
+0 until the next valid sample of the track reaches the output.
 
-.. list-table:: Table 8. Loop-state readback
+.. list-table:: Table 9. Loop-state readback
    :header-rows: 1
    :widths: 16 12 72
 
@@ -542,16 +567,17 @@ different samples.
 
 The capture unit records 256 consecutive clk_core cycles of four lanes. Lane
 l records the track named in CAP_SEL[4l+3:4l]. Writing 1 to CAP_CTRL[0]
-(START) arms a capture, with CAP_CTRL[1] as written in the same access. With
-CAP_CTRL[1] at 0, writing starts at once. Word 0 is written in a clk_core
-cycle between the handshake of the START write and 4 clk_core cycles after
-its write response. With CAP_CTRL[1] at 1, writing starts in the cycle after
-the dropout flag of any selected lane's track rises, which is the cycle after
-the first det_data slot showing that rise. Each cycle writes one word, bubble
-slots included, as they appear on det_data. After word 255, done is set and
-busy is cleared. Table 9 gives the fields of the capture registers.
+(START) arms a capture, with CAP_CTRL[1] as written in the same access. The
+capture unit sees START from the clk_cfg edge at which axi_bvalid of that
+write rises. With CAP_CTRL[1] at 0, word 0 holds the lanes of the first
+clk_core cycle in which START is seen. With CAP_CTRL[1] at 1, word 0 holds
+the lanes of the cycle after the first det_data slot in which the dropout
+flag of a selected lane's track shows 1 after having been 0. Each later cycle
+writes one word, bubble slots included, as they appear on det_data. After
+word 255, done is set, busy is cleared and the word address wraps to 0.
+Table 10 gives the fields of the capture registers.
 
-.. list-table:: Table 9. Capture registers
+.. list-table:: Table 10. Capture registers
    :header-rows: 1
    :widths: 16 12 14 58
 
@@ -591,7 +617,7 @@ busy is cleared. Table 9 gives the fields of the capture registers.
    * - CAP_STATUS
      - [2]
      - RO
-     - Cleared by BIST, set when a BIST run cleared a capture
+     - Cleared by BIST, set by every BIST hold, aborted runs included
    * - CAP_STATUS
      - [15:8]
      - RO
@@ -601,10 +627,10 @@ busy is cleared. Table 9 gives the fields of the capture registers.
      - RO
      - Reserved, 0
 
-Table 10 gives the layout of the capture memory. Word w is 0 to 255. A lane is
+Table 11 gives the layout of the capture memory. Word w is 0 to 255. A lane is
 16 bits, with the lower lane in bits [15:0].
 
-.. list-table:: Table 10. Capture memory
+.. list-table:: Table 11. Capture memory
    :header-rows: 1
    :widths: 22 18 60
 
@@ -631,9 +657,9 @@ Table 10 gives the layout of the capture memory. Word w is 0 to 255. A lane is
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-4'b0001. Table 11 lists the instructions and their data registers.
+4'b0001. Table 12 lists the instructions and their data registers.
 
-.. list-table:: Table 11. TAP instructions
+.. list-table:: Table 12. TAP instructions
    :header-rows: 1
    :widths: 18 12 10 60
 
@@ -652,17 +678,17 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
    * - MBIST_STATUS
      - 4'b1001
      - 20
-     - Captured at Capture-DR, fields in Table 12
+     - Captured at Capture-DR, fields in Table 13
    * - BYPASS
      - 4'b1111 and every other code
      - 1
      - Bypass register
 
-Table 12 gives the fields of MBIST_STATUS. Fail flag 4p+i belongs to the
+Table 13 gives the fields of MBIST_STATUS. Fail flag 4p+i belongs to the
 window SRAM of partition p, local track i. Flag 16 belongs to the raw capture
 SRAM and flag 17 to the det_data capture SRAM.
 
-.. list-table:: Table 12. MBIST_STATUS
+.. list-table:: Table 13. MBIST_STATUS
    :header-rows: 1
    :widths: 14 86
 
@@ -695,6 +721,10 @@ run bit must stay low for at least 16 TCK cycles before it is raised again.
 While a run holds the tracks, STATUS[1] is 1. The effects of a run on the
 tracks and the capture are given in section 7.
 
+Only jtag_trst_n clears the run bit. Test-Logic-Reset reached with TMS high
+selects IDCODE but leaves the run bit and the fail register alone, so a
+running BIST goes on.
+
 6 Scan
 ======
 
@@ -705,23 +735,25 @@ normal operation test_mode and scan_en must be 0.
 7 Conflicts and ordering
 ========================
 
-Table 13 gives the outcome wherever two requests can meet on one address or
+Table 14 gives the outcome wherever two requests can meet on one address or
 resource. Where the order is free, either outcome is correct and the
 testbench must accept both.
 
-.. list-table:: Table 13. Conflicts and ordering
+.. list-table:: Table 14. Conflicts and ordering
    :header-rows: 1
    :widths: 34 66
 
    * - Case
      - Outcome
    * - AXI read and write presented in one cycle, same or different address
-     - The read is served first and returns the value before the write.
+     - The read is served first and returns the value before the write. The
+       write is served before any later read.
    * - AXI read accepted after a write response, same register
      - Returns the written value.
    * - Track setting written while the track runs
-     - Takes effect within 4 clk_core cycles after the write response.
-       Samples in flight may see either value (order free).
+     - Takes effect within 4 clk_core cycles after the clk_cfg edge at which
+       axi_bvalid rises. Samples in flight may see either value (order
+       free).
    * - CAP_SEL written while the capture is busy
      - Words written after the change may follow either selection (order
        free).
@@ -740,8 +772,9 @@ testbench must accept both.
      - S, window pointers and fill counters are cleared. g, c, the detector
        state and the held dropout flag keep their values.
    * - Capture at the start of BIST
-     - Busy, done and the word address are cleared and CAP_STATUS[2] is set.
-       The capture memory content is lost.
+     - Busy, done and the word address are cleared and CAP_STATUS[2] is set,
+       whether or not a capture was present. The capture memory content is
+       lost.
    * - Capture memory read during BIST
      - SLVERR
    * - Loop-state readback or settings access during BIST
@@ -773,9 +806,9 @@ derived in the Ajka-AGC Specification, section 4.3.
 8.1 Core reset
 --------------
 
-Table 14 gives the behaviour during rst_core_n alone.
+Table 15 gives the behaviour during rst_core_n alone.
 
-.. list-table:: Table 14. During rst_core_n
+.. list-table:: Table 15. During rst_core_n
    :header-rows: 1
    :widths: 30 70
 
@@ -795,7 +828,7 @@ Table 14 gives the behaviour during rst_core_n alone.
      - Low
    * - Tracks and LMS
      - g 0x400, c 0, S, pointers and fill counters 0, detector in TRACK,
-       held dropout flags 0, no request pending
+       held dropout flags 0, LS_ERR 0, no request pending
    * - Capture
      - Busy, done, CAP_STATUS[2] and the word address cleared. The memory
        content is kept.
@@ -810,9 +843,9 @@ Table 14 gives the behaviour during rst_core_n alone.
 8.2 Configuration reset
 -----------------------
 
-Table 15 gives the behaviour during rst_cfg_n alone.
+Table 16 gives the behaviour during rst_cfg_n alone.
 
-.. list-table:: Table 15. During rst_cfg_n
+.. list-table:: Table 16. During rst_cfg_n
    :header-rows: 1
    :widths: 30 70
 
@@ -836,9 +869,9 @@ Table 15 gives the behaviour during rst_cfg_n alone.
 8.3 TAP reset
 -------------
 
-Table 16 gives the behaviour during jtag_trst_n alone.
+Table 17 gives the behaviour during jtag_trst_n alone.
 
-.. list-table:: Table 16. During jtag_trst_n
+.. list-table:: Table 17. During jtag_trst_n
    :header-rows: 1
    :widths: 30 70
 
@@ -852,6 +885,8 @@ Table 16 gives the behaviour during jtag_trst_n alone.
      - Ignored. TMS is sampled from the third TCK edge after the release.
    * - Run bit and fail register
      - Cleared. A run in progress stops through idle cycles without done.
+       No other reset clears them, Test-Logic-Reset reached through TMS
+       included.
    * - Core and configuration logic
      - Unaffected
 

@@ -100,7 +100,8 @@ module jtag_tap #(
   // --------------------------------------------------------------------------
 
   // The flags are taken only on the rise of the synchronized done, when
-  // mbist_ctrl holds them steady.
+  // mbist_ctrl holds them steady. done_before rises on the same TCK edge that
+  // loads them, so it is the done bit that MBIST_STATUS shows.
   logic        done_sync;
   logic        done_before;
   logic [17:0] fail_held;
@@ -135,7 +136,8 @@ module jtag_tap #(
 
   logic [31:0] dr_shift;
 
-  assign run_set = (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0];
+  // Only a 0 to 1 change of the run bit starts a new run and clears the flags
+  assign run_set = (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0] && !run;
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,7 +146,7 @@ module jtag_tap #(
       case (instruction)
         IR_IDCODE:       dr_shift <= IDCODE_VALUE;
         IR_MBIST_CTRL:   dr_shift <= {31'b0, run};
-        IR_MBIST_STATUS: dr_shift <= {12'b0, fail_held, run, done_sync};
+        IR_MBIST_STATUS: dr_shift <= {12'b0, fail_held, run, done_before};
         default:         dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin

@@ -50,3 +50,21 @@ stage does not produce.
      - 27,000 (trial global route)
      - -
      - 203,650 (synthesis)
+   * - R04
+     - agc_quad
+     - detailed placement, 3:1 outline
+     - +0.084
+     - 0
+     - not judged
+     - -
+     - -
+     - 449,487
+   * - R04
+     - ajka_agc
+     - detailed placement, 3:1 outline
+     - +0.054
+     - 0
+     - -0.785
+     - not tried
+     - -
+     - 203,650 (synthesis)

@@ -40,12 +40,13 @@ check allows 1.5 times the ``cells`` setting of 34,000, so the count stands
 inside the limit.
 
 After the long paths of the first trial were cut, the netlist that the flow
-placed counts 26,701 cells (376,226 um2 of standard cells) for agc_quad and
+placed counts 26,701 cells for agc_quad (376,226 um2 in all, 373,875 um2
+without buffers, which is the area the floorplan is sized from) and
 8,791 cells (203,650 um2) for the top's own logic. The whole design is then
 4 x 26,701 + 8,791 = 115,595 cells against the planned 79,000.
 
 The floorplan of the partition follows from the count:
-(1.3 x 376,226 + 4 x 57,520) / 0.52 = 1,377,000 um2, which at the fixed core
+(1.3 x 373,875 + 4 x 57,520) / 0.52 = 1,377,154 um2, which at the fixed core
 height of 1,058.4 um (150 um south band, 808 um column, 100 um north band)
 gives a core 1,301 um wide. The die of the top grows with it (section 6 of
 the specification keeps the derivation).

@@ -62,11 +62,11 @@ west and VSS 25 um east of each, are:
    VDD  north  TopMetal2   4552.60   1378.62
    VSS  north  TopMetal2   4602.60   1391.12
 
-The y value is the centre of the TopMetal2 strap that each landing feeds.
+The y value is the centre of each landing, which runs from the die edge to the outer TopMetal2 strap of its rail.
 
 ``signoff run signoff/ajka_agc.toml --early build/ajka_agc/3_place.odb`` gave
-SIGNOFF PARTIAL with lock, constrained (26 of 26), exceptions (3 of 3) and sdc
-(31 of 31) passing.
+SIGNOFF PARTIAL with lock, constrained (26 of 26), exceptions (3 of 3 items) and
+sdc (31 of 31 items) passing.
 
 Failed or not done:
 

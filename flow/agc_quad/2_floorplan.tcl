@@ -65,6 +65,21 @@ set south_band  150.0
 set north_band  100.0
 set column      [expr {4 * $sram_height + 2 * $outer_gap + $middle_gap + 2 * $halo}]
 
+# The die is to be about 3:1. The top adds 250 um across the row (two 80 um
+# margins, three 30 um channels) and 333 um over it (15 um south margin,
+# 318 um strip), so W = 250 + 4 w and H = 333 + h, and with w h equal to the
+# core area A the height solves 3 h^2 + (3 x 333 - 250) h - 4 A = 0. The
+# height beyond the column and the planned bands goes to the two bands in
+# equal parts, which also lowers the density under the north pins.
+set die_aspect     3.0
+set top_width_add  250.0
+set top_height_add 333.0
+set linear_term    [expr {$die_aspect * $top_height_add - $top_width_add}]
+set aspect_height  [expr {(-$linear_term + sqrt($linear_term ** 2 + 16 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+set band_extra     [expr {max(0.0, $aspect_height - ($south_band + $column + $north_band))}]
+set south_band     [expr {$south_band + $band_extra / 2}]
+set north_band     [expr {$north_band + $band_extra / 2}]
+
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
@@ -78,7 +93,8 @@ puts "floorplan: cell area        [format %10.0f $cell_area] um2 (without buffer
 puts "floorplan: SRAM area        [format %10.0f $sram_area] um2 (4 x [format %.0f [expr {$sram_area / 4}]])"
 puts "floorplan: core area        [format %10.0f $core_area] um2 = ($growth x cell area + SRAM area) / $target_util"
 puts "floorplan: SRAM column      [format %10.1f $column] um = 4 x $sram_height + 2 x $outer_gap + $middle_gap + 2 x $halo"
-puts "floorplan: core height      [format %10.2f $core_height] um = $south_band + column + $north_band, in rows"
+puts "floorplan: height for 3:1   [format %10.2f $aspect_height] um"
+puts "floorplan: core height      [format %10.2f $core_height] um = [format %.1f $south_band] + column + [format %.1f $north_band], in rows"
 puts "floorplan: core width       [format %10.2f $core_width] um = core area / core height, in sites"
 
 # ----------------------------------------------------------------------------

@@ -39,15 +39,17 @@ measured so far.
 | Coverage, lines / branches | 90% / 90% | 99.5% / 94.2% (top bench) | `signoff run --only coverage` |
 | Partition cells | planned 17,000 (limit 34,000) | 26,701 at LMS_ENGINES 2 | `runs/r01_first_synthesis.rst` |
 | Top own cells | planned 11,000 (limit 22,000) | 8,791 | `runs/r01_first_synthesis.rst` |
-| agc_quad placed setup WNS, slow corner | no worse than -0.36 ns at placement | -0.003 ns | `runs/r02_quad_placement.rst` |
-| ajka_agc placed setup WNS, slow corner | no worse than -0.36 ns at placement | TOPWNS | `runs/r03_top_placement.rst` |
-| Partition utilization | 52 +/- 2% at final placement | 49.5% before the clock tree | `runs/r02_quad_placement.rst` |
+| agc_quad placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.084 ns | `runs/r04_floorplan_aspect.rst` |
+| ajka_agc placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.054 ns | `runs/r04_floorplan_aspect.rst` |
+| Die outline | about 3:1 | 4,746 x 1,584 um (3.0:1) | `runs/r04_floorplan_aspect.rst` |
+| Partition utilization | 52 +/- 2% at final placement | 49.3% before the clock tree | `runs/r04_floorplan_aspect.rst` |
+| Partition local density | no region above 60% | peak bin 75% (open) | `runs/r04_floorplan_aspect.rst` |
 | Setup and hold, every mode and corner | met, 5% OCV, extracted | not yet run | |
 | Core skew across the hierarchy | at most 0.7 ns | not yet measured | |
 | Static IR drop at 1.25 x virus power | 2% total (0.96% partition, 0.64% top at virus power) | not yet run | |
 | DRC and LVS | clean | not yet run | |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items stand in `signoff/pending`, one row each with its figure and cause.
 
 ## Tools
 
