@@ -23,7 +23,7 @@ The design is **not signed off**. The RTL, the reference model and the
 self-checking testbench are complete at full size, and both levels are placed
 on their designed floorplans. The clock tree, routing, GDS and the full
 sign-off runs of both levels are the next work. The figures below come from
-commit `COMMIT` unless a row names another run.
+commit `3d22cde` unless a row names another run.
 
 The table compares the targets of the specification with what has been
 measured so far.
