@@ -1,0 +1,216 @@
+# ============================================================================
+# 5_route.tcl  Global and detailed routing of agc_quad
+# ============================================================================
+
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $build/4_cts.odb
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# No placement estimate is made here. Its net callbacks stay armed through
+# the diode and placement edits below, and repair_design then refuses the
+# global-route parasitics (EST-0104).
+set ::clock_tree_built 1
+read_sdc constraints/agc_quad_func.sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+proc slack_line {stage} {
+    set fields {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend fields [format "%s %s WNS %.3f TNS %.2f" $corner $check $wns $tns]
+        }
+    }
+    puts "route: $stage: [join $fields {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Tracks and layers
+# ----------------------------------------------------------------------------
+
+# The kit's cells sit on a 0.48 um grid across and 0.42 um up. The platform's
+# tracks miss it, and the router then ran three times longer, so Metal1 to
+# Metal5 must carry these pitches, which the floorplan normally sets.
+set x_pitch [expr {round(0.48 * $dbu)}]
+set y_pitch [expr {round(0.42 * $dbu)}]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    set grid  [$block findTrackGrid $layer]
+    set wrong [expr {$grid eq "NULL"}]
+    if {!$wrong} {
+        lassign [$grid getGridPatternX 0] x_origin x_count x_step
+        lassign [$grid getGridPatternY 0] y_origin y_count y_step
+        set wrong [expr {$x_step != $x_pitch || $y_step != $y_pitch}]
+    }
+    if {$wrong} {
+        if {$grid ne "NULL"} {
+            odb::dbTrackGrid_destroy $grid
+        }
+        make_tracks $name -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+        puts "route: $name tracks replaced"
+    }
+}
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+# Crowding Metal2 slowed detailed routing most. These adjustments took under
+# half the time of a flat 0.2 on blocks of this size.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ----------------------------------------------------------------------------
+# Port diodes
+# ----------------------------------------------------------------------------
+
+# The abstract of this block carries no antenna values, so the top's wires on
+# an input pin count against the gate behind it unseen by check_antennas.
+# Every input net therefore gets a diode beside its first load.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [$iterm getInst]
+            break
+        }
+    }
+    if {$load eq ""} continue
+    # Numbered, not named after the port, because a bracket in an instance
+    # name is lost in the SPEF and the diode's net then goes unannotated.
+    set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
+    $diode setLocation {*}[$load getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+puts "route: $diodes port diodes"
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set congestion $reports/5_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+slack_line "global route"
+
+# Repair with the routed wires, then reroute only the nets that moved.
+# As after the tree, scan_en and test_mode are released for hold repair so
+# that the shift paths are timed, and hold repair may not spend setup slack.
+# Sign-off reads the slow corner with 12% more wire capacitance than this
+# estimate, and a first route left slew and capacitance misses that passed
+# here, so electrical repair keeps a 20% margin and setup 0.1 ns.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+
+estimate_parasitics -global_routing
+slack_line "global route repaired"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_connect
+check_placement -verbose
+
+write_db $build/5_1_grt.odb
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow \
+    -fields {slew cap fanout} -digits 3 > $reports/5_1_setup.rpt
+
+# ----------------------------------------------------------------------------
+# Gate to detailed routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing starts only without overflow and with setup within
+# 0.2 ns (under 3% of the period), since it takes most of the run and cannot
+# mend either. Setup reads pessimistic here and came out 20 to 45 ps better
+# once routed and extracted; what remains is for the ECO stage.
+set overflow [expr {[file exists $congestion] && [file size $congestion] > 0}]
+set setup    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$overflow || $setup < -0.2} {
+    puts "route: stopped before detailed routing (overflow $overflow, slow setup WNS [format %.3f $setup] ns)"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+proc route_details {} {
+    detailed_route -output_drc $::reports/5_route_drc.rpt -save_guide_updates -verbose 1
+}
+route_details
+
+# Antenna repair after routing reruns the router's first passes, 6 to 12
+# minutes a round, so it is allowed two rounds.
+check_antennas -report_file $reports/5_antenna.rpt
+for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    route_details
+    check_antennas -report_file $reports/5_antenna.rpt
+}
+set violations [drt::detailed_route_num_drvs]
+puts "route: router violations $violations, antenna nets [ant::antenna_violation_count]"
+
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_db $build/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Post-route timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+}
+slack_line "extracted"
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow \
+    -fields {slew cap fanout} -digits 3 > $reports/5_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes fast \
+    -digits 3 > $reports/5_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_electrical.rpt

@@ -1,0 +1,114 @@
+# ============================================================================
+# 6_finish.tcl  Fill, GDS, netlist and hand-off views of agc_quad
+# ============================================================================
+
+set build $::env(BUILD_DIR)
+set views $build/views
+file mkdir $views
+
+# ----------------------------------------------------------------------------
+# Hand-off views, one corner a session
+# ----------------------------------------------------------------------------
+
+# With both corners loaded, the fast view would take the slow corner's
+# clock-to-output and hide hold misses at the top, so each corner's view is
+# written in a session of its own, started with VIEW_CORNER set.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+    set key    [string toupper $corner]_LIBS
+    foreach lib $::env($key) {
+        read_liberty $lib
+    }
+    read_db $build/6_final.odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+
+    # The top drives clk_core through its own tree, and write_timing_model
+    # would count the SDC's driving cell on that port into every arc, so the
+    # clock port is left out of set_driving_cell here.
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {
+        set ports {}
+        foreach port [lindex $args end] {
+            if {[get_full_name $port] ne "clk_core"} {
+                lappend ports $port
+            }
+        }
+        sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+    }
+
+    read_spef $build/6_final.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/agc_quad_func.sdc
+    set_clock_latency -source 0 [all_clocks]
+
+    write_timing_model -library_name agc_quad_$corner -cell_name agc_quad $views/agc_quad_$corner.lib
+    if {$corner eq "slow"} {
+        write_abstract_lef -bloat_occupied_layers $views/agc_quad.lef
+    }
+    puts "views: $corner written"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+read_db $build/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only. The kit's decap cells break Metal1 spacing (M1.b).
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+write_db  $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells $fillers $build/6_final.v
+file copy -force $build/6_final.odb $build/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The DEF is streamed by KLayout's converter with the platform's layer map,
+# and every cell takes its layout from the kit's GDS through its FOREIGN name.
+set cell_gds "$::env(KIT_CELLS)/gds/sg13g2_stdcell.gds"
+set sram_gds "$::env(KIT_SRAM)/gds/$::env(WINDOW_SRAM).gds"
+set lefs     [join [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEFS)] ,]
+exec strm2gds $build/6_final.def $build/6_final.gds \
+    --lefdef-map $::env(PLATFORM_DIR)/sg13g2.map \
+    --lefdef-no-implicit-lef \
+    --lefdef-lefs $lefs \
+    --lefdef-lef-layouts $cell_gds,$sram_gds \
+    >& $build/6_stream.log
+file copy -force $build/6_final.gds $build/final.gds
+puts "finish: GDS [format %.1f [expr {[file size $build/final.gds] / 1e6}]] MB"
+
+# ----------------------------------------------------------------------------
+# Parasitics for the views
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+save_image -width 1000 \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Layers/TopMetal2 false} \
+    $build/agc_quad_final.png
+puts "finish: picture $build/agc_quad_final.png"

@@ -1,0 +1,67 @@
+# ============================================================================
+# backend.mk  Clock tree, routing and finishing targets of agc_quad
+# ============================================================================
+
+QUAD_BUILD   := build/agc_quad
+QUAD_SCRIPTS := flow/agc_quad
+QUAD_FUNC    := constraints/agc_quad_func.sdc $(sort $(wildcard constraints/agc_quad_common.sdc constraints/agc_quad_budgets.sdc))
+QUAD_RUN     := $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit
+
+# Each stage logs to its own file and prints its summary lines, which begin
+# with the stage name. Stamps hold the hashes of a stage's inputs, so a stage
+# reruns on a change of content, never on a date alone.
+define quad_stage
+	BUILD_DIR=$(QUAD_BUILD) $(QUAD_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@grep '^$(3):' $(2)
+endef
+
+.PHONY: cts-quad route-quad final-quad views-quad signoff-quad
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts-quad: $(QUAD_BUILD)/4_cts.odb
+
+$(QUAD_BUILD)/4_cts.stamp: $(QUAD_BUILD)/3_place.odb FORCE
+	$(call stamp,$(QUAD_BUILD)/3_place.odb $(QUAD_SCRIPTS)/4_cts.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
+
+$(QUAD_BUILD)/4_cts.odb: $(QUAD_BUILD)/4_cts.stamp
+	$(call quad_stage,$(QUAD_SCRIPTS)/4_cts.tcl,$(QUAD_BUILD)/4_cts.log,cts)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route-quad: $(QUAD_BUILD)/5_route.odb
+
+$(QUAD_BUILD)/5_route.stamp: $(QUAD_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(QUAD_BUILD)/4_cts.odb $(QUAD_SCRIPTS)/5_route.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
+
+$(QUAD_BUILD)/5_route.odb: $(QUAD_BUILD)/5_route.stamp
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_route.tcl,$(QUAD_BUILD)/5_route.log,route)
+
+# ----------------------------------------------------------------------------
+# Fill, GDS, netlist and views
+# ----------------------------------------------------------------------------
+
+final-quad: $(QUAD_BUILD)/final.gds views-quad
+
+$(QUAD_BUILD)/final.stamp: $(QUAD_BUILD)/5_route.odb FORCE
+	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/6_finish.tcl,$(FLOW_SETTINGS))
+
+$(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.stamp
+	QT_QPA_PLATFORM=offscreen $(call quad_stage,$(QUAD_SCRIPTS)/6_finish.tcl,$(QUAD_BUILD)/6_finish.log,finish)
+
+# Each corner's view is written in a session that has only that corner
+# loaded, because with both loaded the fast view takes the slow clock-to-output.
+views-quad: $(QUAD_BUILD)/views/agc_quad_slow.lib $(QUAD_BUILD)/views/agc_quad_fast.lib
+
+$(QUAD_BUILD)/views/agc_quad_%.stamp: $(QUAD_BUILD)/final.gds FORCE
+	$(call stamp,$(QUAD_BUILD)/final.gds $(QUAD_BUILD)/6_final.odb $(QUAD_SCRIPTS)/6_finish.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
+
+$(QUAD_BUILD)/views/agc_quad_%.lib: $(QUAD_BUILD)/views/agc_quad_%.stamp
+	VIEW_CORNER=$* $(call quad_stage,$(QUAD_SCRIPTS)/6_finish.tcl,$(QUAD_BUILD)/6_views_$*.log,views)
+
+signoff-quad: $(QUAD_BUILD)/final.gds
+	$(SIGNOFF) run signoff/agc_quad.toml -j $(NUM_THREADS) --only layout,timing --out $(QUAD_BUILD)/signoff_lt
