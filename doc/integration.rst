@@ -125,8 +125,9 @@ assumes a sg13g2_buf_2 driving every input and 20 fF on every output.
 ================
 
 The Makefile is to build every view from the repository and the installed
-tools. Table 4 lists the views. Routing, GDS and the hand-off views are not
-built yet, so none of them can be delivered at present.
+tools. Table 4 lists the views. The partition's GDS, netlist, SPEF, LEF and
+slow and fast Liberty are built by ``make final-quad``; the top level is not
+yet routed, so the block's own views cannot be delivered at present.
 
 .. list-table:: Table 4. Hand-off views
    :header-rows: 1
@@ -173,6 +174,11 @@ build/.
    * - ``abstract-quad``
      - LEF and slow, typical and fast Liberty of the placed agc_quad, for
        the top flow
+   * - ``final-quad``
+     - agc_quad through clock tree, routing and fill, with its GDS, netlist,
+       SPEF, LEF and one Liberty view per corner
+   * - ``signoff-quad``
+     - The sign-off layout and timing groups on the routed agc_quad
    * - ``place-top``
      - ajka_agc through floorplan, macro and pin placement, power grid and
        placement

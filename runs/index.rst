@@ -68,3 +68,21 @@ stage does not produce.
      - not tried
      - -
      - 203,650 (synthesis)
+   * - R05
+     - agc_quad
+     - routed (earlier floorplan)
+     - -0.121 (extracted)
+     - -0.12
+     - -0.004 (fast)
+     - 0
+     - 0 (router)
+     - -
+   * - R06
+     - agc_quad
+     - routed, GDS, whole sign-off
+     - +0.035
+     - 0
+     - -0.040 (fast)
+     - 0
+     - 4 (M1.e, KLayout deck)
+     - 497,980

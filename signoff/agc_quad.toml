@@ -70,6 +70,15 @@ name      = ["cap_raw*"]
 output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_gain[12]", "cfg_gain[13]", "cfg_gain[14]", "cfg_gain[15]", "cfg_gain[40]", "cfg_gain[41]", "cfg_gain[42]", "cfg_gain[43]", "cfg_gain[68]", "cfg_gain[69]", "cfg_gain[70]", "cfg_gain[71]", "cfg_gain[96]", "cfg_gain[97]", "cfg_gain[98]", "cfg_gain[99]", "cfg_level[15]", "cfg_level[46]", "cfg_level[77]", "cfg_level[108]", "cfg_ta[24]", "cfg_ta[25]", "cfg_ta[26]", "cfg_ta[27]", "cfg_ta[28]", "cfg_ta[29]", "cfg_ta[30]", "cfg_ta[31]", "cfg_ta[56]", "cfg_ta[57]", "cfg_ta[58]", "cfg_ta[59]", "cfg_ta[60]", "cfg_ta[61]", "cfg_ta[62]", "cfg_ta[63]", "cfg_ta[88]", "cfg_ta[89]", "cfg_ta[90]", "cfg_ta[91]", "cfg_ta[92]", "cfg_ta[93]", "cfg_ta[94]", "cfg_ta[95]", "cfg_ta[120]", "cfg_ta[121]", "cfg_ta[122]", "cfg_ta[123]", "cfg_ta[124]", "cfg_ta[125]", "cfg_ta[126]", "cfg_ta[127]"]
+reason = "reserved bits of TRK_GAIN, TRK_LEVEL and TRK_TA: the settings buses carry each register whole and no track uses them"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -86,12 +86,15 @@ foreach bterm [$block getBTerms] {
     }
     if {!$bare} continue
 
-    set buffered [odb::dbNet_create $block "${name}_buffered"]
+    # Bracket-free names, because a bus bit's bracket inside a longer name is
+    # escaped differently in the netlist and the SPEF.
+    set plain    [string map {[ _ ] {}} $name]
+    set buffered [odb::dbNet_create $block "${plain}_buffered"]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $buffered
     }
-    set buffer [odb::dbInst_create $block $port_buffer_master "${name}_port_buffer"]
+    set buffer [odb::dbInst_create $block $port_buffer_master "${plain}_port_buffer"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
     set box [$bterm getBBox]

@@ -57,6 +57,8 @@ $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.stamp
 # loaded, because with both loaded the fast view takes the slow clock-to-output.
 views-quad: $(QUAD_BUILD)/views/agc_quad_slow.lib $(QUAD_BUILD)/views/agc_quad_fast.lib
 
+.PRECIOUS: $(QUAD_BUILD)/views/agc_quad_%.stamp
+
 $(QUAD_BUILD)/views/agc_quad_%.stamp: $(QUAD_BUILD)/final.gds FORCE
 	$(call stamp,$(QUAD_BUILD)/final.gds $(QUAD_BUILD)/6_final.odb $(QUAD_SCRIPTS)/6_finish.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
 

@@ -21,8 +21,10 @@ and the review record in `doc/design_review.rst`.
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking testbench are complete at full size, and both levels are placed
-on their designed floorplans. The clock tree, routing, GDS and the full
-sign-off runs of both levels are the next work. The figures below come from
+on their designed floorplans. The partition has a clock tree, routing, GDS and
+per-corner views from its own flow, and its first whole sign-off run fails on
+four checks (DRC, hold, clock slew, electrical) that `signoff/pending` lists.
+The top level is placed but not yet routed. The figures below come from
 commit `3d22cde` unless a row names another run.
 
 The table compares the targets of the specification with what has been
@@ -42,12 +44,16 @@ measured so far.
 | agc_quad placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.084 ns | `runs/r04_floorplan_aspect.rst` |
 | ajka_agc placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.054 ns | `runs/r04_floorplan_aspect.rst` |
 | Die outline | about 3:1 | 4,746 x 1,584 um (3.0:1) | `runs/r04_floorplan_aspect.rst` |
-| Partition utilization | 52 +/- 2% at final placement | 49.3% before the clock tree | `runs/r04_floorplan_aspect.rst` |
+| Partition utilization | 52 +/- 2% at final placement | 52.8% (routed) | `runs/r06_quad_signoff.rst` |
 | Partition local density | no region above 60% | peak bin 75% (open) | `runs/r04_floorplan_aspect.rst` |
-| Setup and hold, every mode and corner | met, 5% OCV, extracted | not yet run | |
-| Core skew across the hierarchy | at most 0.7 ns | not yet measured | |
-| Static IR drop at 1.25 x virus power | 2% total (0.96% partition, 0.64% top at virus power) | not yet run | |
-| DRC and LVS | clean | not yet run | |
+| agc_quad setup / hold, every mode and corner, extracted | met | +0.035 ns / -0.040 ns (fast, 2 endpoints) | `runs/r06_quad_signoff.rst` |
+| ajka_agc setup and hold, extracted | met | not yet routed | |
+| Core skew across the hierarchy | at most 0.7 ns | not yet measured; inside agc_quad 0.389 ns spread against its 0.3 ns share | `runs/r06_quad_signoff.rst` |
+| agc_quad static IR drop at virus power | at most 0.96% | 0.23% (2.76 mV) at 73.5 mW | `runs/r06_quad_signoff.rst` |
+| ajka_agc static IR drop at virus power | at most 0.64% | not yet run | |
+| agc_quad clock-pin slew at typical | at most 150 ps | 349 ps (56 pins, open) | `runs/r06_quad_signoff.rst` |
+| agc_quad DRC / LVS | clean | 4 M1.e markers (open) / clean | `runs/r06_quad_signoff.rst` |
+| agc_quad sign-off | SIGNOFF PASS | FAIL: 25 checks pass; drc, slack, clocks, electrical fail | `runs/r06_quad_signoff.rst` |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
 
@@ -81,6 +87,8 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make synth-quad`, `make synth-top` | netlists in `build/synth/` |
 | `make place-quad` | floorplan, grid, scan and placement of agc_quad in `build/agc_quad/` |
 | `make abstract-quad` | LEF and per-corner Liberty of the placed partition |
+| `make final-quad` | clock tree, routing, GDS, netlist and per-corner views of agc_quad |
+| `make signoff-quad` | sign-off layout and timing groups of the routed partition |
 | `make place-top` | floorplan, grid and placement of ajka_agc in `build/ajka_agc/` |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
