@@ -25,7 +25,7 @@ on their designed floorplans. The partition has a clock tree, routing, GDS and
 per-corner views from its own flow, and its first whole sign-off run fails on
 four checks (DRC, hold, clock slew, electrical) that `signoff/pending` lists.
 The top level is placed but not yet routed. The figures below come from
-commit `3d22cde` unless a row names another run.
+commit `9f3d0c4` unless a row names another run.
 
 The table compares the targets of the specification with what has been
 measured so far.
