@@ -40,6 +40,15 @@ set_max_delay 7.27 -ignore_clock_latency -to $scan_out_ports
 set_false_path -hold -from $scan_in_ports
 set_false_path -hold -to $scan_out_ports
 
+# A lockup latch passes chain data from one clock to the next and drives
+# only an SCD pin or a partition's scan_in pin, both deselected while scan_en
+# is low. The Liberty's SCD checks carry no scan_en condition, so at speed
+# these paths would be timed between unrelated clocks. Shift mode times them.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_false_path -from $lockup_latches
+}
+
 # ----------------------------------------------------------------------------
 # clk_cfg interface
 # ----------------------------------------------------------------------------

@@ -32,6 +32,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 create_clock -name clk_core -period 7.27 [get_ports clk_core]
 set_clock_latency -source 0 [get_clocks clk_core]
 
+# A view taken after the partition's own clock tree carries the tree's
+# insertion delay, which the top's tree is balanced against.
+if {$::env(QUAD_CLOCK) eq "propagated"} {
+    set_propagated_clock [get_clocks clk_core]
+}
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -53,7 +53,7 @@ $(TOP_BUILD)/stamps/abstract.sum: $(TOP_INPUTS_abstract) top-force
 # slow corner's clock-to-output.
 $(QUAD_ABSTRACT)/agc_quad_%.lib: $(TOP_BUILD)/stamps/abstract.sum
 	@mkdir -p $(TOP_BUILD)/logs
-	CORNER=$* CORNER_LIBS="$(QUAD_LIBS_$*)" QUAD_ODB=$(QUAD_PLACED) ABSTRACT_DIR=$(QUAD_ABSTRACT) \
+	CORNER=$* CORNER_LIBS="$(QUAD_LIBS_$*)" QUAD_ODB=$(QUAD_PLACED) ABSTRACT_DIR=$(QUAD_ABSTRACT) QUAD_CLOCK=ideal \
 	$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) $(TOP_SCRIPTS)/abstract.tcl \
 	    > $(TOP_BUILD)/logs/abstract_$*.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/abstract_$*.log; exit 1; }
@@ -112,3 +112,84 @@ $(TOP_BUILD)/ajka_agc_place.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/picture
 floorplan-top: $(TOP_BUILD)/2_4_pins.odb
 
 place-top: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/ajka_agc_place.png
+
+# ----------------------------------------------------------------------------
+# Partition views after its clock tree
+# ----------------------------------------------------------------------------
+
+# The top's tree is balanced against the partition's own insertion delay,
+# which only a view taken after the partition's tree carries. The placement
+# view also shows the untreed clock net as a 3.3 pF pin.
+QUAD_TREE_ODB ?= build/agc_quad/4_cts.odb
+QUAD_TREE_DIR := $(TOP_BUILD)/quad_tree
+
+export QUAD_TREE_SLOW_LIB = $(QUAD_TREE_DIR)/agc_quad_slow.lib
+export QUAD_TREE_FAST_LIB = $(QUAD_TREE_DIR)/agc_quad_fast.lib
+
+TOP_INPUTS_tree_views := $(QUAD_TREE_ODB) $(TOP_SCRIPTS)/abstract.tcl
+
+$(TOP_BUILD)/stamps/tree_views.sum: $(TOP_INPUTS_tree_views) top-force
+	$(call top_stamp,$(TOP_INPUTS_tree_views))
+
+$(QUAD_TREE_DIR)/agc_quad_%.lib: $(TOP_BUILD)/stamps/tree_views.sum
+	@mkdir -p $(TOP_BUILD)/logs
+	CORNER=$* CORNER_LIBS="$(QUAD_LIBS_$*)" QUAD_ODB=$(QUAD_TREE_ODB) ABSTRACT_DIR=$(QUAD_TREE_DIR) QUAD_CLOCK=propagated \
+	$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) $(TOP_SCRIPTS)/abstract.tcl \
+	    > $(TOP_BUILD)/logs/tree_view_$*.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/tree_view_$*.log; exit 1; }
+
+TOP_TREE_VIEWS := $(QUAD_TREE_SLOW_LIB) $(QUAD_TREE_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+TOP_CONSTRAINTS := constraints/ajka_agc_func.sdc constraints/ajka_agc_common.sdc \
+                   constraints/ajka_agc_budgets.sdc
+
+TOP_INPUTS_congestion := $(TOP_LOAD) $(TOP_SCRIPTS)/5_route.tcl $(TOP_BUILD)/3_place.odb \
+                         $(TOP_TREE_VIEWS) $(TOP_CONSTRAINTS)
+TOP_INPUTS_cts        := $(TOP_LOAD) $(TOP_SCRIPTS)/4_cts.tcl $(TOP_BUILD)/3_place.odb \
+                         $(TOP_TREE_VIEWS) $(TOP_CONSTRAINTS)
+TOP_INPUTS_route      := $(TOP_LOAD) $(TOP_SCRIPTS)/5_route.tcl $(TOP_BUILD)/4_cts.odb \
+                         $(TOP_TREE_VIEWS) $(TOP_CONSTRAINTS)
+
+$(foreach stage,congestion cts route,$(eval \
+$(TOP_BUILD)/stamps/$(stage).sum: $(TOP_INPUTS_$(stage)) top-force ; $$(call top_stamp,$(TOP_INPUTS_$(stage)))))
+
+# Global route of the placement alone, for its congestion report
+$(TOP_BUILD)/3_congestion.odb: export ROUTE_FROM = 3_place.odb
+$(TOP_BUILD)/3_congestion.odb: $(TOP_BUILD)/stamps/congestion.sum
+	$(call top_openroad,5_route.tcl,3_congestion)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts.sum
+	$(call top_openroad,4_cts.tcl,4_cts)
+
+$(TOP_BUILD)/5_1_grt.odb: export ROUTE_FROM = 4_cts.odb
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/route.sum
+	$(call top_openroad,5_route.tcl,5_route)
+
+# The placement with the gcells that overflow in its global route
+$(TOP_BUILD)/ajka_agc_congestion.png: $(TOP_BUILD)/3_congestion.odb $(TOP_SCRIPTS)/picture.py
+	PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
+	PICTURE_CONGESTION=$(TOP_BUILD)/reports/3_congestion.rpt \
+	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)" \
+	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/picture.py
+
+.PHONY: congestion-top cts-top route-top
+congestion-top: $(TOP_BUILD)/3_congestion.odb $(TOP_BUILD)/ajka_agc_congestion.png
+cts-top: $(TOP_BUILD)/4_cts.odb
+route-top: $(TOP_BUILD)/5_1_grt.odb
+
+# Detailed routing, tried only once global routing has no overflow
+TOP_INPUTS_detail := $(TOP_LOAD) $(TOP_SCRIPTS)/6_detail.tcl $(TOP_BUILD)/5_1_grt.odb \
+                     $(TOP_TREE_VIEWS) $(TOP_CONSTRAINTS)
+
+$(TOP_BUILD)/stamps/detail.sum: $(TOP_INPUTS_detail) top-force
+	$(call top_stamp,$(TOP_INPUTS_detail))
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail.sum
+	$(call top_openroad,6_detail.tcl,6_detail)
+
+.PHONY: detail-top
+detail-top: $(TOP_BUILD)/6_route.odb

@@ -20,12 +20,17 @@ set row_height  3.78
 set quad_width  [um [$quad getWidth]]
 set quad_height [um [$quad getHeight]]
 
+# The strip carries every east-west wire of the top, because the partitions
+# leave it no horizontal layer. At 315 um, global routing still overflowed
+# where the capture logic meets the SRAMs' pins, below the 119 um that the
+# SRAMs take at the north edge.
+set strip_height  355.0
 set west_margin   [expr {ceil(80.0 / $site_width) * $site_width}]
 set quad_pitch    [expr {floor(($quad_width + 30.0) / $site_width) * $site_width}]
 set channel       [expr {$quad_pitch - $quad_width}]
 set south_margin  [expr {ceil(15.0 / $row_height) * $row_height}]
 set die_width     [expr {ceil((2 * $west_margin + 3 * $quad_pitch + $quad_width) / $site_width) * $site_width}]
-set die_height    [expr {ceil(($south_margin + $quad_height + 315.0) / $row_height) * $row_height}]
+set die_height    [expr {ceil(($south_margin + $quad_height + $strip_height) / $row_height) * $row_height}]
 set east_margin   [expr {$die_width - $west_margin - 3 * $quad_pitch - $quad_width}]
 set north_strip   [expr {$die_height - $south_margin - $quad_height}]
 
@@ -59,5 +64,44 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# The TAP's state and instruction registers and the reset synchronizers
+# control test and stay plain flops. scan_replace skips dont_touch cells.
+# It must run before the grid is built, because it fails on a database that
+# has one.
+set unscanned {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dfrbpq_1"} continue
+    if {[regexp {^u_jtag_tap/(state|instruction|ir_shift)\\?\[|^u_reset_[a-z]+/} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend unscanned $inst
+    }
+}
+
+scan_replace
+
+foreach inst $unscanned {
+    $inst setDoNotTouch 0
+}
+
+set scan_count 0
+set plain_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq $::env(SCAN_FLOP)} {
+        incr scan_count
+    } elseif {[string match sg13g2_df* $master_name]} {
+        incr plain_count
+    }
+}
+puts "floorplan: scan flops          [format %9d $scan_count]"
+puts "floorplan: flops left out      [format %9d $plain_count]"
+if {$plain_count != [llength $unscanned]} {
+    error "floorplan: $plain_count plain flops remain, [llength $unscanned] were meant to"
+}
 
 write_db $build_dir/2_1_floorplan.odb

@@ -22,8 +22,20 @@ if {$start eq "netlist"} {
     read_lef $::env(QUAD_LEF)
 }
 
-foreach lib [concat $::env(SLOW_LIBS) $::env(QUAD_SLOW_LIB)] {
-    read_liberty $lib
+# From the clock tree on, both corners are timed, with the partition's views
+# taken after its own clock tree.
+if {[info exists corners]} {
+    define_corners slow fast
+    foreach lib [concat $::env(SLOW_LIBS) $::env(QUAD_TREE_SLOW_LIB)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(QUAD_TREE_FAST_LIB)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(QUAD_SLOW_LIB)] {
+        read_liberty $lib
+    }
 }
 
 if {$start eq "netlist"} {

@@ -39,11 +39,16 @@ foreach quad $quads {
 # Capture SRAMs
 # ----------------------------------------------------------------------------
 
-# Both macros stand against the top of the core, one row below the north
-# edge, at R0, where their pins face south to the capture logic. The gap
-# between them is the corridor for the clock and reset pins at the middle of
-# the north edge. place_macro may move each by a fraction of a track to put
-# its pins on the routing grid.
+# Both macros stand against the top of the core at its west end, at R0,
+# with their pins facing south to the capture logic. The register file at
+# the east end collects all readback, so the nets crossing the strip grow
+# from about 330 above u_quad0 to 950 above u_quad3, and the east half has
+# no height to spare for the 119 um in which a macro blocks Metal1 to
+# Metal4. The first stands above the west edge of u_quad0 and not against
+# the core's edge, because the north VDD landing at W/6 cuts the outer
+# TopMetal2 VSS strap, and only the west margin's TopMetal1 pair then joins
+# the macro's VSS grid to the rest. place_macro may move each by a fraction
+# of a track to put its pins on the routing grid.
 set srams [instances_of $::env(CAPTURE_SRAM)]
 if {[llength $srams] != 2} {
     error "macros: expected 2 capture SRAMs, found [llength $srams]"
@@ -53,7 +58,7 @@ set sram_width  [um [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
 set sram_gap    40.32
 set sram_y      [expr {[um [[$block getCoreArea] yMax]] - $sram_height}]
-set x [snap [expr {$die_width / 2.0 - $sram_gap / 2.0 - $sram_width}] $site_width]
+set x [um [[[lindex $quads 0] getBBox] xMin]]
 foreach sram $srams {
     place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0
     puts "macros: [$sram getName] at [format %8.2f [um [[$sram getBBox] xMin]]] [format %8.2f $sram_y]"
@@ -66,13 +71,21 @@ foreach sram $srams {
 
 cut_rows -halo_width_x 2 -halo_width_y 2
 
-# Cells stay 10 um clear of the SRAMs' pin edge and sides, so that the
-# router reaches every pin along the south edge.
-set sram_halo 10.0
+# Cells stay 20 um clear of the SRAMs' pin edge and sides, so that the
+# router reaches each of the 346 signal pins along its south edge.
+set sram_halo 20.0
 foreach sram $srams {
     set box [$sram getBBox]
-    create_blockage -region [list [expr {[um [$box xMin]] - $sram_halo}] [expr {[um [$box yMin]] - $sram_halo}] \
+    create_blockage -region [list [expr {max(0.0, [um [$box xMin]] - $sram_halo)}] [expr {[um [$box yMin]] - $sram_halo}] \
                                   [expr {[um [$box xMax]] + $sram_halo}] $die_height]
+}
+
+# The channels between the partitions stay free of cells. A cell placed
+# there at the height of the row can only be wired through the channel's own
+# 30 um, and global routing overflowed at the top of the first one.
+foreach left [lrange $quads 0 end-1] right [lrange $quads 1 end] {
+    create_blockage -region [list [um [[$left getBBox] xMax]] [um [[$left getBBox] yMin]] \
+                                  [um [[$right getBBox] xMin]] [um [[$left getBBox] yMax]]]
 }
 
 # The partition's view is taken before its own routing, so it shows free

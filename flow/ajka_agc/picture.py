@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 
 import pya
 
@@ -47,13 +48,27 @@ for instance in top.each_inst():
     elif box.width() * placed.dbu > 50 and box.height() * placed.dbu > 50:
         canvas.shapes(macro_layer).insert(box)
 
+# Gcells that overflow in a global route's congestion report, if one is
+# given, are drawn over the floorplan.
+congestion_layer = drawing.layer(4, 0)
+congestion_report = os.environ.get("PICTURE_CONGESTION", "")
+if congestion_report:
+    box_pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(congestion_report) as report:
+        for line in report:
+            found = box_pattern.search(line)
+            if found:
+                x0, y0, x1, y1 = (round(float(value) / placed.dbu) for value in found.groups())
+                canvas.shapes(congestion_layer).insert(pya.Box(x0, y0, x1, y1))
+
 view = pya.LayoutView()
 index = view.show_layout(drawing, False)
 view.set_config("background-color", "#ffffff")
 view.clear_layers()
 for layer, fill, frame, pattern in ((die_layer, 0xffffff, 0x000000, 1),
                                     (macro_layer, 0xc8d4e0, 0x304050, 0),
-                                    (cell_layer, 0xc03020, 0xc03020, 0)):
+                                    (cell_layer, 0xc03020, 0xc03020, 0),
+                                    (congestion_layer, 0x2050ff, 0x2050ff, 0)):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{drawing.get_info(layer).layer}/0@{index + 1}"
     properties.fill_color = fill

@@ -91,9 +91,10 @@ proc quad_pin {quad pin_name axis} {
 # North edge over the capture SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAMs fill the north edge above parts of u_quad1 and u_quad2, and block
-# Metal1 to Metal4. Pins above them go on TopMetal1 and run south over the
-# macros, between the TopMetal1 straps of the SRAMs' own grid.
+# The SRAMs fill the west end of the north edge, over u_quad0 and part of
+# u_quad1, and block Metal1 to Metal4. Pins above them go on TopMetal1 and
+# run south over the macros, between the TopMetal1 straps of the SRAMs' own
+# grid.
 set sram_spans {}
 foreach sram $srams {
     set box [$sram getBBox]
@@ -173,8 +174,7 @@ place_port pt_out_valid east Metal3 [quad_pin $last_quad  pt_east_valid y]
 # Clocks, resets and test controls, middle of the north edge
 # ----------------------------------------------------------------------------
 
-# These enter through the corridor between the two capture SRAMs, above the
-# reset synchronizers and the clock root.
+# These enter above the reset synchronizers and the clock root.
 set middle [expr {$die_width / 2}]
 foreach name {clk_core clk_cfg rst_core_n rst_cfg_n scan_en test_mode} {
     place_port $name north Metal2 $middle

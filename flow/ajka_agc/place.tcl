@@ -165,6 +165,257 @@ foreach region $regions {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chain k runs from scan_in[k] through the top's own segment k into
+# u_quad0/scan_in[k]. The flops are listed by clock: clk_cfg west to east,
+# then the TAP at the east end, and clk_core east to west, and each of the 8
+# equal slices of the list is one segment. The TAP's falling-edge TDO flop
+# follows its rising-edge flops without a latch, as the same clock, and so
+# loads the value of the flop before it.
+set flop_clock [dict create]
+set groups {}
+foreach {clock edge direction} {clk_cfg rise east jtag_tck rise east jtag_tck fall east clk_core rise west} {
+    set members {}
+    foreach cell [all_registers -${edge}_clock $clock -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP) || [dict exists $flop_clock $inst]} continue
+        dict set flop_clock $inst "$clock $edge"
+        lassign [$inst getLocation] x y
+        set column [expr {int($x / [dbu 40.0])}]
+        set along  [expr {$direction eq "east" ? $column : -$column}]
+        set across [expr {$column % 2 ? -$y : $y}]
+        lappend members [list $along $across $inst]
+    }
+    lappend groups {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $members]] {lindex $entry 2}]
+}
+
+set scan_total 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SCAN_FLOP)} {
+        incr scan_total
+    }
+}
+if {[llength $groups] != $scan_total} {
+    error "place: [llength $groups] of $scan_total scan flops have a known clock"
+}
+
+# The first stage of each synchronizer goes right before its second stage,
+# so that its output reaches only that flop, in function and in shift.
+set order [lsearch -all -inline -not -regexp [lmap inst $groups {$inst getName}] {/u_sync1$}]
+foreach inst $groups {
+    set name [$inst getName]
+    if {![regexp {^(.*)/u_sync1$} $name -> prefix]} continue
+    set second [lsearch -exact $order $prefix/u_sync2]
+    if {$second < 0} {
+        error "place: $name has no second stage in the chains"
+    }
+    set order [linsert $order $second $name]
+}
+
+# A slice never ends on a first stage, since that flop would then feed the
+# next partition as well.
+set chains $::env(SCAN_CHAINS)
+set length [expr {int(ceil(double([llength $order]) / $chains))}]
+set cuts {0}
+for {set chain 1} {$chain < $chains} {incr chain} {
+    set cut [expr {$chain * $length}]
+    if {[string match */u_sync1 [lindex $order [expr {$cut - 1}]]]} {
+        incr cut
+    }
+    lappend cuts $cut
+}
+lappend cuts [llength $order]
+
+# A latch between two clocks is transparent while the launching clock is
+# low, so it holds the bit across the next rising edge of either clock. After
+# the falling-edge TDO flop it takes TCK itself, ahead of the flop's
+# inverter. The latch stands beside its load: electrical repair left the
+# long wires from latch outputs unbuffered, but repairs those from flops.
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master   [[ord::get_db] findMaster sg13g2_tiehi]
+set latch_count  0
+proc lockup_latch {flop data_net data_from clock_edge location} {
+    global block latch_master tie_master latch_count
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$clock_edge eq "fall"} {
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inverter [$iterm getInst]
+            }
+        }
+        if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+            error "place: [$flop getName] is not clocked through an inverter"
+        }
+        set clock_net [[$inverter findITerm A] getNet]
+    }
+    lassign $location x y
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latch_count"]
+    set tie   [odb::dbInst_create $block $tie_master "scan_lockup_tie_$latch_count"]
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set tie_net [odb::dbNet_create $block "scan_lockup_high_$latch_count"]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect [scan_link $data_net $data_from $location]
+    [$latch findITerm GATE_N] connect $clock_net
+    set output [odb::dbNet_create $block "scan_lockup_net_$latch_count"]
+    [$latch findITerm Q] connect $output
+    incr latch_count
+    return $output
+}
+
+# A link between a flop in a margin below the strip and anything in the
+# strip would run straight across a partition, where the top has no
+# horizontal layer, and repair would put its repeaters in the channels. Such
+# a link turns at a buffer at the top of its margin instead. A partition pin
+# on the strip's edge counts as in the strip.
+set strip_bottom [expr {[[[lindex $quads 0] getBBox] yMax] - [dbu 1.0]}]
+set turn_y       [dbu [expr {[um [[[lindex $quads 0] getBBox] yMax]] + 2 * $row_height}]]
+set waypoint_master [[ord::get_db] findMaster sg13g2_buf_4]
+set waypoint_count 0
+
+proc crosses_partition {from to} {
+    global quads
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set keep [dbu 2.0]
+    for {set step 1} {$step < 64} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / 64.0}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / 64.0}]
+        foreach quad $quads {
+            set box [$quad getBBox]
+            if {$x > [$box xMin] + $keep && $x < [$box xMax] - $keep &&
+                $y > [$box yMin] + $keep && $y < [$box yMax] - $keep} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Returns the net that the sink at "to" takes, with a turning buffer above
+# each end that lies below the strip. Electrical repair left the wires
+# driven by these buffers unbuffered, so repeaters follow each turn at
+# 500 um spacing.
+proc scan_link {net from to} {
+    global block strip_bottom turn_y waypoint_master waypoint_count
+    if {![crosses_partition $from $to]} {
+        return $net
+    }
+    set points {}
+    foreach end [list $from $to] {
+        lassign $end x y
+        if {$y < $strip_bottom} {
+            lappend points [list $x $turn_y]
+        }
+    }
+    lappend points $to
+    set spacing [dbu 500.0]
+    set place_at [lindex $points 0]
+    foreach next [lrange $points 1 end] {
+        lassign $place_at x0 y0
+        lassign $next x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {int(ceil(double($length) / $spacing))}]
+        for {set step 0} {$step < $count} {incr step} {
+            set x [expr {round($x0 + ($x1 - $x0) * double($step) / $count)}]
+            set y [expr {round($y0 + ($y1 - $y0) * double($step) / $count)}]
+            set buffer [odb::dbInst_create $block $waypoint_master "scan_turn_$waypoint_count"]
+            $buffer setLocation $x [expr {max($y, $turn_y)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block "scan_turn_net_$waypoint_count"]
+            [$buffer findITerm X] connect $net
+            incr waypoint_count
+        }
+        set place_at $next
+    }
+    return $net
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set quad_first  [lindex $quads 0]
+set handle [open $build_dir/scan_chains.txt w]
+puts $handle "# chain  position  cell  clock"
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set names [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set quad_pin [$quad_first findITerm "scan_in\[$chain\]"]
+    if {[$quad_pin getNet] ne $port_net} {
+        error "place: scan_in\[$chain\] does not reach [$quad_first getName]"
+    }
+    $quad_pin disconnect
+
+    set previous $port_net
+    set previous_at [pin_location [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]]
+    set previous_clock ""
+    set previous_flop ""
+    set changes {}
+    set position 0
+    foreach name $names {
+        set flop  [$block findInst $name]
+        set clock [dict get $flop_clock $flop]
+        if {$previous_clock ne "" && [lindex $clock 0] ne [lindex $previous_clock 0]} {
+            set previous [lockup_latch $previous_flop $previous $previous_at [lindex $previous_clock 1] [$flop getLocation]]
+            set previous_at [$flop getLocation]
+            lappend changes "[lindex $previous_clock 0] to [lindex $clock 0]"
+            puts $handle [format "%5d  %8d  scan_lockup_%d  %s" $chain $position [expr {$latch_count - 1}] [lindex $previous_clock 0]]
+            incr position
+        }
+        foreach pin {SCD SCE} {
+            if {[[$flop findITerm $pin] getNet] ne "NULL"} {
+                [$flop findITerm $pin] disconnect
+            }
+        }
+        [$flop findITerm SCE] connect $scan_enable
+        [$flop findITerm SCD] connect [scan_link $previous $previous_at [$flop getLocation]]
+        set output [$flop findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "${name}_scan"]
+        }
+        set previous [$output getNet]
+        set previous_at [$flop getLocation]
+        puts $handle [format "%5d  %8d  %s  %s" $chain $position $name [join $clock { }]]
+        incr position
+        set previous_clock $clock
+        set previous_flop  $flop
+    }
+
+    # The partitions' chains are clocked by clk_core.
+    if {$previous_clock ne "clk_core rise"} {
+        set pin_box [$quad_pin getBBox]
+        set location [list [$pin_box xMin] [expr {[$pin_box yMax] + [dbu $row_height]}]]
+        set previous [lockup_latch $previous_flop $previous $previous_at [lindex $previous_clock 1] $location]
+        set previous_at $location
+        lappend changes "[lindex $previous_clock 0] to clk_core"
+        puts $handle [format "%5d  %8d  scan_lockup_%d  %s" $chain $position [expr {$latch_count - 1}] [lindex $previous_clock 0]]
+    }
+    $quad_pin connect [scan_link $previous $previous_at [pin_location $quad_pin]]
+    set summary "[llength $names] flops at the top, [llength $changes] clock changes"
+    if {[llength $changes]} {
+        append summary " ([join $changes {, }])"
+    }
+    puts "place: scan chain $chain: $summary, last [lindex $names end]"
+}
+close $handle
+puts "place: [llength $order] scan flops in $chains chains, $latch_count lockup latches, $waypoint_count turning buffers"
+global_connect
+
+# The constraints are read again, so that those of the lockup latches apply.
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,402 @@
+# ============================================================================
+# 4_cts.tcl  Clock trees and post-tree repair of ajka_agc
+# ============================================================================
+
+set start   3_place.odb
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc $::env(TOP_SDC)
+
+set block [ord::get_db_block]
+set quads [instances_of agc_quad]
+set srams [instances_of $::env(CAPTURE_SRAM)]
+set die_width [um [[$block getDieArea] xMax]]
+
+proc slack_line {stage} {
+    set fields {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend fields [format "%s %s WNS %.3f TNS %.2f" $corner $check $wns $tns]
+        }
+    }
+    puts "cts: $stage: [join $fields {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Root buffers
+# ----------------------------------------------------------------------------
+
+# Each clock port drives one buffer in the strip, so that the trees start
+# there rather than at the end of a long unbuffered wire. clk_core and
+# clk_cfg share the middle of the strip, because their paths are timed as
+# synchronous. jtag_tck starts at the east end beside the TAP.
+set strip_bottom [um [[[lindex $quads 0] getBBox] yMax]]
+set strip_middle [expr {($strip_bottom + [um [[$block getCoreArea] yMax]]) / 2}]
+foreach {port x} [list clk_core [expr {$die_width / 2 - 10.0}] \
+                       clk_cfg  [expr {$die_width / 2 + 10.0}] \
+                       jtag_tck [expr {$die_width - 120.0}]] {
+    set port_net [[$block findBTerm $port] getNet]
+    set root_net [odb::dbNet_create $block ${port}_root]
+    $root_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${port}_root_buffer]
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $root_net
+    $root setLocation [dbu [snap $x 0.48]] [dbu [snap $strip_middle 3.78]]
+    $root setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Partition branch
+# ----------------------------------------------------------------------------
+
+# The partitions' registers are clocked about 2.3 ns (slow) after their
+# pins, so the four pins hang on a branch of their own from the root, and
+# the top's registers are delayed to meet them further down.
+set quad_net [odb::dbNet_create $block clk_core_quads]
+$quad_net setSigType CLOCK
+set quad_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_quad_driver]
+set core_root [$block findNet clk_core_root]
+foreach quad $quads {
+    set pin [$quad findITerm clk_core]
+    $pin disconnect
+    $pin connect $quad_net
+}
+[$quad_driver findITerm A] connect $core_root
+[$quad_driver findITerm X] connect $quad_net
+$quad_driver setLocation {*}[[$block findInst clk_core_root_buffer] getLocation]
+$quad_driver setPlacementStatus PLACED
+global_connect
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Liberty limits every net to a fanout of 8, clock nets too, which binds the
+# leaf clusters.
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_8 \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 200 \
+    -repair_clock_nets
+
+# The tree builder left the first buffer of each pass-through stage's gated
+# tree driving 32 buffers, over the fanout limit. Its loads are split into
+# groups of 8 by position, each behind a buffer of its own.
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 9} {
+        lappend wide_nets $net
+    }
+}
+set split 0
+foreach net $wide_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lmap entry [lrange $loads $first [expr {$first + 7}]] {lindex $entry 1}]
+        set pins  [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]] / [llength $group]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]] / [llength $group]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [um $centre_x] [um $centre_y]] \
+            -buffer_name clock_split_$split -net_name clock_split_net_$split
+        incr split
+    }
+}
+puts "cts: $split buffers split clock nets over a fanout of 8"
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_connect
+write_db $build_dir/4_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Constraints with the built trees
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+slack_line "after tree"
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# The partition's own insertion delay at one corner: the late rising arc
+# of max_clock_tree_path on clk_core in its view
+proc quad_insertion {corner} {
+    set handle [open $::env(QUAD_TREE_[string toupper $corner]_LIB)]
+    set text [read $handle]
+    close $handle
+    if {![regexp {pin\("?clk_core"?\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+        error "cts: no clock tree arc on clk_core in the $corner view of agc_quad"
+    }
+    return [expr {$value * 1e-9}]
+}
+
+# Arrival of every clk_core sink at one corner, as a dict of group to times:
+# the top's registers and latches, the capture SRAMs' clock pins, and the
+# partitions' registers (clock pin plus the view's insertion delay).
+proc core_arrivals {corner} {
+    global quads srams
+    set groups [dict create]
+    set registers [dict get [::clock_arrival::latencies] clk_core]
+    dict for {pin corners} $registers {
+        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+        dict lappend groups top [dict get $corners $corner]
+    }
+    foreach sram $srams {
+        foreach name {A_CLK A_BIST_CLK} {
+            set pin [get_pins -quiet "[$sram getName]/$name"]
+            if {![llength $pin]} continue
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {[dict exists $found clk_core $corner]} {
+                dict lappend groups sram [dict get $found clk_core $corner]
+            }
+        }
+    }
+    set insertion [quad_insertion $corner]
+    foreach quad $quads {
+        set pin [get_pins "[$quad getName]/clk_core"]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict lappend groups pin [dict get $found clk_core $corner]
+        dict lappend groups quad [expr {[dict get $found clk_core $corner] + $insertion}]
+    }
+    return $groups
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc arrival_lines {stage} {
+    foreach corner {slow fast} {
+        set fields {}
+        dict for {group times} [core_arrivals $corner] {
+            lappend fields [format "%s %d pins %.3f to %.3f ns (mean %.3f)" $group [llength $times] \
+                [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}] \
+                [expr {[mean $times] * 1e9}]]
+        }
+        puts "cts: $stage: clk_core $corner: [join $fields {, }]"
+    }
+}
+arrival_lines "after tree"
+
+# ----------------------------------------------------------------------------
+# Balance with the partitions
+# ----------------------------------------------------------------------------
+
+# The register trees of clk_core and clk_cfg are delayed near their roots
+# until their mean slow arrival meets that of the partitions' registers.
+# clk_cfg is balanced too, because its paths to clk_core are timed as
+# synchronous. The delay goes in front of each branch that reaches no
+# partition pin, where the tree builder split the root's loads.
+proc reaches_quad {net depth} {
+    if {$depth > 30} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] getName] eq "agc_quad"} {
+                return 1
+            }
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" &&
+            [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+            [reaches_quad [$output getNet] [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Lists {net pins} for the branches below net that reach no partition pin
+proc register_branches {net} {
+    set free {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "agc_quad"} continue
+        set output [$inst findITerm X]
+        set buffer [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"}]
+        if {$buffer && [reaches_quad [$output getNet] 0]} {
+            lappend branches {*}[register_branches [$output getNet]]
+        } else {
+            lappend free [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $free]} {
+        lappend branches [list $net $free]
+    }
+    return $branches
+}
+
+proc register_mean {clock corner} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+        lappend times [dict get $corners $corner]
+    }
+    return [mean $times]
+}
+
+# One buffer is tried first to learn its delay, then the rest go in at once.
+# The first one takes over the root's whole register branch, which a
+# sg13g2_buf_4 drove 0.74 ns late, so the chain is of the root's own cell.
+set delay_cell sg13g2_buf_8
+set delays 0
+
+# insert_buffer may extend the names it is given, so the balance buffers
+# are found by the start of their names.
+proc balance_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_balance_* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc delay_branches {root_name count} {
+    global delays delay_cell block
+    set root_location [lmap value [[$block findInst ${root_name}_buffer] getLocation] {um $value}]
+    for {set index 0} {$index < $count} {incr index} {
+        foreach branch [register_branches [$block findNet $root_name]] {
+            lassign $branch net pins
+            insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $root_location \
+                -buffer_name clock_balance_$delays -net_name clock_balance_net_$delays
+            incr delays
+        }
+    }
+    estimate_parasitics -placement
+}
+
+foreach {clock root_name} {clk_core clk_core_root clk_cfg clk_cfg_root} {
+    set target [mean [dict get [core_arrivals slow] quad]]
+    set lag [expr {$target - [register_mean $clock slow]}]
+    set added 0
+    if {$lag > 0.06e-9} {
+        set first $delays
+        set before [balance_buffers]
+        delay_branches $root_name 1
+        set next [expr {$target - [register_mean $clock slow]}]
+        if {abs($next) >= abs($lag)} {
+            # The first buffer overshot, so the tree builder's own balance
+            # is kept.
+            foreach buffer [balance_buffers] {
+                if {[lsearch -exact $before $buffer] >= 0} continue
+                set input  [[$buffer findITerm A] getNet]
+                set output [[$buffer findITerm X] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm getInst] ne $buffer} {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+            }
+            estimate_parasitics -placement
+            set next $lag
+        } else {
+            set added [expr {$delays - $first}]
+        }
+        set step [expr {max($lag - $next, 0.02e-9)}]
+        set more [expr {$added ? int(floor($next / $step + 0.5)) : 0}]
+        if {$more > 0} {
+            delay_branches $root_name $more
+            incr added $more
+        }
+        set lag [expr {$target - [register_mean $clock slow]}]
+    }
+    puts [format "cts: %s register tree delayed by %d buffers, %.3f ns left to the partitions (slow)" \
+        $clock $added [expr {$lag * 1e9}]]
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_connect
+estimate_parasitics -placement
+arrival_lines "balanced"
+slack_line "balanced"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+
+# Shift paths only fail on hold, so scan_en and test_mode are released for
+# hold repair and held again afterwards. Hold repair may not spend setup
+# slack.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+slack_line "after repair"
+arrival_lines "after repair"
+
+foreach clock {clk_cfg jtag_tck} {
+    foreach corner {slow fast} {
+        set times {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+            lappend times [dict get $corners $corner]
+        }
+        puts [format "cts: after repair: %s %s: %d pins %.3f to %.3f ns (mean %.3f)" $clock $corner [llength $times] \
+            [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}] \
+            [expr {[mean $times] * 1e9}]]
+    }
+}
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow \
+    -fields {slew cap fanout} -digits 3 > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes fast \
+    -digits 3 > $report_dir/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.rpt
+report_clock_skew -digits 3 > $report_dir/4_cts_skew.rpt
+report_clock_latency -digits 3 > $report_dir/4_cts_latency.rpt
+report_design_area

@@ -1,0 +1,105 @@
+# ============================================================================
+# 5_route.tcl  Global and detailed routing of ajka_agc
+# ============================================================================
+
+# The stage normally starts from the clock tree. Started from 3_place.odb
+# it only routes globally, as a congestion check of the placement.
+set start   $::env(ROUTE_FROM)
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set prefix [expr {$start eq "3_place.odb" ? "3_congestion" : "5_route"}]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built [expr {$start ne "3_place.odb"}]
+read_sdc $::env(TOP_SDC)
+
+set block [ord::get_db_block]
+
+proc slack_line {stage} {
+    set fields {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend fields [format "%s %s WNS %.3f TNS %.2f" $corner $check $wns $tns]
+        }
+    }
+    puts "route: $stage: [join $fields {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# The top signals on Metal2 to TopMetal1. TopMetal2 carries power only.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# The strip is the only place where the top can run east and west, so the
+# horizontal layers keep more of their tracks than in the partition. The
+# top's cells fill about a sixth of the rows, which leaves Metal2 and Metal3
+# room for pin access at these values. Metal5 and TopMetal1 reach no cell
+# pin and keep nearly all of theirs, which the detector wires need over the
+# capture SRAMs.
+set_global_routing_layer_adjustment Metal2    0.50
+set_global_routing_layer_adjustment Metal3    0.30
+set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal5    0.05
+set_global_routing_layer_adjustment TopMetal1 0.00
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set congestion $report_dir/${prefix}.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
+
+# The router writes the report only when something overflows.
+if {![file exists $congestion]} {
+    close [open $congestion w]
+}
+
+write_guides $build_dir/${prefix}.guide
+if {$start eq "3_place.odb"} {
+    write_db $build_dir/3_congestion.odb
+    exit
+}
+
+estimate_parasitics -global_routing
+slack_line "global route"
+
+# ----------------------------------------------------------------------------
+# Repair with routed wires
+# ----------------------------------------------------------------------------
+
+# As after the tree, scan_en and test_mode are released for hold repair, so
+# that the shift paths are timed, and only the nets that moved are routed
+# again. The routed clock wires move the gated branches of the settings
+# banks apart, and one round left 24 shift paths short of hold, so there
+# are two.
+foreach round {1 2} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    global_connect
+
+    estimate_parasitics -global_routing
+    slack_line "global route repaired ($round)"
+}
+write_db $build_dir/5_1_grt.odb
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow \
+    -fields {slew cap fanout} -digits 3 > $report_dir/5_grt_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes fast \
+    -digits 3 > $report_dir/5_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_grt_electrical.rpt

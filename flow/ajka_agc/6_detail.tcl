@@ -1,0 +1,33 @@
+# ============================================================================
+# 6_detail.tcl  Antenna repair and detailed routing of ajka_agc
+# ============================================================================
+
+set start   5_1_grt.odb
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
+
+check_antennas -report_file $report_dir/6_antenna.rpt
+write_db $build_dir/6_route.odb
