@@ -86,3 +86,12 @@ stage does not produce.
      - 0
      - 4 (M1.e, KLayout deck)
      - 497,980
+   * - R07
+     - ajka_agc
+     - detailed route, scan, tree
+     - 0.000 (global route)
+     - 0
+     - +0.007 (slow), +0.033 (fast)
+     - 22,516 before, 0 after
+     - 0 (router), 76 antenna nets
+     - -

@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Placed top level](runs/ajka_agc_place.png)
+![Placed top level (partitions as abstracts)](runs/ajka_agc_place.png)
 
 The specification is in `doc/spec.rst`, the port and register view in
 `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`
@@ -24,7 +24,8 @@ self-checking testbench are complete at full size, and both levels are placed
 on their designed floorplans. The partition has a clock tree, routing, GDS and
 per-corner views from its own flow, and its first whole sign-off run fails on
 four checks (DRC, hold, clock slew, electrical) that `signoff/pending` lists.
-The top level is placed but not yet routed. The figures below come from
+The top level has scan chains, a clock tree and detailed routing with no
+router violation, but antenna violations remain and it has no sign-off run yet. The figures below come from
 commit `9f3d0c4` unless a row names another run.
 
 The table compares the targets of the specification with what has been
@@ -43,12 +44,13 @@ measured so far.
 | Top own cells | planned 11,000 (limit 22,000) | 8,791 | `runs/r01_first_synthesis.rst` |
 | agc_quad placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.084 ns | `runs/r04_floorplan_aspect.rst` |
 | ajka_agc placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.054 ns | `runs/r04_floorplan_aspect.rst` |
-| Die outline | about 3:1 | 4,746 x 1,584 um (3.0:1) | `runs/r04_floorplan_aspect.rst` |
+| Die outline | about 3:1 | 4,746 x 1,622 um (2.93:1) | `runs/r07_top_back_end.rst` |
 | Partition utilization | 52 +/- 2% at final placement | 52.8% (routed) | `runs/r06_quad_signoff.rst` |
 | Partition local density | no region above 60% | peak bin 75% (open) | `runs/r04_floorplan_aspect.rst` |
 | agc_quad setup / hold, every mode and corner, extracted | met | +0.035 ns / -0.040 ns (fast, 2 endpoints) | `runs/r06_quad_signoff.rst` |
-| ajka_agc setup and hold, extracted | met | not yet routed | |
-| Core skew across the hierarchy | at most 0.7 ns | not yet measured; inside agc_quad 0.389 ns spread against its 0.3 ns share | `runs/r06_quad_signoff.rst` |
+| ajka_agc setup / hold at global route | met | 0.000 ns / +0.007 ns | `runs/r07_top_back_end.rst` |
+| ajka_agc setup and hold, extracted | met | not yet run | |
+| Core skew across the hierarchy | at most 0.7 ns | about 0.8 ns at global route (open); inside agc_quad 0.389 ns against its 0.3 ns share | `runs/r07_top_back_end.rst` |
 | agc_quad static IR drop at virus power | at most 0.96% | 0.23% (2.76 mV) at 73.5 mW | `runs/r06_quad_signoff.rst` |
 | ajka_agc static IR drop at virus power | at most 0.64% | not yet run | |
 | agc_quad clock-pin slew at typical | at most 150 ps | 349 ps (56 pins, open) | `runs/r06_quad_signoff.rst` |
@@ -89,7 +91,8 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make abstract-quad` | LEF and per-corner Liberty of the placed partition |
 | `make final-quad` | clock tree, routing, GDS, netlist and per-corner views of agc_quad |
 | `make signoff-quad` | sign-off layout and timing groups of the routed partition |
-| `make place-top` | floorplan, grid and placement of ajka_agc in `build/ajka_agc/` |
+| `make place-top` | floorplan, grid, scan and placement of ajka_agc in `build/ajka_agc/` |
+| `make cts-top`, `make route-top`, `make detail-top` | clock tree, global and detailed routing of ajka_agc |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
 
