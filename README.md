@@ -25,8 +25,10 @@ on their designed floorplans. The partition has a clock tree, routing, GDS and
 per-corner views from its own flow, and its first whole sign-off run fails on
 four checks (DRC, hold, clock slew, electrical) that `signoff/pending` lists.
 The top level has scan chains, a clock tree and detailed routing with no
-router violation, but antenna violations remain and it has no sign-off run yet. The figures below come from
-commit `9f3d0c4` unless a row names another run.
+router violation, but antenna violations remain and it has no sign-off run
+yet. The figures below come from commit `586dd00`, whose CI on a fresh clone
+passed (8 passed, 0 failed). The agc_quad sign-off figures come from the run
+made at commit `9f3d0c4`; nothing of the partition has changed since.
 
 The table compares the targets of the specification with what has been
 measured so far.
