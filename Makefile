@@ -11,6 +11,8 @@ include flow/settings.mk
 -include flow/ajka_agc/ajka_agc.mk
 -include flow/agc_quad/backend.mk
 -include scripts/checks.mk
+-include scripts/flat.mk
+-include scripts/floorplan.mk
 
 SYNTH_DIR := build/synth
 QUAD_DIR  := build/agc_quad
@@ -153,7 +155,7 @@ early-quad: $(QUAD_DIR)/3_place.odb
 # Aggregates
 # ----------------------------------------------------------------------------
 
-.PHONY: all ci ci-quad
+.PHONY: all ci ci-quad signoff
 all: synth-quad synth-top place-quad picture-quad
 
 ci-quad: place-quad check-constraints-quad check-floorplan early-quad
@@ -162,3 +164,8 @@ ci-quad: place-quad check-constraints-quad check-floorplan early-quad
 # partition through placement and both levels' early constraint runs
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS, both sign-off runs and the project's own checks. It
+# takes hours and runs outside CI.
+signoff:
+	scripts/signoff.sh

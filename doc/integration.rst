@@ -181,20 +181,41 @@ build/.
      - LEF and slow, typical and fast Liberty of the placed agc_quad, for
        the top flow
    * - ``final-quad``
-     - agc_quad through clock tree, routing and fill, with its GDS, netlist,
-       SPEF, LEF and one Liberty view per corner
+     - agc_quad through clock tree, routing, repair on the extracted routing
+       (``eco-quad``) and fill, with its GDS, netlist, SPEF, LEF and one
+       Liberty view per corner
    * - ``signoff-quad``
      - The sign-off layout and timing groups on the routed agc_quad
    * - ``place-top``
      - ajka_agc through floorplan, macro and pin placement, power grid and
        placement
+   * - ``finish-top``
+     - ajka_agc through clock tree, routing with partition boundary diodes,
+       antenna repair and fill, with its netlist, SPEF and merged GDS
    * - ``check-floorplan``
      - Floorplan and scan targets of the placed agc_quad
    * - ``check-xreset``
      - Four-state reset simulation of the top RTL (Icarus)
    * - ``check-scan-quad``
      - Scan shift simulation through every chain of agc_quad
+   * - ``check-scan-top``
+     - Scan shift simulation through the top's 8 chains and the four
+       partitions, in phase and with the clocks skewed
+   * - ``check-final-floorplan``
+     - Utilization and SRAM pin channels of the routed agc_quad, margins,
+       channels and capture SRAMs of the routed ajka_agc
+   * - ``check-flat-timing``
+     - Setup and hold across both levels in sta, every mode, slow and fast
+   * - ``check-skew``
+     - clk_core spread over every register and SRAM clock pin of both
+       levels, at every corner
+   * - ``check-selftest``, ``check-flat-selftest``,
+       ``check-floorplan-selftest``
+     - Each of the project's checks, run on a broken copy of its input,
+       where it must fail
    * - ``test-lms2``
      - Testbench of agc_quad alone with LMS_ENGINES at 2
    * - ``ci``
      - The checks run on every landing
+   * - ``signoff``
+     - Both levels to GDS, both sign-off runs and the project's checks

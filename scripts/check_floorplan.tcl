@@ -53,6 +53,10 @@ set top_signal      Metal5
 set supply_pin      TopMetal1
 set window_sram     RM_IHPSG13_2P_256x16_c2_bm_bist
 set column_orients  {R0 MX R0 MX}
+set south_band      239.0
+set north_band      189.0
+set outer_channel   60.0
+set middle_channel  100.0
 set scan_flop       sg13g2_sdfrbpq_*
 set scan_chains     8
 
@@ -137,6 +141,111 @@ for {set i 1} {$i < [llength $srams]} {incr i} {
 }
 if {$failures == $before} {
     pass "SRAM column of [llength $srams] macros, bottom to top [join [lmap entry $srams {[lindex $entry 1] getOrient}] { }]"
+}
+
+# ----------------------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------------------
+
+# A channel runs from the pin edge of an SRAM to the next macro, or to the
+# band of logic less the 20 um halo that the column keeps at each end.
+# The band heights are given to 0.1 um, so a channel may fall 0.05 um short.
+set channel_slack [expr {round(0.05 * $dbu)}]
+set south_limit   [expr {[$core yMin] + round(($south_band + $halo) * $dbu)}]
+set north_limit   [expr {[$core yMax] - round(($north_band + $halo) * $dbu)}]
+
+proc pin_side {inst} {
+    set box   [$inst getBBox]
+    set sum   0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    if {!$count} {
+        return none
+    }
+    return [expr {$sum / $count < ([$box yMin] + [$box yMax]) / 2.0 ? "south" : "north"}]
+}
+
+proc overlaps_x {first second} {
+    return [expr {[$first xMax] > [$second xMin] && [$first xMin] < [$second xMax]}]
+}
+
+set channels {
+    south outer  "below the lower pair"
+    north middle "between the pairs"
+    south middle "between the pairs"
+    north outer  "above the upper pair"
+}
+if {[llength $srams] != 4} {
+    fail "pin channels not measured without 4 window SRAMs"
+} else {
+    set column_cells {}
+    foreach cell [$block getInsts] {
+        set master [$cell getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set cell_box [$cell getBBox]
+        foreach entry $srams {
+            if {[overlaps_x [[lindex $entry 1] getBBox] $cell_box]} {
+                lappend column_cells $cell_box
+                break
+            }
+        }
+    }
+    foreach entry $srams {side width label} $channels {
+        set inst [lindex $entry 1]
+        set box  [$inst getBBox]
+        set name [$inst getName]
+        set wanted [expr {$width eq "outer" ? $outer_channel : $middle_channel}]
+        set found [pin_side $inst]
+        if {$found ne $side} {
+            fail "pins of $name face $found, the channel $label lies $side"
+            continue
+        }
+
+        # Nearest macro or band edge, and the nearest cell for the record
+        if {$side eq "south"} {
+            set edge  [$box yMin]
+            set limit $south_limit
+            set bound "the south band"
+        } else {
+            set edge  [$box yMax]
+            set limit $north_limit
+            set bound "the north band"
+        }
+        foreach macro $macros {
+            set other [$macro getBBox]
+            if {$macro eq $inst || ![overlaps_x $box $other]} continue
+            if {$side eq "south" && [$other yMax] <= $edge && [$other yMax] > $limit} {
+                set limit [$other yMax]
+                set bound [$macro getName]
+            } elseif {$side eq "north" && [$other yMin] >= $edge && [$other yMin] < $limit} {
+                set limit [$other yMin]
+                set bound [$macro getName]
+            }
+        }
+        set height [expr {$side eq "south" ? $edge - $limit : $limit - $edge}]
+        set nearest ""
+        foreach cell_box $column_cells {
+            if {![overlaps_x $box $cell_box]} continue
+            set gap [expr {$side eq "south" ? $edge - [$cell_box yMax] : [$cell_box yMin] - $edge}]
+            if {$gap >= 0 && ($nearest eq "" || $gap < $nearest)} {
+                set nearest $gap
+            }
+        }
+        set cells [expr {$nearest eq "" ? "no cell" : [format "cells from %.2f um" [um $nearest]]}]
+
+        set message [format "pin channel %s, %s of %s, %.3f um to %s (at least %.0f um, %s)" \
+            $label $side $name [um $height] $bound $wanted $cells]
+        if {$height < round($wanted * $dbu) - $channel_slack} {
+            fail $message
+        } else {
+            pass $message
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -289,14 +398,27 @@ if {!$misplaced && !$unplaced} {
 # Routing layers
 # ----------------------------------------------------------------------------
 
+# A routed database is decoded wire by wire. The layer of every path,
+# segment and via top is compared with the highest signal layer.
 set top_level [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]
-set high 0
+set decoder   [odb::dbWireDecoder]
+set high      0
+set routed    0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    incr routed
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $odb::dbWireDecoder_VIA      { set layer [[$decoder getVia] getTopLayer] } \
+            $odb::dbWireDecoder_TECH_VIA { set layer [[$decoder getTechVia] getTopLayer] } \
+            $odb::dbWireDecoder_PATH     - \
+            $odb::dbWireDecoder_JUNCTION - \
+            $odb::dbWireDecoder_SHORT    - \
+            $odb::dbWireDecoder_VWIRE    { set layer [$decoder getLayer] } \
+            default                      { continue }
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             incr high
             break
@@ -318,7 +440,7 @@ foreach bterm [$block getBTerms] {
 if {$high} {
     fail "$high signal nets are routed above $top_signal"
 } else {
-    pass "no signal net or pin above $top_signal"
+    pass "no signal net or pin above $top_signal ($routed nets routed)"
 }
 
 # ----------------------------------------------------------------------------
@@ -342,7 +464,8 @@ if {$plain || !$scan} {
 }
 
 # Chains, once stitched: each runs from scan_in[k] through SCD pins to
-# scan_out[k]. Port and repair buffers on the way are followed.
+# scan_out[k]. Port and repair buffers and the hold delay cells of the
+# routed database on the way are followed.
 proc next_on_chain {net seen chain} {
     set queue [list $net]
     set visited [dict create]
@@ -363,7 +486,8 @@ proc next_on_chain {net seen chain} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            set master [[$inst getMaster] getName]
+            if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && [$iterm isInputSignal]} {
                 lappend queue [[$inst findITerm X] getNet]
             }
         }

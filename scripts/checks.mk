@@ -4,7 +4,7 @@
 
 CHECKS_DIR := build/checks
 
-.PHONY: check-xreset check-scan-quad check-selftest
+.PHONY: check-xreset check-scan-quad check-scan-top check-selftest
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -28,13 +28,26 @@ SCAN_LOG ?= $(wildcard build/agc_quad/3_place.log)
 check-scan-quad:
 	OPENROAD=$(OPENROAD) scripts/scan_shift/run.sh $(CHECKS_DIR)/scan $(NETLIST) $(SCAN_LOG)
 
+# The top is simulated with the partition's final netlist in each of its
+# four places. Until the top's final netlist exists, one is written from
+# the routed database. SCAN_ORDER is the flow's order of the top's own
+# flops and lockup latches.
+SCAN_TOP_NETLIST  ?= $(firstword $(wildcard build/ajka_agc/6_final.v) build/ajka_agc/6_route.odb)
+SCAN_QUAD_NETLIST ?= build/agc_quad/6_final.v
+SCAN_ORDER        ?= build/ajka_agc/scan_chains.txt
+
+check-scan-top:
+	OPENROAD=$(OPENROAD) scripts/scan_shift/run.sh --top $(SCAN_QUAD_NETLIST) $(CHECKS_DIR)/scan_top \
+	    $(SCAN_TOP_NETLIST) $(SCAN_ORDER)
+
 # ----------------------------------------------------------------------------
 # Checks of the checks
 # ----------------------------------------------------------------------------
 
 # Each check must pass on the design and fail on a broken copy of it: the
-# register file without the reset of axi_bvalid, and the netlist with
-# scan_in[3] cut from the first flop of its chain.
+# register file without the reset of axi_bvalid, the partition's netlist
+# with every pin on scan_in[3] tied low, and the top's netlist with the D
+# input of lockup latch scan_lockup_3 tied low.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
 check-selftest:
@@ -49,9 +62,18 @@ check-selftest:
 	grep -q 'axi_bvalid unknown' $(SELFTEST_DIR)/xreset_broken.log
 	OPENROAD=$(OPENROAD) scripts/scan_shift/run.sh $(SELFTEST_DIR)/scan_design $(NETLIST) $(SCAN_LOG) \
 	    > $(SELFTEST_DIR)/scan_design.log
-	sed "s/\.SCD(scan_in\[3\])/.SCD(1'b0)/" $(SELFTEST_DIR)/scan_design/netlist.v > $(SELFTEST_DIR)/scan_cut.v
+	sed "s/(scan_in\[3\])/(1'b0)/" $(SELFTEST_DIR)/scan_design/netlist.v > $(SELFTEST_DIR)/scan_cut.v
 	! cmp -s $(SELFTEST_DIR)/scan_design/netlist.v $(SELFTEST_DIR)/scan_cut.v
 	! scripts/scan_shift/run.sh $(SELFTEST_DIR)/scan_broken $(SELFTEST_DIR)/scan_cut.v $(SCAN_LOG) \
 	    > $(SELFTEST_DIR)/scan_broken.log
 	grep -q '^SCAN FAIL' $(SELFTEST_DIR)/scan_broken.log
-	@echo "check-selftest: PASS, both checks fail on their broken copies"
+	OPENROAD=$(OPENROAD) scripts/scan_shift/run.sh --top $(SCAN_QUAD_NETLIST) $(SELFTEST_DIR)/scan_top_design \
+	    $(SCAN_TOP_NETLIST) $(SCAN_ORDER) > $(SELFTEST_DIR)/scan_top_design.log
+	sed "s/\(sg13g2_dllrq_1 *scan_lockup_3 *(\.D(\)[^)]*)/\11'b0)/" $(SELFTEST_DIR)/scan_top_design/netlist.v \
+	    > $(SELFTEST_DIR)/scan_top_cut.v
+	! cmp -s $(SELFTEST_DIR)/scan_top_design/netlist.v $(SELFTEST_DIR)/scan_top_cut.v
+	! scripts/scan_shift/run.sh --top $(SCAN_QUAD_NETLIST) $(SELFTEST_DIR)/scan_top_broken $(SELFTEST_DIR)/scan_top_cut.v \
+	    $(SCAN_ORDER) > $(SELFTEST_DIR)/scan_top_broken.log
+	grep -q '^SCAN FAIL' $(SELFTEST_DIR)/scan_top_broken.log
+	grep -q '^check-scan-top: FAIL' $(SELFTEST_DIR)/scan_top_broken.log
+	@echo "check-selftest: PASS, every check fails on its broken copy"

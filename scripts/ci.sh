@@ -8,28 +8,9 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
-
-# ----------------------------------------------------------------------------
-# One step: name, then the command
-# ----------------------------------------------------------------------------
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
-    tail -n 15 "$out/$name.log" | sed 's/^/    /'
-  fi
-}
+step_prefix=ci
+step_logs=$out
+source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
 # Function checks of both levels, beside the partition's placement

@@ -27,9 +27,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "agc_quad"
-lef  = "build/agc_quad/abstract/agc_quad.lef"
+lef  = "build/agc_quad/views/agc_quad.lef"
 gds  = "build/agc_quad/final.gds"
-lib  = { slow = "build/agc_quad/abstract/agc_quad_slow.lib", typical = "build/agc_quad/abstract/agc_quad_typ.lib", fast = "build/agc_quad/abstract/agc_quad_fast.lib" }
+lib  = { slow = "build/agc_quad/views/agc_quad_slow.lib", typical = "build/agc_quad/views/agc_quad_typ.lib", fast = "build/agc_quad/views/agc_quad_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -158,6 +158,86 @@ foreach inst [$block getInsts] {
     incr gate_index
 }
 
+# A gated branch has only a few registers, and the tree builder hangs them on
+# one leaf wire however far apart they stand: leaves up to 1 mm long gave
+# 0.35 ns of clock slew at the typical corner. Each leaf whose registers span
+# more than 300 um is split into groups of 120 um, and every group away from
+# the leaf's driver gets a buffer of its own at its centre.
+proc leaf_groups {sinks} {
+    set groups {}
+    while {[llength $sinks]} {
+        set seed [lindex [lsort -real -decreasing -index 1 $sinks] 0]
+        lassign [lindex $seed 2] seed_x seed_y
+        set group {}
+        set rest  {}
+        foreach sink $sinks {
+            lassign [lindex $sink 2] x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 120.0} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend groups $group
+        set sinks $rest
+    }
+    return $groups
+}
+
+set leaf_buffers 0
+set leaves_split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set sinks  {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {[$iterm isOutputSignal]} {
+            set driver $point
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks [list $iterm 0.0 $point]
+        }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} continue
+    lassign $driver driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    foreach sink $sinks {
+        lassign [lindex $sink 2] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 300.0} continue
+
+    set sinks [lmap sink $sinks {
+        lassign [lindex $sink 2] x y
+        lreplace $sink 1 1 [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]
+    incr leaves_split
+    foreach group [leaf_groups $sinks] {
+        set centre_x 0.0
+        set centre_y 0.0
+        foreach sink $group {
+            lassign [lindex $sink 2] x y
+            set centre_x [expr {$centre_x + $x / [llength $group]}]
+            set centre_y [expr {$centre_y + $y / [llength $group]}]
+        }
+        if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= 100.0} continue
+        set pins [lmap sink $group {
+            set iterm [lindex $sink 0]
+            get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+            -location [list $centre_x $centre_y] \
+            -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_net_$leaf_buffers
+        incr leaf_buffers
+    }
+}
+puts "cts: $leaves_split long leaves split by $leaf_buffers buffers"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_connect
@@ -263,10 +343,122 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "cts: balance round $round delays [llength $early] gated branches"
 }
 
+# The free part of the tree spread its registers over 0.39 ns by itself, and
+# the split leaves came out latest. Every leaf is therefore brought within
+# 0.15 ns of the latest: a leaf whose mean arrival at the slow corner lies
+# earlier gets one delay buffer a round, in front of its driver, or in front
+# of its registers alone where the driver also feeds a split leaf, which
+# must not move with it.
+proc leaf_driver_of {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set leaf_window 150e-12
+for {set round 1} {$round <= 6} {incr round} {
+    set leaves [dict create]
+    dict for {pin corners} [sink_arrivals] {
+        set driver [leaf_driver_of $pin]
+        if {$driver eq ""} continue
+        dict lappend leaves [$driver getName] [dict get $corners slow]
+    }
+    set means [dict create]
+    dict for {name times} $leaves {
+        dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early {}
+    dict for {name mean} $means {
+        if {$mean < $latest - $leaf_window} {
+            lappend early $name
+        }
+    }
+    if {![llength $early]} break
+    foreach name $early {
+        set driver [[ord::get_db_block] findInst $name]
+        set output ""
+        set input  ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set sinks    {}
+        set branches 0
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set pin_name [[$load getMTerm] getName]
+            if {$pin_name in {CLK A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} {
+                lappend sinks [get_pins "[[$load getInst] getName]/$pin_name"]
+            } else {
+                incr branches
+            }
+        }
+        lassign [$driver getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {$branches == 0} {
+            insert_buffer -buffer_cell $delay_cell \
+                -load_pins [get_pins "$name/[[$input getMTerm] getName]"] -location $location \
+                -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sinks -location $location \
+                -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+        }
+        incr inserted
+    }
+    estimate_parasitics -placement
+    puts [format "cts: leaf round %d delays %d of %d leaves, latest mean %.3f ns" \
+        $round [llength $early] [dict size $means] [expr {$latest * 1e9}]]
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_connect
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM input drivers
+# ----------------------------------------------------------------------------
+
+# The slicer error feeds both the gain update, the partition's worst setup
+# path, and the window SRAM's write data, whose hold binds at the fast
+# corner. Hold repair put its delay cell at the shared driver and cost the
+# gain update 0.68 ns, so every SRAM input whose net has other loads gets a
+# buffer of its own beside the pin first.
+set sram_drivers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads < 2} continue
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_1 \
+            -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name sram_input_$sram_drivers -net_name sram_input_net_$sram_drivers
+        incr sram_drivers
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "cts: $sram_drivers SRAM inputs given drivers of their own"
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -324,7 +516,7 @@ set quarters {0 0 0 0}
 set middle   0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^(clkbuf|clkload|clock_delay|clk_core_root)} $name]} continue
+    if {![regexp {^(clkbuf|clkload|clock_delay|clock_leaf|clk_core_root)} $name]} continue
     lassign [$inst getLocation] x y
     set quarter [expr {min(3, ($x - [$core xMin]) * 4 / [$core dx])}]
     lset quarters $quarter [expr {[lindex $quarters $quarter] + 1}]

@@ -82,6 +82,29 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ----------------------------------------------------------------------------
+# SRAM edge keep-out
+# ----------------------------------------------------------------------------
+
+# The SRAM's abstract blocks Metal1 over the whole macro, but its layout has
+# wide Metal1 at the edge, which needs 0.22 um to a parallel wire. The router
+# kept only the minimum spacing (M1.e at the lower edge in the first sign-off
+# run), so Metal1 is kept out of a 0.3 um ring around each SRAM.
+set metal1 [$tech findLayer Metal1]
+set ring   [expr {round(0.3 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0  [$box xMin]
+    set y0  [$box yMin]
+    set x1  [$box xMax]
+    set y1  [$box yMax]
+    odb::dbObstruction_create $block $metal1 [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] $y0
+    odb::dbObstruction_create $block $metal1 [expr {$x0 - $ring}] $y1 [expr {$x1 + $ring}] [expr {$y1 + $ring}]
+    odb::dbObstruction_create $block $metal1 [expr {$x0 - $ring}] $y0 $x0 $y1
+    odb::dbObstruction_create $block $metal1 $x1 $y0 [expr {$x1 + $ring}] $y1
+}
+
+# ----------------------------------------------------------------------------
 # Port diodes
 # ----------------------------------------------------------------------------
 

@@ -56,7 +56,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -15,7 +15,7 @@ define quad_stage
 	@grep '^$(3):' $(2)
 endef
 
-.PHONY: cts-quad route-quad final-quad views-quad signoff-quad
+.PHONY: cts-quad route-quad eco-quad final-quad views-quad signoff-quad
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -42,20 +42,37 @@ $(QUAD_BUILD)/5_route.odb: $(QUAD_BUILD)/5_route.stamp
 	$(call quad_stage,$(QUAD_SCRIPTS)/5_route.tcl,$(QUAD_BUILD)/5_route.log,route)
 
 # ----------------------------------------------------------------------------
+# Repair on the extracted routing
+# ----------------------------------------------------------------------------
+
+eco-quad: $(QUAD_BUILD)/5_eco.odb
+
+$(QUAD_BUILD)/5_eco.stamp: $(QUAD_BUILD)/5_route.odb FORCE
+	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/5_eco.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
+
+$(QUAD_BUILD)/5_eco.odb: $(QUAD_BUILD)/5_eco.stamp
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco.log,eco)
+
+# ----------------------------------------------------------------------------
 # Fill, GDS, netlist and views
 # ----------------------------------------------------------------------------
 
 final-quad: $(QUAD_BUILD)/final.gds views-quad
 
-$(QUAD_BUILD)/final.stamp: $(QUAD_BUILD)/5_route.odb FORCE
-	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/6_finish.tcl,$(FLOW_SETTINGS))
+$(QUAD_BUILD)/final.stamp: $(QUAD_BUILD)/5_eco.odb FORCE
+	$(call stamp,$(QUAD_BUILD)/5_eco.odb $(QUAD_SCRIPTS)/6_finish.tcl,$(FLOW_SETTINGS))
 
 $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.stamp
 	QT_QPA_PLATFORM=offscreen $(call quad_stage,$(QUAD_SCRIPTS)/6_finish.tcl,$(QUAD_BUILD)/6_finish.log,finish)
 
 # Each corner's view is written in a session that has only that corner
 # loaded, because with both loaded the fast view takes the slow clock-to-output.
-views-quad: $(QUAD_BUILD)/views/agc_quad_slow.lib $(QUAD_BUILD)/views/agc_quad_fast.lib
+views-quad: $(QUAD_BUILD)/views/agc_quad_slow.lib $(QUAD_BUILD)/views/agc_quad_typ.lib \
+            $(QUAD_BUILD)/views/agc_quad_fast.lib
+
+TYP_LIBS := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(foreach m,$(SRAMS),$(KIT_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+export TYP_LIBS
 
 .PRECIOUS: $(QUAD_BUILD)/views/agc_quad_%.stamp
 

@@ -341,6 +341,96 @@ foreach {clock root_name} {clk_core clk_core_root clk_cfg clk_cfg_root} {
         $clock $added [expr {$lag * 1e9}]]
 }
 
+# The top's own clk_core sinks spread over 0.7 ns after that, the registers
+# at the east end latest. Every leaf is brought within 0.15 ns of the latest
+# sink of either level, one delay buffer a round in front of its driver, or
+# in front of its sinks alone where the driver also feeds other buffers.
+proc top_leaf_arrivals {} {
+    global srams
+    set pins [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+        dict set pins $pin [dict get $corners slow]
+    }
+    foreach sram $srams {
+        foreach name {A_CLK A_BIST_CLK} {
+            set pin [get_pins -quiet "[$sram getName]/$name"]
+            if {![llength $pin]} continue
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {[dict exists $found clk_core slow]} {
+                dict set pins $pin [dict get $found clk_core slow]
+            }
+        }
+    }
+    set leaves [dict create]
+    dict for {pin time} $pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [[$iterm getInst] getName] $time
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaf_window 150e-12
+set leaf_delays 0
+for {set round 1} {$round <= 8} {incr round} {
+    set means [dict create]
+    dict for {name times} [top_leaf_arrivals] {
+        dict set means $name [mean $times]
+    }
+    set quad_latest [tcl::mathfunc::max {*}[dict get [core_arrivals slow] quad]]
+    set latest [tcl::mathfunc::max $quad_latest {*}[dict values $means]]
+    set early {}
+    dict for {name value} $means {
+        if {$value < $latest - $leaf_window} {
+            lappend early $name
+        }
+    }
+    if {![llength $early]} break
+    foreach name $early {
+        set driver [$block findInst $name]
+        set output ""
+        set input  ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set sinks    {}
+        set branches 0
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "agc_quad"} {
+                incr branches
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                incr branches
+            } else {
+                lappend sinks [get_pins "[$inst getName]/[[$load getMTerm] getName]"]
+            }
+        }
+        set location [lmap value [$driver getLocation] {um $value}]
+        if {$branches == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            insert_buffer -buffer_cell sg13g2_buf_2 \
+                -load_pins [get_pins "$name/[[$input getMTerm] getName]"] -location $location \
+                -buffer_name clock_leaf_delay_$leaf_delays -net_name clock_leaf_delay_net_$leaf_delays
+        } elseif {[llength $sinks]} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sinks -location $location \
+                -buffer_name clock_leaf_delay_$leaf_delays -net_name clock_leaf_delay_net_$leaf_delays
+        }
+        incr leaf_delays
+    }
+    estimate_parasitics -placement
+    puts [format "cts: leaf round %d delays %d of %d leaves, latest %.3f ns (slow)" \
+        $round [llength $early] [dict size $means] [expr {$latest * 1e9}]]
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_connect

@@ -29,5 +29,15 @@ global_connect
 
 detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
+# Repair after routing reruns the router's first passes, so it gets two
+# rounds at most.
 check_antennas -report_file $report_dir/6_antenna.rpt
+for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
+    check_antennas -report_file $report_dir/6_antenna.rpt
+}
+puts "detail: router violations [drt::detailed_route_num_drvs], antenna nets [ant::antenna_violation_count]"
 write_db $build_dir/6_route.odb

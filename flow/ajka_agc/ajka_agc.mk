@@ -73,7 +73,7 @@ export TOP_SDC
 export QUAD_LEF      = $(QUAD_ABSTRACT)/agc_quad.lef
 export QUAD_SLOW_LIB = $(QUAD_ABSTRACT)/agc_quad_slow.lib
 
-TOP_LOAD := $(TOP_SCRIPTS)/load.tcl flow/settings.mk $(TOP_SCRIPTS)/ajka_agc.mk
+TOP_LOAD := $(TOP_SCRIPTS)/load.tcl flow/settings.mk
 
 TOP_INPUTS_floorplan := $(TOP_LOAD) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_NETLIST) \
                         $(QUAD_ABSTRACT)/agc_quad.lef $(QUAD_ABSTRACT)/agc_quad_slow.lib
@@ -193,3 +193,49 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail.sum
 
 .PHONY: detail-top
 detail-top: $(TOP_BUILD)/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+QUAD_GDS ?= build/agc_quad/final.gds
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+TOP_STREAM_LEFS := $(subst $(space),$(comma),$(strip $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)))
+
+TOP_INPUTS_finish := $(TOP_LOAD) $(TOP_SCRIPTS)/6_finish.tcl $(TOP_BUILD)/6_route.odb
+
+$(TOP_BUILD)/stamps/finish.sum: $(TOP_INPUTS_finish) top-force
+	$(call top_stamp,$(TOP_INPUTS_finish))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/finish.sum
+	$(call top_openroad,6_finish.tcl,6_finish)
+
+# The DEF is streamed with the platform's layer map. Cells, SRAMs and the
+# partition take their layouts from their own GDS through the LEF names, and
+# the partition's comes from its routed run, so a new partition GDS only
+# restreams the top.
+TOP_INPUTS_gds := $(TOP_BUILD)/6_final.odb $(QUAD_GDS) $(QUAD_ABSTRACT)/agc_quad.lef
+
+$(TOP_BUILD)/stamps/gds.sum: $(TOP_INPUTS_gds) top-force
+	$(call top_stamp,$(TOP_INPUTS_gds))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sum
+	strm2gds $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \
+	    --lefdef-map $(PLATFORM_DIR)/sg13g2.map \
+	    --lefdef-no-implicit-lef \
+	    --lefdef-lefs $(TOP_STREAM_LEFS) \
+	    --lefdef-lef-layouts $(KIT_CELLS)/gds/sg13g2_stdcell.gds,$(KIT_SRAM)/gds/$(WINDOW_SRAM).gds,$(KIT_SRAM)/gds/$(CAPTURE_SRAM).gds,$(abspath $(QUAD_GDS)) \
+	    > $(TOP_BUILD)/logs/6_stream.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_stream.log; exit 1; }
+	cp $(TOP_BUILD)/6_final.gds $@
+
+# A small picture of the routed top
+$(TOP_BUILD)/ajka_agc_final.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/picture.py
+	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)" \
+	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/picture.py
+
+.PHONY: finish-top
+finish-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/ajka_agc_final.png

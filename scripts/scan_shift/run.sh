@@ -1,18 +1,27 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh  Scan shift simulation of an agc_quad netlist
+# run.sh  Scan shift simulation of an agc_quad or ajka_agc netlist
 # ============================================================================
 set -uo pipefail
 
+check=check-scan-quad
+partition=
+if [ "${1:-}" = "--top" ]; then
+  check=check-scan-top
+  partition=${2:-}
+  shift 2 2> /dev/null
+fi
+
 fail() {
-  echo "check-scan-quad: FAIL: $*"
+  echo "$check: FAIL: $*"
   exit 1
 }
 
-[ $# -ge 2 ] || fail "usage: run.sh OUT_DIR NETLIST_OR_ODB [PLACE_LOG]"
+[ "$check" = check-scan-quad ] || [ -n "$partition" ] || fail "no partition netlist after --top"
+[ $# -ge 2 ] || fail "usage: run.sh [--top PARTITION_NETLIST] OUT_DIR NETLIST_OR_ODB [FLOW_RECORD]"
 out=$1
 source=$2
-place_log=${3:-}
+record=${3:-}
 here=$(cd "$(dirname "$0")" && pwd)
 
 # ----------------------------------------------------------------------------
@@ -30,8 +39,16 @@ sram_models=(
   "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$srams/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
 )
-for file in "$source" "$liberty" "${sram_models[@]}" "$here/scan_shift_tb.sv" "$here/trace_chains.py" \
-            ${place_log:+"$place_log"}; do
+testbench=(scan_shifter.sv scan_shift_tb.sv)
+if [ -n "$partition" ]; then
+  sram_models+=(
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  )
+  testbench=(scan_shifter.sv scan_shift_top_tb.sv)
+fi
+for file in "$source" "$liberty" "${sram_models[@]}" "${testbench[@]/#/$here/}" \
+            "$here/cell_models_tb.sv" "$here/trace_chains.py" ${partition:+"$partition"} ${record:+"$record"}; do
   [ -s "$file" ] || fail "missing $file"
 done
 mkdir -p "$out"
@@ -41,6 +58,7 @@ mkdir -p "$out"
 # ----------------------------------------------------------------------------
 
 netlist=$out/netlist.v
+rm -f "$netlist" "$out/plusargs.txt" "$out/scan_shift_tb"
 case $source in
   *.odb)
     openroad=${OPENROAD:-openroad}
@@ -53,7 +71,7 @@ case $source in
     ;;
 esac
 [ -s "$netlist" ] || fail "empty netlist from $source"
-echo "scan: netlist from $source"
+echo "scan: netlist from $source${partition:+, partition from $partition}"
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -73,38 +91,73 @@ module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);
 endmodule
 MODEL
 
+# The lockup latches and clock gates decide which edge takes each bit, so
+# their models are tested alone before the netlist is simulated.
+timeout 300 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module cell_models_tb --Mdir "$out/models_obj" -o ../cell_models_tb \
+    "$out/kit_cells.v" "$here/cell_models_tb.sv" > "$out/models_build.log" 2>&1 \
+  || { tail -20 "$out/models_build.log"; fail "cell model test not built, see $out/models_build.log"; }
+timeout 60 "$out/cell_models_tb" > "$out/models_run.log" 2>&1
+status=$?
+grep '^MODEL' "$out/models_run.log"
+[ $status -eq 0 ] || fail "cell model test exited with $status, see $out/models_run.log"
+grep -q '^MODEL PASS' "$out/models_run.log" && ! grep -q '^MODEL FAIL' "$out/models_run.log" \
+  || fail "cell models wrong, see $out/models_run.log"
+
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
 
-# With the placement log given, the flow's recorded lengths are expected and
-# the traced ones must agree. Without it, the traced lengths are used.
-if [ -n "$place_log" ]; then
-  echo "scan: expected lengths from $place_log"
+# With a flow record given, its lengths are expected and the traced chains
+# must agree with it. The partition's record is its placement log, the
+# top's the scan order of its own flops and latches. Without a record, the
+# traced lengths are used.
+if [ -n "$partition" ]; then
+  netlists=("$netlist" "$partition" --top ajka_agc ${record:+--order "$record"})
+else
+  netlists=("$netlist" ${record:+--log "$record"})
+fi
+if [ -n "$record" ]; then
+  echo "scan: expected lengths from $record"
 else
   echo "scan: expected lengths traced from the netlist"
 fi
-python3 "$here/trace_chains.py" "$netlist" --plusargs "$out/plusargs.txt" \
-    ${place_log:+--log "$place_log"} | tee "$out/trace.log"
+python3 "$here/trace_chains.py" "${netlists[@]}" --plusargs "$out/plusargs.txt" | tee "$out/trace.log"
 trace_status=${PIPESTATUS[0]}
 [ "$trace_status" -le 1 ] || fail "chain lengths unknown, see $out/trace.log"
 
 # ----------------------------------------------------------------------------
-# Build and run
+# Build
 # ----------------------------------------------------------------------------
 
 threads=${SCAN_THREADS:-4}
 timeout 900 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --timescale 1ns/1ps --top-module scan_shift_tb --Mdir "$out/obj" -o ../scan_shift_tb \
-    "$out/kit_cells.v" "${sram_models[@]}" "$netlist" "$here/scan_shift_tb.sv" \
-    > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "Verilator build failed, see $out/build.log"; }
-
-timeout 300 "$out/scan_shift_tb" $(cat "$out/plusargs.txt") > "$out/run.log" 2>&1
+    -CFLAGS -O1 --timescale 1ns/1ps --top-module "$(basename "${testbench[1]}" .sv)" \
+    --Mdir "$out/obj" -o ../scan_shift_tb \
+    "$out/kit_cells.v" "${sram_models[@]}" ${partition:+"$partition"} "$netlist" "${testbench[@]/#/$here/}" \
+    > "$out/build.log" 2>&1
 status=$?
-grep '^scan:\|^SCAN' "$out/run.log"
-[ $status -ne 124 ] || fail "simulation timed out"
-[ $status -eq 0 ] || { tail -5 "$out/run.log"; fail "simulation exited with $status"; }
-grep -q '^SCAN PASS' "$out/run.log" && ! grep -q '^SCAN FAIL' "$out/run.log" \
-  || fail "shifted data wrong, see $out/run.log"
+[ $status -ne 124 ] || fail "Verilator build timed out after 900 s"
+[ $status -eq 0 ] || { tail -20 "$out/build.log"; fail "Verilator build failed, see $out/build.log"; }
+
+# ----------------------------------------------------------------------------
+# Shift
+# ----------------------------------------------------------------------------
+
+# The top is shifted twice: with every clock in phase, and with jtag_tck
+# and clk_core held back so the lockup latches are needed.
+runs=(run)
+[ -z "$partition" ] || runs=(run skew)
+for name in "${runs[@]}"; do
+  delays=()
+  [ "$name" = run ] || delays=(+tck_delay=2 +core_delay=4)
+  timeout 300 "$out/scan_shift_tb" $(cat "$out/plusargs.txt") "${delays[@]}" > "$out/$name.log" 2>&1
+  status=$?
+  grep '^scan:\|^SCAN' "$out/$name.log"
+  [ $status -ne 124 ] || fail "simulation timed out, see $out/$name.log"
+  [ $status -eq 0 ] || { tail -5 "$out/$name.log"; fail "simulation exited with $status, see $out/$name.log"; }
+  grep -q '^SCAN PASS' "$out/$name.log" && ! grep -q '^SCAN FAIL' "$out/$name.log" \
+    || fail "shifted data wrong, see $out/$name.log"
+done
 [ "$trace_status" -eq 0 ] || fail "netlist chains differ from the flow's, see $out/trace.log"
-echo "check-scan-quad: PASS"
+echo "$check: PASS"

@@ -1,0 +1,186 @@
+# ============================================================================
+# 5_eco.tcl  Repair of agc_quad on its extracted routing
+# ============================================================================
+
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $build/5_route.odb
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc constraints/agc_quad_func.sdc
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+set block [ord::get_db_block]
+
+proc slack_line {stage} {
+    set fields {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend fields [format "%s %s WNS %.3f TNS %.2f" $corner $check $wns $tns]
+        }
+    }
+    puts "eco: $stage: [join $fields {, }]"
+}
+
+proc electrical_line {stage} {
+    set report $::reports/5_eco_check_types.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set handle [open $report]
+    set misses [regexp -all -line {VIOLATED} [read $handle]]
+    close $handle
+    puts "eco: $stage: $misses slew, capacitance and fanout misses"
+}
+
+proc extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing of the routed block
+# ----------------------------------------------------------------------------
+
+# Post-route repair ran on global-route estimates, which read the SRAM data
+# pins' wires and the long comparator nets of the BIST collar low. These
+# parasitics are extracted as sign-off extracts them.
+extract $build/5_eco_before.spef
+slack_line "routed"
+electrical_line "routed"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each net's pins and each cell's master and place before the repair, so
+# that every net whose pins change or move afterwards is routed again
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set masters [dict create]
+set places  [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places  [$inst getName] [$inst getLocation]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# Electrical repair keeps a 10% margin, since sign-off reads the same
+# extraction. Hold may not spend setup slack, and, as in the tree stage,
+# scan_en and test_mode are released so that the shift paths are repaired too.
+repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+
+# Only new and resized cells move, so that the routing of the rest holds.
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name    [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $moved [[$iterm getInst] getName]] >= 0} {
+                set touched 1
+                break
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$touched && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] cells added or resized, [llength $moved] moved, $rerouted routed nets rerouted"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_eco_antenna.rpt
+for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+    check_antennas -report_file $reports/5_eco_antenna.rpt
+}
+puts "eco: router violations [drt::detailed_route_num_drvs], antenna nets [ant::antenna_violation_count]"
+write_db $build/5_eco.odb
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+
+extract $build/5_eco.spef
+slack_line "repaired"
+electrical_line "repaired"
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow \
+    -fields {slew cap fanout} -digits 3 > $reports/5_eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes fast \
+    -digits 3 > $reports/5_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical.rpt

@@ -1,0 +1,117 @@
+# ============================================================================
+# flat.mk  Flat timing and clock skew checks of both levels
+# ============================================================================
+
+# The self-test runs this file on its own, so it reads the flow settings
+# when no Makefile has.
+ifndef KIT_DIR
+include flow/settings.mk
+endif
+
+.PHONY: check-flat-timing check-skew check-flat-selftest
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+FLAT_DIR       ?= build/flat
+FLAT_TOP_V     ?= build/ajka_agc/6_final.v
+FLAT_TOP_SPEF  ?= build/ajka_agc/6_final.spef
+FLAT_QUAD_V    ?= build/agc_quad/6_final.v
+FLAT_QUAD_SPEF ?= build/agc_quad/6_final.spef
+FLAT_SDC_DIR   ?= constraints
+FLAT_SRAMS     ?= $(WINDOW_SRAM) $(CAPTURE_SRAM)
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# FLAT_SKEW_LIMIT is the specification's limit on the clk_core spread over
+# both levels, in ns. FLAT_UNANNOTATED_MAX loaded nets may lack parasitics.
+FLAT_MODES           ?= func shift bist
+FLAT_CORNERS         ?= slow fast
+FLAT_SKEW_CORNERS    ?= slow typ fast
+FLAT_SKEW_LIMIT      ?= 0.7
+FLAT_UNANNOTATED_MAX ?= 0
+FLAT_PATHS           ?= 5
+FLAT_THREADS         ?= 4
+FLAT_TIMEOUT         ?= 1200
+
+FLAT_RUN = STA="$(STA)" KIT_CELLS="$(KIT_CELLS)" KIT_SRAM="$(KIT_SRAM)" \
+           FLAT_DIR="$(FLAT_DIR)" FLAT_TOP_V="$(FLAT_TOP_V)" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
+           FLAT_QUAD_V="$(FLAT_QUAD_V)" FLAT_QUAD_SPEF="$(FLAT_QUAD_SPEF)" \
+           FLAT_SDC_DIR="$(FLAT_SDC_DIR)" FLAT_SRAMS="$(FLAT_SRAMS)" \
+           FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+           FLAT_SKEW_CORNERS="$(FLAT_SKEW_CORNERS)" FLAT_SKEW_LIMIT="$(FLAT_SKEW_LIMIT)" \
+           FLAT_UNANNOTATED_MAX="$(FLAT_UNANNOTATED_MAX)" FLAT_PATHS="$(FLAT_PATHS)" \
+           FLAT_THREADS="$(FLAT_THREADS)" FLAT_TIMEOUT="$(FLAT_TIMEOUT)" \
+           scripts/flat_timing/run.sh
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-flat-timing:
+	@$(FLAT_RUN) timing
+
+check-skew:
+	@$(FLAT_RUN) skew
+
+# ----------------------------------------------------------------------------
+# Checks of the checks
+# ----------------------------------------------------------------------------
+
+# Each check must fail on a bad input, and for the reason given: a missing
+# netlist or SPEF, a partition SPEF cut after its header, a partition SPEF
+# without its clock nets, a core period of 3 ns, a spread limit of 50 ps and
+# a partition netlist without its first leaf clock buffer. Each run takes
+# func at one corner to stay short.
+FLAT_SELFTEST := $(FLAT_DIR)/selftest
+flat_again = $(MAKE) --no-print-directory -f scripts/flat.mk FLAT_DIR=$(FLAT_SELFTEST)/$(1) \
+             FLAT_MODES=func FLAT_CORNERS=slow FLAT_SKEW_CORNERS=slow
+
+check-flat-selftest:
+	rm -rf $(FLAT_SELFTEST)
+	mkdir -p $(FLAT_SELFTEST)
+
+	! $(call flat_again,missing_netlist) check-flat-timing FLAT_TOP_V=$(FLAT_SELFTEST)/absent.v \
+	    > $(FLAT_SELFTEST)/missing_netlist.log 2>&1
+	grep -q '^check-flat-timing: FAIL: missing ' $(FLAT_SELFTEST)/missing_netlist.log
+
+	! $(call flat_again,missing_spef) check-skew FLAT_QUAD_SPEF=$(FLAT_SELFTEST)/absent.spef \
+	    > $(FLAT_SELFTEST)/missing_spef.log 2>&1
+	grep -q '^check-skew: FAIL: missing ' $(FLAT_SELFTEST)/missing_spef.log
+
+	sed '/^\*NAME_MAP/,$$d' $(FLAT_QUAD_SPEF) > $(FLAT_SELFTEST)/agc_quad_header.spef
+	! $(call flat_again,header_spef) check-flat-timing FLAT_QUAD_SPEF=$(FLAT_SELFTEST)/agc_quad_header.spef \
+	    > $(FLAT_SELFTEST)/header_spef.log 2>&1
+	grep -q 'FAIL (no verdict, sta exit 1: Error: .* syntax error' $(FLAT_SELFTEST)/header_spef.log
+
+	awk '/^\*NAME_MAP/ { map = 1 } map && /^\*[0-9]+ / { name[$$1] = $$2 } \
+	     /^\*D_NET/ { map = 0; skip = (name[$$2] ~ /^clknet_/) } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(FLAT_QUAD_SPEF) > $(FLAT_SELFTEST)/agc_quad_no_clock.spef
+	! cmp -s $(FLAT_QUAD_SPEF) $(FLAT_SELFTEST)/agc_quad_no_clock.spef
+	! $(call flat_again,clock_spef) check-flat-timing FLAT_QUAD_SPEF=$(FLAT_SELFTEST)/agc_quad_no_clock.spef \
+	    > $(FLAT_SELFTEST)/clock_spef.log 2>&1
+	grep -q 'FAIL [0-9]* loaded nets without parasitics' $(FLAT_SELFTEST)/clock_spef.log
+
+	cp -r $(FLAT_SDC_DIR) $(FLAT_SELFTEST)/constraints
+	sed -i 's/^set core_period 7\.27$$/set core_period 3.0/' $(FLAT_SELFTEST)/constraints/ajka_agc_func.sdc
+	! cmp -s $(FLAT_SDC_DIR)/ajka_agc_func.sdc $(FLAT_SELFTEST)/constraints/ajka_agc_func.sdc
+	! $(call flat_again,short_period) check-flat-timing FLAT_SDC_DIR=$(FLAT_SELFTEST)/constraints \
+	    > $(FLAT_SELFTEST)/short_period.log 2>&1
+	grep -q 'FAIL setup slack -[1-9]' $(FLAT_SELFTEST)/short_period.log
+
+	! $(call flat_again,tight_limit) check-skew FLAT_SKEW_LIMIT=0.05 > $(FLAT_SELFTEST)/tight_limit.log 2>&1
+	grep -q 'FAIL clk_core spread .* exceeds 0\.050 ns' $(FLAT_SELFTEST)/tight_limit.log
+
+	awk '!done && /^ *sg13g2_[a-z0-9_]+ clkbuf_leaf_/ { skip = 1 } \
+	     skip { if (/;$$/) { skip = 0; done = 1 }; next } { print }' \
+	    $(FLAT_QUAD_V) > $(FLAT_SELFTEST)/agc_quad_cut.v
+	! cmp -s $(FLAT_QUAD_V) $(FLAT_SELFTEST)/agc_quad_cut.v
+	! $(call flat_again,clock_buffer) check-skew FLAT_QUAD_V=$(FLAT_SELFTEST)/agc_quad_cut.v \
+	    > $(FLAT_SELFTEST)/clock_buffer.log 2>&1
+	grep -Eq 'FAIL [0-9]+ (registers of u_quad[0-9] without a clock|SRAM clock pins without clk_core)' \
+	    $(FLAT_SELFTEST)/clock_buffer.log
+
+	@echo "check-flat-selftest: PASS, every bad input failed its check"

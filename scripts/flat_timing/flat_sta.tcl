@@ -1,0 +1,385 @@
+# ============================================================================
+# flat_sta.tcl  Flat timing and clock skew of ajka_agc
+# ============================================================================
+
+set task   $::env(FLAT_TASK)
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out    $::env(FLAT_OUT)
+set tag    "$mode $corner"
+file mkdir $out
+
+set failures {}
+proc fail {message} {
+    lappend ::failures $message
+    puts "flat: $::tag: FAIL $message"
+}
+
+proc ns {seconds} {
+    return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The kit has fast SRAM views at -55 C only, so they are read with the cells'
+# -40 C views.
+set views [dict create \
+    slow {slow_1p08V_125C slow_1p08V_125C} \
+    typ  {typ_1p20V_25C   typ_1p20V_25C} \
+    fast {fast_1p32V_m40C fast_1p32V_m55C}]
+if {![dict exists $views $corner]} {
+    error "unknown corner $corner"
+}
+lassign [dict get $views $corner] cell_view sram_view
+
+set cell_liberty $::env(KIT_CELLS)/lib/sg13g2_stdcell_$cell_view.lib
+read_liberty $cell_liberty
+foreach macro $::env(FLAT_SRAMS) {
+    read_liberty $::env(KIT_SRAM)/lib/${macro}_$sram_view.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+read_verilog $::env(FLAT_TOP_V)
+read_verilog $::env(FLAT_QUAD_V)
+if {![link_design -no_black_boxes ajka_agc]} {
+    error "ajka_agc does not link with $::env(FLAT_QUAD_V)"
+}
+
+set quads [lmap quad [get_cells * -filter "ref_name == agc_quad"] {get_full_name $quad}]
+if {![llength $quads]} {
+    error "no agc_quad instance in $::env(FLAT_TOP_V)"
+}
+puts "flat: $tag: [sta::network_leaf_instance_count] cells, agc_quad placed as [join $quads {, }]"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The top's file is read first, and each partition copy's file then joins its
+# port nets onto the top's nets. Nothing may be timed before the last file is
+# read, because a net reduced once is not rebuilt when a later file adds to it.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach quad $quads {
+    read_spef -path $quad $::env(FLAT_QUAD_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The 5% on-chip variation of sign-off is set before the mode's file, so that
+# it holds even where the file leaves it out.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# The timer lists every driver without parasitics, among them the open
+# outputs of clock load cells and unused input ports. Only a driver whose net
+# reaches another pin or a port counts.
+proc has_load {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        error "unannotated driver $name not found"
+    }
+    if {$net in {"" NULL}} {
+        return 0
+    }
+    return [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set listing [sta::redirect_string_end]
+
+set section ""
+set listed  [dict create full {} partial {}]
+set counts  [dict create]
+foreach line [split $listing \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+        set section [expr {$partial eq "" ? "full" : "partial"}]
+        dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+        dict lappend listed $section $name
+    } elseif {[string trim $line] ne ""} {
+        error "unparsed annotation line: $line"
+    }
+}
+if {[dict size $counts] != 2 || [llength [dict get $listed full]] != [dict get $counts full]} {
+    error "annotation report not understood"
+}
+
+set loaded {}
+foreach name [dict get $listed full] {
+    if {[has_load $name]} {
+        lappend loaded $name
+    }
+}
+set partial [dict get $counts partial]
+set missing [expr {[llength $loaded] + $partial}]
+puts "flat: $tag: unannotated drivers [dict get $counts full], of them loaded [llength $loaded],\
+      partially annotated $partial (allowed $::env(FLAT_UNANNOTATED_MAX))"
+if {$missing > $::env(FLAT_UNANNOTATED_MAX)} {
+    fail "$missing loaded nets without parasitics, first [join [lrange $loaded 0 4] {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+proc level_of {name} {
+    foreach quad $::quads {
+        if {[string first $quad/ $name] == 0} {
+            return $quad
+        }
+    }
+    return top
+}
+
+# Rows of a summary report as {slack start end}. Any warning inside the
+# report is passed on to the log.
+proc summary_rows {file} {
+    set rows {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9.]+)$} $line -> start end slack]} {
+            lappend rows [list $slack $start $end]
+        } elseif {[regexp {^(Warning|Error)} $line]} {
+            puts $line
+        } elseif {![regexp {^(Startpoint\s+Endpoint\s+Slack|-+|\s*|No paths found\.)$} $line]} {
+            error "unparsed line in $file: $line"
+        }
+    }
+    close $channel
+    return $rows
+}
+
+if {$task eq "timing"} {
+    set paths $::env(FLAT_PATHS)
+    foreach {check side} {setup max hold min} {
+        set worst [sta::worst_slack_cmd $side]
+        if {$worst > 1e10} {
+            fail "no $check path is timed"
+            continue
+        }
+        set total      [sta::total_negative_slack_cmd $side]
+        set violations [sta::endpoint_violation_count $side]
+        puts [format "flat: %s: %-5s WNS %8s ns  TNS %10s ns  violating endpoints %d" \
+            $tag $check [ns $worst] [ns $total] $violations]
+        if {$worst < 0.0} {
+            fail "$check slack [ns $worst] ns at $violations endpoints"
+        }
+
+        # Worst paths
+        report_checks -path_delay $side -group_path_count $paths -endpoint_path_count 1 \
+            -sort_by_slack -fields {slew cap input_pin} -digits 3 > $out/$check.rpt
+        report_checks -path_delay $side -group_path_count $paths -endpoint_path_count 1 \
+            -sort_by_slack -format summary -no_line_splits -digits 3 > $out/${check}_worst.rpt
+        foreach row [lrange [lsort -real -index 0 [summary_rows $out/${check}_worst.rpt]] 0 $paths-1] {
+            lassign $row slack start end
+            puts [format "flat: %s: %-5s %8s ns  %s -> %s" $tag $check $slack $start $end]
+        }
+
+        # Violating endpoints by the levels their paths start and end in
+        report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max -1e-6 -sort_by_slack -format summary -no_line_splits -digits 3 \
+            > $out/${check}_violations.rpt
+        set places [dict create]
+        foreach row [summary_rows $out/${check}_violations.rpt] {
+            lassign $row slack start end
+            set from [level_of $start]
+            set to   [level_of $end]
+            dict incr places [expr {$from eq $to ? $to : "$from->$to"}]
+        }
+        if {[dict size $places]} {
+            set counts [lmap {place count} [dict get $places] {string cat $place " " $count}]
+            puts "flat: $tag: $check violations by level: [join [lsort $counts] {, }]"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+
+if {$task eq "skew"} {
+    set levels [concat top $quads]
+
+    # Registers as the netlists hold them, every instance of a cell with a
+    # flip-flop or latch in its Liberty
+    set sequential {}
+    set cell ""
+    set liberty [open $cell_liberty]
+    while {[gets $liberty line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} continue
+        if {[regexp {^\s*(ff|latch)\s*\(} $line] && $cell ni $sequential} {
+            lappend sequential $cell
+        }
+    }
+    close $liberty
+
+    set registers [dict create]
+    foreach level $levels {
+        dict set registers $level {}
+    }
+    foreach name $sequential {
+        foreach inst [get_cells -quiet -hierarchical * -filter "ref_name == $name"] {
+            set inst_name [get_full_name $inst]
+            dict lappend registers [level_of $inst_name] $inst_name
+        }
+    }
+
+    # SRAM clock pins, by the Liberty's clock attribute. The functional pins
+    # hold the setup and hold checks, so each of them must be reached. The
+    # BIST clock pins count wherever clk_core reaches them, as in the
+    # partition's clock tree stage.
+    set sram_pins {}
+    set required  {}
+    foreach macro $::env(FLAT_SRAMS) {
+        set clock_ports {}
+        foreach lib_pin [get_lib_pins */$macro/*] {
+            if {[get_property $lib_pin is_clock]} {
+                lappend clock_ports [get_name $lib_pin]
+            }
+        }
+        foreach inst [get_cells -quiet -hierarchical * -filter "ref_name == $macro"] {
+            foreach port $clock_ports {
+                set pin [get_pins -quiet [get_full_name $inst]/$port]
+                if {![llength $pin]} continue
+                lappend sram_pins $pin
+                if {[get_property $pin is_register_clock]} {
+                    lappend required [get_full_name $pin]
+                }
+            }
+        }
+    }
+
+    # Each pin is taken at the midpoint of its early and late arrival, on
+    # the register's active edge and on the rising edge at an SRAM, as the
+    # partition's clock tree stage measures it. The procedures are defined in
+    # /opt/signoff/sdc.tcl, which the mode's constraints source.
+    set clocked [dict create]
+    set times   [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin by_scene} $pins {
+            set inst_name [get_full_name [$pin instance]]
+            dict set clocked $inst_name $clock
+            if {$clock eq "clk_core"} {
+                dict set times [get_full_name $pin] [lindex [dict values $by_scene] 0]
+            }
+        }
+    }
+    foreach pin $sram_pins {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $found clk_core]} {
+            dict set times [get_full_name $pin] [lindex [dict values [dict get $found clk_core]] 0]
+        }
+    }
+    puts "flat: $tag: clk_core arrival at each pin is the midpoint of its early and late arrival,\
+          on the active edge at registers and the rising edge at SRAM clock pins"
+
+    # Counts by level
+    set sram_names [lmap pin $sram_pins {get_full_name $pin}]
+    foreach level $levels {
+        set expected [dict get $registers $level]
+        set unclocked {}
+        set foreign   0
+        foreach inst_name $expected {
+            if {![dict exists $clocked $inst_name]} {
+                lappend unclocked $inst_name
+            } elseif {[dict get $clocked $inst_name] ne "clk_core"} {
+                incr foreign
+            }
+        }
+        set register_pins 0
+        set level_srams   0
+        set level_times   {}
+        dict for {name time} $times {
+            if {[level_of $name] ne $level} continue
+            lappend level_times $time
+            if {$name in $sram_names} {
+                incr level_srams
+            } else {
+                incr register_pins
+            }
+        }
+        set range "none"
+        if {[llength $level_times]} {
+            set range "[ns [tcl::mathfunc::min {*}$level_times]] to [ns [tcl::mathfunc::max {*}$level_times]] ns"
+        }
+        puts [format "flat: %s: %-8s registers %5d, on clk_core %5d, other clocks %4d, SRAM clock pins %3d, arrival %s" \
+            $tag $level [llength $expected] $register_pins $foreign $level_srams $range]
+
+        if {![llength $expected]} {
+            fail "no registers in $level"
+        }
+        if {[llength $unclocked]} {
+            fail "[llength $unclocked] registers of $level without a clock, first [join [lrange $unclocked 0 2] {, }]"
+        }
+        if {$level ne "top" && $foreign} {
+            fail "$foreign registers of $level on a clock other than clk_core"
+        }
+        if {!$register_pins} {
+            fail "clk_core reaches no register in $level"
+        }
+        if {!$level_srams} {
+            fail "clk_core reaches no SRAM clock pin in $level"
+        }
+    }
+    set unreached {}
+    foreach name $required {
+        if {![dict exists $times $name]} {
+            lappend unreached $name
+        }
+    }
+    if {[llength $unreached]} {
+        fail "[llength $unreached] SRAM clock pins without clk_core, first [join [lrange $unreached 0 2] {, }]"
+    }
+
+    # Spread over both levels
+    set ranked [lsort -real -stride 2 -index 1 [dict get $times]]
+    set file [open $out/arrivals.txt w]
+    foreach {name time} $ranked {
+        puts $file [format "%8s  %-8s  %s" [ns $time] [level_of $name] $name]
+    }
+    close $file
+    if {[llength $ranked]} {
+        lassign [lrange $ranked 0 1] low_pin low
+        lassign [lrange $ranked end-1 end] high_pin high
+        set spread [expr {[sta::time_sta_ui $high] - [sta::time_sta_ui $low]}]
+        puts [format "flat: %s: clock pins %d, earliest %s ns at %s, latest %s ns at %s" \
+            $tag [dict size $times] [ns $low] $low_pin [ns $high] $high_pin]
+        puts [format "flat: %s: spread %.3f ns (limit %.3f ns)" $tag $spread $::env(FLAT_SKEW_LIMIT)]
+        if {$spread > $::env(FLAT_SKEW_LIMIT)} {
+            fail [format "clk_core spread %.3f ns exceeds %.3f ns" $spread $::env(FLAT_SKEW_LIMIT)]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {[llength $failures]} {
+    puts "flat: result $tag FAIL"
+    exit 1
+}
+puts "flat: result $tag PASS"
+exit 0

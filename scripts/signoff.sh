@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh  Both levels to GDS, sign-off runs and the project's checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-8}
+out=build/signoff
+mkdir -p "$out"
+log=$out/steps
+rm -rf "$log"
+mkdir -p "$log"
+step_prefix=signoff
+step_logs=$log
+source scripts/steps.sh
+
+# ----------------------------------------------------------------------------
+# Layout of both levels
+# ----------------------------------------------------------------------------
+
+# The top reads the partition's routed views and GDS, so the partition
+# must be complete first. A failed build stops the run.
+if ! make final-quad >"$log/build_quad.log" 2>&1; then
+  tail -n 30 "$log/build_quad.log"
+  echo "signoff: FAIL build of agc_quad"
+  exit 1
+fi
+if ! make finish-top >"$log/build_top.log" 2>&1; then
+  tail -n 30 "$log/build_top.log"
+  echo "signoff: FAIL build of ajka_agc"
+  exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+# The top's levels check reads the partition's report under build/signoff.
+step agc_quad signoff run signoff/agc_quad.toml -j "$threads"
+step ajka_agc signoff run signoff/ajka_agc.toml -j "$threads"
+
+# ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+
+step xreset make check-xreset
+step scan_quad make check-scan-quad
+step scan_top make check-scan-top
+step floorplan make check-final-floorplan
+step flat_timing make check-flat-timing
+step skew make check-skew
+step selftest make check-selftest check-flat-selftest check-floorplan-selftest
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+for level in agc_quad ajka_agc; do echo "signoff: $level $(grep -h '^SIGNOFF' "$log/$level.log" | tail -n 1)"; done
+[ -n "$failures" ] && echo "signoff: failed steps:$failures"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
