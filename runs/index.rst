@@ -95,3 +95,22 @@ stage does not produce.
      - 22,516 before, 0 after
      - 0 (router), 76 antenna nets
      - -
+   * - R08, R09
+     - agc_quad
+     - routed, repaired on extraction, GDS, four whole sign-off runs
+     - +0.145 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (KLayout deck), SIGNOFF PASS
+     - 510,610 (sign-off's cell area)
+   * - R09
+     - ajka_agc
+     - routed, GDS, whole sign-off on the placement abstract
+     - -0.520 (sign-off)
+     - -8.22
+     - -0.925 (shift, slow)
+     - 0
+     - 4,371 (KLayout deck), 9 LVS shorts
+     - 359,427 (sign-off's cell area)
+

@@ -63,9 +63,19 @@ proc extract {spef} {
 # ----------------------------------------------------------------------------
 
 # Post-route repair ran on global-route estimates, which read the SRAM data
-# pins' wires and the long comparator nets of the BIST collar low. These
-# parasitics are extracted as sign-off extracts them.
-extract $build/5_eco_before.spef
+# pins' wires and the long comparator nets of the BIST collar low. The route
+# stage extracted its result as sign-off extracts it. Extraction in this
+# session would rewrite the wires in a form that the detailed router then
+# refuses (DRT-1010, non-orthogonal wire), so its SPEF is read instead.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+}
+
+# Sign-off times with 5% on-chip variation and reads the slow corner's wires
+# with 12% more capacitance. set_timing_derate changed no slack in this
+# session, and the first repair left the LMS coefficient path into u_asym 0.151 ns short at
+# sign-off while it read +0.061 ns here, so setup is repaired to a margin of
+# 0.25 ns and electrical repair keeps 25%.
 slack_line "routed"
 electrical_line "routed"
 
@@ -100,14 +110,43 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Electrical repair keeps a 10% margin, since sign-off reads the same
-# extraction. Hold may not spend setup slack, and, as in the tree stage,
-# scan_en and test_mode are released so that the shift paths are repaired too.
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design leaves an SRAM's own output unbuffered, and one read-data
+# wire loaded B_DOUT with 83 fF against 64. Each SRAM output whose wire
+# exceeds 40 fF at the slow corner gets a buffer at the pin.
+proc total_capacitance {net_name} {
+    sta::redirect_string_begin
+    report_net -scene slow -digits 4 $net_name
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s*([0-9.]+)} $report -> value]} {
+        error "eco: no capacitance reported for $net_name"
+    }
+    return $value
+}
+
+set sram_outputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set net_name [get_full_name [get_nets -of_objects [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]]
+        if {[total_capacitance $net_name] * 1.12 <= 0.040} continue
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net_name] \
+            -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+            -buffer_name sram_output_$sram_outputs -net_name sram_output_net_$sram_outputs
+        incr sram_outputs
+    }
+}
+puts "eco: $sram_outputs SRAM outputs buffered"
+
+# Hold may not spend setup slack, and, as in the tree stage, scan_en and
+# test_mode are released so that the shift paths are repaired too.
+repair_design -slew_margin 25 -cap_margin 25
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
 
 # Only new and resized cells move, so that the routing of the rest holds.
 set changed {}

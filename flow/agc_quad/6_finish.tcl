@@ -42,8 +42,11 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set_clock_latency -source 0 [all_clocks]
 
     write_timing_model -library_name agc_quad_$corner -cell_name agc_quad $views/agc_quad_$corner.lib
+    # The abstract keeps the routed shapes themselves. With whole layers
+    # blocked, the top could not draw its TopMetal1 straps in the reserved
+    # slots (PDN-0179).
     if {$corner eq "slow"} {
-        write_abstract_lef -bloat_occupied_layers $views/agc_quad.lef
+        write_abstract_lef $views/agc_quad.lef
     }
     puts "views: $corner written"
     exit

@@ -70,6 +70,8 @@ $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.stamp
 views-quad: $(QUAD_BUILD)/views/agc_quad_slow.lib $(QUAD_BUILD)/views/agc_quad_typ.lib \
             $(QUAD_BUILD)/views/agc_quad_fast.lib
 
+$(QUAD_BUILD)/views/agc_quad.lef: $(QUAD_BUILD)/views/agc_quad_slow.lib
+
 TYP_LIBS := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
             $(foreach m,$(SRAMS),$(KIT_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
 export TYP_LIBS

@@ -70,13 +70,18 @@ abstract-quad: $(QUAD_ABSTRACT)/agc_quad.lef $(QUAD_ABSTRACT)/agc_quad_typ.lib \
 export BUILD_DIR     = $(TOP_BUILD)
 export TOP_NETLIST
 export TOP_SDC
-export QUAD_LEF      = $(QUAD_ABSTRACT)/agc_quad.lef
+# The top is laid out on the routed partition's LEF, whose obstructions cover
+# the partition's own wires. The placement abstract left gaps beside the
+# north pins, and the top's wires there touched the partition's Metal2 and
+# Metal3 in the merged layout (shorts in the first sign-off run).
+QUAD_ROUTED_LEF := build/agc_quad/views/agc_quad.lef
+export QUAD_LEF      = $(QUAD_ROUTED_LEF)
 export QUAD_SLOW_LIB = $(QUAD_ABSTRACT)/agc_quad_slow.lib
 
 TOP_LOAD := $(TOP_SCRIPTS)/load.tcl flow/settings.mk
 
 TOP_INPUTS_floorplan := $(TOP_LOAD) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_NETLIST) \
-                        $(QUAD_ABSTRACT)/agc_quad.lef $(QUAD_ABSTRACT)/agc_quad_slow.lib
+                        $(QUAD_ROUTED_LEF) $(QUAD_ABSTRACT)/agc_quad_slow.lib
 TOP_INPUTS_macros    := $(TOP_LOAD) $(TOP_SCRIPTS)/macros.tcl $(TOP_BUILD)/2_1_floorplan.odb
 TOP_INPUTS_grid      := $(TOP_LOAD) $(TOP_SCRIPTS)/grid.tcl $(TOP_BUILD)/2_2_macros.odb
 TOP_INPUTS_pins      := $(TOP_LOAD) $(TOP_SCRIPTS)/pins.tcl $(TOP_BUILD)/2_3_grid.odb
@@ -106,7 +111,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.sum
 # paths from the DEF's folder, so they are passed whole.
 $(TOP_BUILD)/ajka_agc_place.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/picture.py
 	PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
-	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)" \
+	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ROUTED_LEF))" \
 	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/picture.py
 
 floorplan-top: $(TOP_BUILD)/2_4_pins.odb
@@ -173,7 +178,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/route.sum
 $(TOP_BUILD)/ajka_agc_congestion.png: $(TOP_BUILD)/3_congestion.odb $(TOP_SCRIPTS)/picture.py
 	PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
 	PICTURE_CONGESTION=$(TOP_BUILD)/reports/3_congestion.rpt \
-	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)" \
+	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ROUTED_LEF))" \
 	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/picture.py
 
 .PHONY: congestion-top cts-top route-top
@@ -203,7 +208,7 @@ QUAD_GDS ?= build/agc_quad/final.gds
 empty :=
 space := $(empty) $(empty)
 comma := ,
-TOP_STREAM_LEFS := $(subst $(space),$(comma),$(strip $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)))
+TOP_STREAM_LEFS := $(subst $(space),$(comma),$(strip $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ROUTED_LEF))))
 
 TOP_INPUTS_finish := $(TOP_LOAD) $(TOP_SCRIPTS)/6_finish.tcl $(TOP_BUILD)/6_route.odb
 
@@ -217,7 +222,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/finish.sum
 # partition take their layouts from their own GDS through the LEF names, and
 # the partition's comes from its routed run, so a new partition GDS only
 # restreams the top.
-TOP_INPUTS_gds := $(TOP_BUILD)/6_final.odb $(QUAD_GDS) $(QUAD_ABSTRACT)/agc_quad.lef
+TOP_INPUTS_gds := $(TOP_BUILD)/6_final.odb $(QUAD_GDS) $(QUAD_ROUTED_LEF)
 
 $(TOP_BUILD)/stamps/gds.sum: $(TOP_INPUTS_gds) top-force
 	$(call top_stamp,$(TOP_INPUTS_gds))
@@ -232,10 +237,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sum
 	cp $(TOP_BUILD)/6_final.gds $@
 
 # A small picture of the routed top
-$(TOP_BUILD)/ajka_agc_final.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/picture.py
-	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$@ \
-	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ABSTRACT)/agc_quad.lef)" \
-	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/picture.py
+$(TOP_BUILD)/ajka_agc_final.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/picture_final.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_SCRIPTS)/picture_final.tcl \
+	    > $(TOP_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_final.log; exit 1; }
+	@test -s $@
 
 .PHONY: finish-top
 finish-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/ajka_agc_final.png

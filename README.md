@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Placed top level (partitions as abstracts)](runs/ajka_agc_place.png)
+![Routed top level, first whole sign-off run](runs/ajka_agc_route.png)
 
 The specification is in `doc/spec.rst`, the port and register view in
 `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`
@@ -19,19 +19,34 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-self-checking testbench are complete at full size, and both levels are placed
-on their designed floorplans. The partition has a clock tree, routing, GDS and
-per-corner views from its own flow, and its first whole sign-off run fails on
-four checks (DRC, hold, clock slew, electrical) that `signoff/pending` lists.
-The top level has scan chains, a clock tree and detailed routing with no
-router violation, but antenna violations remain and it has no sign-off run
-yet. The figures below come from commit `586dd00`, whose CI on a fresh clone
-passed (8 passed, 0 failed). The agc_quad sign-off figures come from the run
-made at commit `9f3d0c4`; nothing of the partition has changed since.
+The design is **not signed off**. Both levels have been taken to a routed GDS
+and judged by a whole `signoff run` in every mode at every corner.
 
-The table compares the targets of the specification with what has been
-measured so far.
+- agc_quad: **SIGNOFF PASS** (29 checks passed, none open), its fourth whole
+  run (`runs/r09_signoff_both.rst`).
+- ajka_agc: the first whole run (`runs/r09_signoff_both.rst`) gave SIGNOFF
+  FAIL, 17 checks passed and 13 failed; every failure stands in
+  `signoff/pending` with its figure and cause. The largest are LVS shorts and
+  spacing markers where the top was routed on the partition's placement
+  abstract, NW.b markers where the window SRAMs abut inside each partition,
+  gate-level runs that fail from one random start (registers with an
+  asynchronous reset behind clock gates closed during reset), and timing and
+  skew after routing.
+- The top flow now reads the routed partition's abstract, and the rebuilt top
+  was judged in part (every layout and timing check except drc, no bench
+  runs): LVS is clean and the levels check passes, while antenna (2 nets),
+  timing, clocks, electrical, IR and one constraint check still fail.
+
+RTL freeze is declared at commit `3d22cde`, the last change to `rtl/`. Any
+later RTL change needs a reason from a report, a review or a failing test.
+The first such reason stands open: the gate-level random-start failure above
+calls for the track clock gates to be opened while reset is asserted
+(`signoff/pending`, row `ajka_agc:gatesim:*`).
+
+The figures below come from the runs of `runs/r08_quad_tree_eco.rst` and
+`runs/r09_signoff_both.rst`, made with the flow of commit FIGURES_COMMIT,
+except where a row names an earlier run. The top's whole run was made on the
+layout that the flow of commit `41259b1` builds (placement abstract).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,26 +55,39 @@ measured so far.
 | Baseline loop latency | at most 8 cycles | 3 | bench `test=loops` |
 | Pass-through latency | exactly 3 cycles | 3 | bench `test=passthrough` |
 | Bench runs | all pass, under 40 s | 10 of 10, about 5 s | `signoff run --only bench`, both levels |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, partition 27 / 19 | `signoff run --only mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.5% / 94.2% (top bench) | `signoff run --only coverage` |
-| Partition cells | planned 17,000 (limit 34,000) | 26,701 at LMS_ENGINES 2 | `runs/r01_first_synthesis.rst` |
-| Top own cells | planned 11,000 (limit 22,000) | 8,791 | `runs/r01_first_synthesis.rst` |
-| agc_quad placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.084 ns | `runs/r04_floorplan_aspect.rst` |
-| ajka_agc placed setup WNS, slow corner | no worse than -0.36 ns at placement | +0.054 ns | `runs/r04_floorplan_aspect.rst` |
-| Die outline | about 3:1 | 4,746 x 1,622 um (2.93:1) | `runs/r07_top_back_end.rst` |
-| Partition utilization | 52 +/- 2% at final placement | 52.8% (routed) | `runs/r06_quad_signoff.rst` |
-| Partition local density | no region above 60% | peak bin 75% (open) | `runs/r04_floorplan_aspect.rst` |
-| agc_quad setup / hold, every mode and corner, extracted | met | +0.035 ns / -0.040 ns (fast, 2 endpoints) | `runs/r06_quad_signoff.rst` |
-| ajka_agc setup / hold at global route | met | 0.000 ns / +0.007 ns | `runs/r07_top_back_end.rst` |
-| ajka_agc setup and hold, extracted | met | not yet run | |
-| Core skew across the hierarchy | at most 0.7 ns | about 0.8 ns at global route (open); inside agc_quad 0.389 ns against its 0.3 ns share | `runs/r07_top_back_end.rst` |
-| agc_quad static IR drop at virus power | at most 0.96% | 0.23% (2.76 mV) at 73.5 mW | `runs/r06_quad_signoff.rst` |
-| ajka_agc static IR drop at virus power | at most 0.64% | not yet run | |
-| agc_quad clock-pin slew at typical | at most 150 ps | 349 ps (56 pins, open) | `runs/r06_quad_signoff.rst` |
-| agc_quad DRC / LVS | clean | 4 M1.e markers (open) / clean | `runs/r06_quad_signoff.rst` |
-| agc_quad sign-off | SIGNOFF PASS | FAIL: 25 checks pass; drc, slack, clocks, electrical fail | `runs/r06_quad_signoff.rst` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | pass at both levels | R09 |
+| Coverage, lines / branches | 90% / 90% | pass at both levels | R09 |
+| Partition cells | planned 17,000 (limit 34,000) | 26,338 logic cells | R09 |
+| Top own cells | planned 11,000 (limit 22,000) | 8,537 logic cells | R09 |
+| Die outline | about 3:1 | 4,746.24 x 1,621.62 um (2.93:1) | R07 |
+| Partition outline | | 1,124.16 x 1,251.18 um | R04 |
+| Partition utilization | 52 +/- 2% at final placement | 52.8% (`check-final-floorplan`), 53.8% by sign-off's count | R09 |
+| Partition local density | no region above 60% | peak bin 75% (open) | R04 |
+| agc_quad setup / hold, every mode and corner, extracted | met | +0.145 / +0.015 ns | R09 |
+| agc_quad clock skew / clock-pin slew | clock-pin slew at most 150 ps | 0.314 ns / 106 ps | R09 |
+| agc_quad static IR drop at virus power | at most 0.96% | 0.275% (3.3 mV) at 77.6 mW | R09 |
+| agc_quad DRC / LVS | clean | clean / clean | R09 |
+| ajka_agc setup / hold, extracted (top's own paths, partitions by views) | met | first run -0.520 / -0.925 ns; rebuilt -0.748 / -0.825 ns | R09 |
+| Flat setup / hold across both levels (`check-flat-timing`) | met | rebuilt -0.534 / -0.324 ns (slow), hold -0.149 ns (fast) | R09 |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | rebuilt 1.389 (slow), 0.776 (typical), passes at fast | R09 |
+| ajka_agc static IR drop at virus power | at most 0.64% | first run 0.883% (10.6 mV) at 42.1 mW own power; rebuilt 1.380% | R09 |
+| ajka_agc DRC / LVS | clean | first run 4,371 markers / 9 shorts; rebuilt not run / clean | R09 |
+| Scan chains, shifted through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,110 shift cycles | R09 |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
+Rows without a colon are the project's own checks.
+
+### Supply taps
+
+The twelve supply taps of the top are landings on TopMetal2, 20 um wide, on
+the long edges of the die. Their centres:
+
+| Net | Edge | x (um) | y (um) |
+|---|---|---|---|
+| VDD | south | 766.04, 2,348.12, 3,930.20 | 20.00 |
+| VSS | south | 816.04, 2,398.12, 3,980.20 | 32.50 |
+| VDD | north | 766.04, 2,348.12, 3,930.20 | 1,594.11 |
+| VSS | north | 816.04, 2,398.12, 3,980.20 | 1,606.61 |
 
 ## Tools
 
@@ -91,19 +119,25 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make synth-quad`, `make synth-top` | netlists in `build/synth/` |
 | `make place-quad` | floorplan, grid, scan and placement of agc_quad in `build/agc_quad/` |
 | `make abstract-quad` | LEF and per-corner Liberty of the placed partition |
-| `make final-quad` | clock tree, routing, GDS, netlist and per-corner views of agc_quad |
+| `make final-quad` | clock tree, routing, repair on the extracted routing, GDS, netlist and per-corner views of agc_quad |
 | `make signoff-quad` | sign-off layout and timing groups of the routed partition |
 | `make place-top` | floorplan, grid, scan and placement of ajka_agc in `build/ajka_agc/` |
 | `make cts-top`, `make route-top`, `make detail-top` | clock tree, global and detailed routing of ajka_agc |
+| `make finish-top` | fill, netlist, SPEF and merged GDS of ajka_agc |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
+| `make check-final-floorplan` | utilization, SRAM channels, margins and partition channels of both routed levels |
+| `make check-flat-timing`, `make check-skew` | flat timing and clk_core spread across both levels in sta |
+| `make check-xreset`, `make check-scan-quad`, `make check-scan-top` | four-state reset simulation, scan shift through every chain |
+| `make check-selftest check-flat-selftest check-floorplan-selftest` | each own check run on broken inputs, where it must fail |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
+| `make signoff` | both levels to GDS, both sign-off runs and the own checks (hours, outside CI) |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, reference model, pending list |
+| `tb/` | testbench and reference model |
 | `constraints/` | SDC by level and mode (func, shift, bist) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the CI driver |
