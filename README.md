@@ -44,7 +44,7 @@ calls for the track clock gates to be opened while reset is asserted
 (`signoff/pending`, row `ajka_agc:gatesim:*`).
 
 The figures below come from the runs of `runs/r08_quad_tree_eco.rst` and
-`runs/r09_signoff_both.rst`, made with the flow of commit FIGURES_COMMIT,
+`runs/r09_signoff_both.rst`, made with the flow of commit `6bbfbff`,
 except where a row names an earlier run. The top's whole run was made on the
 layout that the flow of commit `41259b1` builds (placement abstract).
 
