@@ -136,8 +136,12 @@ module agc_track (
   clock_gate u_gate_q1 (.clk(clk), .enable(v_m2),           .test_enable(test_enable), .gclk(clk_q1));
   clock_gate u_gate_q2 (.clk(clk), .enable(v_q1),           .test_enable(test_enable), .gclk(clk_q2));
   clock_gate u_gate_q3 (.clk(clk), .enable(v_q2),           .test_enable(test_enable), .gclk(clk_q3));
-  clock_gate u_gate_sl (.clk(clk), .enable(v_q3),           .test_enable(test_enable), .gclk(clk_sl));
-  clock_gate u_gate_up (.clk(clk), .enable(v_sl | restart), .test_enable(test_enable), .gclk(clk_up));
+  // The slicer and update stages hold registers with an asynchronous reset.
+  // Their gates also open while reset is asserted, so that those registers
+  // see clock edges under reset and leave it in their reset state even when
+  // the reset never had a falling edge (a synchronizer that starts low).
+  clock_gate u_gate_sl (.clk(clk), .enable(v_q3 | ~rst_n),  .test_enable(test_enable), .gclk(clk_sl));
+  clock_gate u_gate_up (.clk(clk), .enable(v_sl | restart | ~rst_n), .test_enable(test_enable), .gclk(clk_up));
 
   // --------------------------------------------------------------------------
   // Sample and flag pipeline

@@ -70,7 +70,9 @@ module bist_collar (
 
   // The collar clock runs only around a BIST run. mbist_ctrl returns every
   // strobe to idle before it drops bist_hold, so the frozen values are idle.
-  clock_gate u_gate_bist (.clk(clk), .enable(bist_hold | hold), .test_enable(test_enable), .gclk(clk_bist));
+  // The gate also opens while reset is asserted, so that the collar's
+  // registers with an asynchronous reset see clock edges under reset.
+  clock_gate u_gate_bist (.clk(clk), .enable(bist_hold | hold | ~rst_n), .test_enable(test_enable), .gclk(clk_bist));
 
   always_ff @(posedge clk_bist or negedge rst_n) begin
     if (!rst_n) begin

@@ -205,9 +205,11 @@ module mbist_ctrl (
   logic       op_data;
   logic       march_run;
 
+  // The gate also opens while reset is asserted, so that the march
+  // registers with an asynchronous reset see clock edges under reset.
   clock_gate u_march_gate (
     .clk         (clk),
-    .enable      (active || run_rise),
+    .enable      (active || run_rise || !rst_n),
     .test_enable (test_enable),
     .gclk        (march_clk)
   );

@@ -46,8 +46,9 @@ check-scan-top:
 
 # Each check must pass on the design and fail on a broken copy of it: the
 # register file without the reset of axi_bvalid, the partition's netlist
-# with every pin on scan_in[3] tied low, and the top's netlist with the D
-# input of lockup latch scan_lockup_3 tied low.
+# with every pin on scan_in[3] tied low, the top's netlist with the D input
+# of lockup latch scan_lockup_3 tied low, and tracks whose clock gates stay
+# closed during reset for the runs from random starts.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
 check-selftest:
@@ -76,4 +77,11 @@ check-selftest:
 	    $(SCAN_ORDER) > $(SELFTEST_DIR)/scan_top_broken.log
 	grep -q '^SCAN FAIL' $(SELFTEST_DIR)/scan_top_broken.log
 	grep -q '^check-scan-top: FAIL' $(SELFTEST_DIR)/scan_top_broken.log
+	mkdir -p $(SELFTEST_DIR)/rtl_gates
+	cp $(TOP_RTL) $(SELFTEST_DIR)/rtl_gates/
+	sed -i 's/ | ~rst_n)/)/' $(SELFTEST_DIR)/rtl_gates/agc_track.sv
+	! cmp -s rtl/agc_track.sv $(SELFTEST_DIR)/rtl_gates/agc_track.sv
+	! $(MAKE) --no-print-directory test-random-start RANDOM_DIR=$(SELFTEST_DIR)/random_broken \
+	    TOP_RTL="$(addprefix $(SELFTEST_DIR)/rtl_gates/,$(notdir $(TOP_RTL)))" > $(SELFTEST_DIR)/random_broken.log 2>&1
+	grep -q '^test-random-start: FAIL' $(SELFTEST_DIR)/random_broken.log
 	@echo "check-selftest: PASS, every check fails on its broken copy"

@@ -45,6 +45,7 @@ step ajka_agc signoff run signoff/ajka_agc.toml -j "$threads"
 # ----------------------------------------------------------------------------
 
 step xreset make check-xreset
+step random_start make test-random-start
 step scan_quad make check-scan-quad
 step scan_top make check-scan-top
 step floorplan make check-final-floorplan

@@ -51,3 +51,44 @@ test-lms2: $(LMS2_DIR)/Vagc_quad_lms2_tb
 	! grep -E 'BENCH FAIL|%Error|Assertion failed' $(LMS2_DIR)/run.log
 	grep -qx 'BENCH PASS' $(LMS2_DIR)/run.log
 	@echo "test-lms2: BENCH PASS"
+
+# ============================================================================
+# Top testbench from random starts
+# ============================================================================
+
+# Every register, memory word and bench variable starts random, as in the
+# gate-level runs of sign-off, and each seed runs the sustained and loop
+# tests. A register with an asynchronous reset behind a clock gate that stays
+# closed during reset keeps its random start when the reset synchronizer's
+# output starts low, which fails these runs.
+RANDOM_DIR     := build/tb/random_start
+RANDOM_SEEDS   ?= $(shell seq 1 32)
+RANDOM_TESTS   ?= sustained loops
+RANDOM_SOURCES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  tb/agc_model.sv tb/ajka_agc_tb.sv
+
+.PHONY: test-random-start
+
+# This file is read ahead of the RTL lists, so the recipe names TOP_RTL.
+$(RANDOM_DIR)/Vajka_agc_tb: $(LMS2_DIR)/kit_cells.v $(RANDOM_SOURCES) $(wildcard rtl/*.sv)
+	mkdir -p $(RANDOM_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique \
+	  --timescale 1ns/1ps --top-module ajka_agc_tb --Mdir $(RANDOM_DIR)/obj \
+	  -o ../Vajka_agc_tb $(LMS2_DIR)/kit_cells.v $(TOP_RTL) $(RANDOM_SOURCES)
+
+test-random-start: $(RANDOM_DIR)/Vajka_agc_tb
+	@failed=0; runs=0; \
+	for test in $(RANDOM_TESTS); do for seed in $(RANDOM_SEEDS); do \
+	  runs=$$((runs + 1)); \
+	  log=$(RANDOM_DIR)/$$test.$$seed.log; \
+	  timeout 60 $(RANDOM_DIR)/Vajka_agc_tb +test=$$test +period_ns=7.27 \
+	    +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then :; \
+	  else failed=$$((failed + 1)); echo "test-random-start: FAIL test=$$test seed=$$seed ($$log)"; fi; \
+	done; done; \
+	echo "test-random-start: $$((runs - failed)) of $$runs runs pass"; \
+	test $$failed -eq 0
