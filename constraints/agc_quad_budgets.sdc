@@ -13,8 +13,11 @@ set outside [at_mean_arrival clk_core]
 # Clock and reset
 # ----------------------------------------------------------------------------
 
+# The reset also opens the track clock gates, whose clock comes early, so a
+# hold buffer on the shared reset trunk cost those gates their setup margin.
+# The top's reset trunk spans the die, so it is asked for 0.3 ns at least.
 set_input_delay  {*}$outside -max 3.0 [get_ports rst_core_n]
-set_input_delay  {*}$outside -min 0.0 [get_ports rst_core_n]
+set_input_delay  {*}$outside -min 0.3 [get_ports rst_core_n]
 
 # ----------------------------------------------------------------------------
 # ADC, south edge

@@ -42,11 +42,12 @@ set_false_path -hold -to $scan_out_ports
 
 # A lockup latch passes chain data from one clock to the next and drives
 # only an SCD pin or a partition's scan_in pin, both deselected while scan_en
-# is low. The Liberty's SCD checks carry no scan_en condition, so at speed
-# these paths would be timed between unrelated clocks. Shift mode times them.
+# is low. At speed these links carry nothing, so they are bounded by one TCK
+# period between the two clocks, with no hold check. Shift mode times them.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_false_path -from $lockup_latches
+    set_max_delay 50.0 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
 }
 
 # ----------------------------------------------------------------------------

@@ -47,15 +47,22 @@ sdc  = ["constraints/agc_quad_bist.sdc"]
 # ----------------------------------------------------------------------------
 
 # The partition's own budgets, against clk_core at the mean arrival of its
-# registers; the top keeps 0.6 to 0.8 ns of each boundary path.
+# registers; the top keeps 0.6 to 0.8 ns of each boundary path. rst_core_n
+# reaches the partition at least 0.3 ns after the mean arrival, because it
+# also opens the tracks' early-clocked gates; every other input may change
+# from the mean arrival on.
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 3.0]
+input_ns  = [0.3, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 against   = "mean"
+
+[[timing.port]]
+name     = ["pt_west_*", "cfg_*", "ls_sel*", "bist_*", "scan_*", "test_mode"]
+input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name     = ["adc_data*", "adc_valid"]

@@ -37,7 +37,7 @@ lib  = { slow = "build/agc_quad/views/agc_quad_slow.lib", typical = "build/agc_q
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ajka_agc_func.sdc", "constraints/ajka_agc_scan_links.sdc"]
+sdc  = ["constraints/ajka_agc_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -45,7 +45,7 @@ sdc  = ["constraints/ajka_agc_shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/ajka_agc_bist.sdc", "constraints/ajka_agc_scan_links.sdc"]
+sdc  = ["constraints/ajka_agc_bist.sdc"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -63,7 +63,12 @@ set outer_gap   60.0
 set middle_gap  100.0
 set south_band  150.0
 set north_band  100.0
-set column      [expr {4 * $sram_height + 2 * $outer_gap + $middle_gap + 2 * $halo}]
+# The two macros of a pair stand 2 um apart: their NWell reaches the edge
+# they share, and abutted, the two wells break the NWell space rule (NW.b),
+# which the partition's own run cannot see inside the macros.
+set pair_gap    2.0
+set pair_height [expr {2 * $sram_height + $pair_gap}]
+set column      [expr {2 * $pair_height + 2 * $outer_gap + $middle_gap + 2 * $halo}]
 
 # The die is to be about 3:1. The top adds 250 um across the row (two 80 um
 # margins, three 30 um channels) and 333 um over it (15 um south margin,
@@ -92,7 +97,7 @@ set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_wid
 puts "floorplan: cell area        [format %10.0f $cell_area] um2 (without buffers)"
 puts "floorplan: SRAM area        [format %10.0f $sram_area] um2 (4 x [format %.0f [expr {$sram_area / 4}]])"
 puts "floorplan: core area        [format %10.0f $core_area] um2 = ($growth x cell area + SRAM area) / $target_util"
-puts "floorplan: SRAM column      [format %10.1f $column] um = 4 x $sram_height + 2 x $outer_gap + $middle_gap + 2 x $halo"
+puts "floorplan: SRAM column      [format %10.1f $column] um = 2 x (2 x $sram_height + $pair_gap) + 2 x $outer_gap + $middle_gap + 2 x $halo"
 puts "floorplan: height for 3:1   [format %10.2f $aspect_height] um"
 puts "floorplan: core height      [format %10.2f $core_height] um = [format %.1f $south_band] + column + [format %.1f $north_band], in rows"
 puts "floorplan: core width       [format %10.2f $core_width] um = core area / core height, in sites"
@@ -152,9 +157,9 @@ set column_x     [expr {$core_x + round(($core_width - $sram_width) / 2 / $site_
 set column_y     [expr {$core_y + $south_band}]
 set slot_offsets [list \
     [expr {$halo + $outer_gap}] \
-    [expr {$halo + $outer_gap + $sram_height}] \
-    [expr {$halo + $outer_gap + 2 * $sram_height + $middle_gap}] \
-    [expr {$halo + $outer_gap + 3 * $sram_height + $middle_gap}]]
+    [expr {$halo + $outer_gap + $sram_height + $pair_gap}] \
+    [expr {$halo + $outer_gap + $pair_height + $middle_gap}] \
+    [expr {$halo + $outer_gap + $pair_height + $middle_gap + $sram_height + $pair_gap}]]
 set slot_orients {R0 MX R0 MX}
 
 foreach name $sram_names offset $slot_offsets orient $slot_orients {
@@ -178,9 +183,9 @@ set column_left  [expr {$column_x - $halo}]
 set column_right [expr {$column_x + $sram_width + $halo}]
 set channels [list \
     [list [expr {$column_y + $halo}] [expr {$column_y + $halo + $outer_gap}]] \
-    [list [expr {$column_y + $halo + $outer_gap + 2 * $sram_height}] \
-          [expr {$column_y + $halo + $outer_gap + 2 * $sram_height + $middle_gap}]] \
-    [list [expr {$column_y + $halo + $outer_gap + 4 * $sram_height + $middle_gap}] \
+    [list [expr {$column_y + $halo + $outer_gap + $pair_height}] \
+          [expr {$column_y + $halo + $outer_gap + $pair_height + $middle_gap}]] \
+    [list [expr {$column_y + $halo + $outer_gap + 2 * $pair_height + $middle_gap}] \
           [expr {$column_y + $column - $halo}]]]
 foreach channel $channels {
     lassign $channel bottom top

@@ -6,6 +6,10 @@ set build   $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
+# A round reads one routed database with its SPEF and writes the next.
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -17,7 +21,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-read_db $build/5_route.odb
+read_db $build/$from.odb
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -41,7 +45,7 @@ proc slack_line {stage} {
 }
 
 proc electrical_line {stage} {
-    set report $::reports/5_eco_check_types.rpt
+    set report $::reports/${::to}_check_types.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
     set handle [open $report]
     set misses [regexp -all -line {VIOLATED} [read $handle]]
@@ -68,7 +72,7 @@ proc extract {spef} {
 # session would rewrite the wires in a form that the detailed router then
 # refuses (DRT-1010, non-orthogonal wire), so its SPEF is read instead.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_route.spef
+    read_spef -corner $corner $build/$from.spef
 }
 
 # Sign-off times with 5% on-chip variation and reads the slow corner's wires
@@ -199,27 +203,27 @@ puts "eco: [llength $changed] cells added or resized, [llength $moved] moved, $r
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/5_eco_antenna.rpt
+detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
+check_antennas -report_file $reports/${to}_antenna.rpt
 for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     global_connect
-    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-    check_antennas -report_file $reports/5_eco_antenna.rpt
+    detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
+    check_antennas -report_file $reports/${to}_antenna.rpt
 }
 puts "eco: router violations [drt::detailed_route_num_drvs], antenna nets [ant::antenna_violation_count]"
-write_db $build/5_eco.odb
+write_db $build/$to.odb
 
 # ----------------------------------------------------------------------------
 # Timing after repair
 # ----------------------------------------------------------------------------
 
-extract $build/5_eco.spef
+extract $build/$to.spef
 slack_line "repaired"
 electrical_line "repaired"
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow \
-    -fields {slew cap fanout} -digits 3 > $reports/5_eco_setup.rpt
+    -fields {slew cap fanout} -digits 3 > $reports/${to}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes fast \
-    -digits 3 > $reports/5_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical.rpt
+    -digits 3 > $reports/${to}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${to}_electrical.rpt

@@ -151,15 +151,18 @@ slack_line "global route"
 
 # Repair with the routed wires, then reroute only the nets that moved.
 # As after the tree, scan_en and test_mode are released for hold repair so
-# that the shift paths are timed, and hold repair may not spend setup slack.
-# Sign-off reads the slow corner with 12% more wire capacitance than this
-# estimate, and a first route left slew and capacitance misses that passed
-# here, so electrical repair keeps a 20% margin and setup 0.1 ns.
+# that the shift paths are timed. Sign-off reads the slow corner with 12%
+# more wire capacitance than this estimate, and a first route left slew and
+# capacitance misses that passed here, so electrical repair keeps a 20%
+# margin and setup 0.1 ns. Hold delay cells placed here on paths with less
+# setup slack than that lost up to 0.3 ns once rerouted, so hold repair
+# keeps the same setup margin and setup is repaired once more around them.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -11,7 +11,7 @@ QUAD_RUN     := $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit
 # with the stage name. Stamps hold the hashes of a stage's inputs, so a stage
 # reruns on a change of content, never on a date alone.
 define quad_stage
-	BUILD_DIR=$(QUAD_BUILD) $(QUAD_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	BUILD_DIR=$(QUAD_BUILD) $(4) $(QUAD_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 	@grep '^$(3):' $(2)
 endef
 
@@ -50,8 +50,12 @@ eco-quad: $(QUAD_BUILD)/5_eco.odb
 $(QUAD_BUILD)/5_eco.stamp: $(QUAD_BUILD)/5_route.odb FORCE
 	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/5_eco.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
 
+# Two rounds. Cells that a round adds have no extracted wires while it
+# repairs, and a fanout buffer sized there for a bare net missed setup by
+# 0.227 ns once routed, so the second round repairs on the first's SPEF.
 $(QUAD_BUILD)/5_eco.odb: $(QUAD_BUILD)/5_eco.stamp
-	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco.log,eco)
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco_1.log,eco,ECO_FROM=5_route ECO_TO=5_eco_1)
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco.log,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco)
 
 # ----------------------------------------------------------------------------
 # Fill, GDS, netlist and views
