@@ -53,8 +53,8 @@ set top_signal      Metal5
 set supply_pin      TopMetal1
 set window_sram     RM_IHPSG13_2P_256x16_c2_bm_bist
 set column_orients  {R0 MX R0 MX}
-set south_band      239.0
-set north_band      189.0
+set south_band      237.1
+set north_band      187.1
 set outer_channel   60.0
 set middle_channel  100.0
 set scan_flop       sg13g2_sdfrbpq_*

@@ -104,7 +104,9 @@ signed off.
 
 This is what `.ci/run` calls. It runs, at both levels, `signoff run` with the
 lock, design, bench, coverage and mutant checks; the partition bench at two
-LMS engines (`make test-lms2`); the partition flow from synthesis through
+LMS engines (`make test-lms2`); the top bench from random starts
+(`make test-random-start`); the four-state reset simulation; the partition
+flow from synthesis through
 placement with its constraint, supply and floorplan checks and the early
 sign-off run; and the early sign-off run of the top on its synthesized
 netlist. It ends with a line `ci: N passed, N failed`.
@@ -123,6 +125,7 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make signoff-quad` | sign-off layout and timing groups of the routed partition |
 | `make place-top` | floorplan, grid, scan and placement of ajka_agc in `build/ajka_agc/` |
 | `make cts-top`, `make route-top`, `make detail-top` | clock tree, global and detailed routing of ajka_agc |
+| `make eco-top` | three repair rounds of ajka_agc on its extracted routing (shift hold, then functional twice) |
 | `make finish-top` | fill, netlist, SPEF and merged GDS of ajka_agc |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make check-final-floorplan` | utilization, SRAM channels, margins and partition channels of both routed levels |
@@ -130,6 +133,7 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make check-xreset`, `make check-scan-quad`, `make check-scan-top` | four-state reset simulation, scan shift through every chain |
 | `make check-selftest check-flat-selftest check-floorplan-selftest` | each own check run on broken inputs, where it must fail |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
+| `make test-random-start` | top testbench from 32 random starts, sustained and loop tests |
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks (hours, outside CI) |
 
 ## Layout of the repository
