@@ -10,7 +10,7 @@ Ajka-AGC Integration Notes
 =======
 
 ajka_agc is one hard block in IHP SG13G2. Its outline at placement is
-4,746.24 x 1,621.62 um (about 2.93 to 1). The Ajka-AGC Specification,
+4,732.80 x 1,625.40 um (about 2.91 to 1). The Ajka-AGC Specification,
 section 6.3, derives it from the synthesized partition and gives the reason
 for its north strip of 355.32 um. The outline is fixed at RTL freeze.
 The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power
@@ -87,7 +87,7 @@ per rail on each long edge. Each tap is a 20 um wide landing at the die edge.
 The taps lie at W/6, W/2 and 5W/6 of the die width W, with VDD 25 um west and
 VSS 25 um east, and they move with the outline. Table 3 gives their centres
 for the present outline, which are the same on the south edge (y = 0) and
-the north edge (y = 1,621.62 um).
+the north edge (y = 1,625.40 um).
 
 .. list-table:: Table 3. Supply taps
    :header-rows: 1
@@ -98,18 +98,18 @@ the north edge (y = 1,621.62 um).
      - Middle tap, x
      - East tap, x
    * - VDD
-     - 766.04 um
-     - 2,348.12 um
-     - 3,930.20 um
+     - 763.80 um
+     - 2,341.40 um
+     - 3,919.00 um
    * - VSS
-     - 816.04 um
-     - 2,398.12 um
-     - 3,980.20 um
+     - 813.80 um
+     - 2,391.40 um
+     - 3,969.00 um
 
 Each landing runs inward from the die edge to the block's outermost
 TopMetal2 strap of its rail. The landings are centred at y = 20.00 um (VDD)
-and 32.50 um (VSS) on the south edge and at y = 1,594.11 um (VDD) and
-1,606.61 um (VSS) on the north edge.
+and 32.50 um (VSS) on the south edge and at y = 1,597.89 um (VDD) and
+1,610.39 um (VSS) on the north edge.
 
 The block's IR-drop target of 2 % at 1.25 times the virus power is measured
 from the taps, so the drop in the chip's supply network up to the taps is not

@@ -114,3 +114,21 @@ stage does not produce.
      - 4,371 (KLayout deck), 9 LVS shorts
      - 359,427 (sign-off's cell area)
 
+   * - R10
+     - agc_quad
+     - rebuilt with the reset-gate RTL, two ECO rounds, whole sign-off
+     - +0.086 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 (KLayout deck), SIGNOFF PASS
+     - 520,680 (sign-off's cell area)
+   * - R10
+     - ajka_agc
+     - rebuilt on the new partition, new tree and grid, ECO, whole sign-off
+     - -0.762 (sign-off)
+     - -11.17
+     - met (sign-off)
+     - 0
+     - see R10
+     - -

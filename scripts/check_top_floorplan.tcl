@@ -76,8 +76,8 @@ proc covered {region} {
 set design         ajka_agc
 set partition      agc_quad
 set quad_names     {u_quad0 u_quad1 u_quad2 u_quad3}
-set quad_size      {1124.16 1251.18}
-set die_size       {4746.24 1621.62}
+set quad_size      {1120.80 1254.96}
+set die_size       {4732.80 1625.40}
 set side_margin    80.16
 set channel        29.76
 set channel_limit  30.0

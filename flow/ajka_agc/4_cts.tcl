@@ -9,6 +9,18 @@ source [file join [file dirname [info script]] load.tcl]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# ----------------------------------------------------------------------------
+# Clock wire model
+# ----------------------------------------------------------------------------
+
+# setRC.tcl models clock wires at 2.49 ohm/um. The extraction of the routed
+# top found 0.44 ohm/um on Metal2 to Metal5 and 20 ohm a via, so the long
+# branches to the pass-through stages and the MBIST controller looked up to
+# 1 ns slower than they routed, and the balance delayed every other branch
+# to meet them. The tree is built and balanced on values fitted to that
+# extraction at the slow corner.
+set_wire_rc -clock -resistance 6.5E-04 -capacitance 1.75E-04
+
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc $::env(TOP_SDC)
 
@@ -145,6 +157,40 @@ slack_line "after tree"
 # Arrivals
 # ----------------------------------------------------------------------------
 
+# Clock arrivals as the balance sees them: the placement estimate plus each
+# pin's offset to the global-route estimate, once that is known
+set route_offsets [dict create]
+
+proc route_offset {clock name corner} {
+    global route_offsets
+    set key [list $clock $name $corner]
+    return [expr {[dict exists $route_offsets $key] ? [dict get $route_offsets $key] : 0.0}]
+}
+
+proc tree_latencies {} {
+    set all [::clock_arrival::latencies]
+    dict for {clock registers} $all {
+        dict for {pin corners} $registers {
+            set name [get_full_name $pin]
+            dict for {corner time} $corners {
+                dict set all $clock $pin $corner [expr {$time + [route_offset $clock $name $corner]}]
+            }
+        }
+    }
+    return $all
+}
+
+proc tree_at_vertex {pin} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set name [get_full_name $pin]
+    dict for {clock corners} $found {
+        dict for {corner time} $corners {
+            dict set found $clock $corner [expr {$time + [route_offset $clock $name $corner]}]
+        }
+    }
+    return $found
+}
+
 # The partition's own insertion delay at one corner: the late rising arc
 # of max_clock_tree_path on clk_core in its view
 proc quad_insertion {corner} {
@@ -163,7 +209,7 @@ proc quad_insertion {corner} {
 proc core_arrivals {corner} {
     global quads srams
     set groups [dict create]
-    set registers [dict get [::clock_arrival::latencies] clk_core]
+    set registers [dict get [tree_latencies] clk_core]
     dict for {pin corners} $registers {
         if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
         dict lappend groups top [dict get $corners $corner]
@@ -172,7 +218,7 @@ proc core_arrivals {corner} {
         foreach name {A_CLK A_BIST_CLK} {
             set pin [get_pins -quiet "[$sram getName]/$name"]
             if {![llength $pin]} continue
-            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            set found [tree_at_vertex $pin]
             if {[dict exists $found clk_core $corner]} {
                 dict lappend groups sram [dict get $found clk_core $corner]
             }
@@ -181,7 +227,7 @@ proc core_arrivals {corner} {
     set insertion [quad_insertion $corner]
     foreach quad $quads {
         set pin [get_pins "[$quad getName]/clk_core"]
-        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set found [tree_at_vertex $pin]
         dict lappend groups pin [dict get $found clk_core $corner]
         dict lappend groups quad [expr {[dict get $found clk_core $corner] + $insertion}]
     }
@@ -204,6 +250,175 @@ proc arrival_lines {stage} {
     }
 }
 arrival_lines "after tree"
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# Some leaf nets joined registers up to 2 mm apart, and their clock pins saw
+# up to 335 ps at the typical corner against 150. The sinks of a leaf net
+# with a pin over the limit are grouped by position, and each group gets a
+# buffer of its own at its centre. The limit is for the slow corner, where
+# slews run about 1.5 times the typical ones.
+set leaf_slew_limit 0.15e-9
+set leaf_span       120.0
+
+proc slow_leaf_nets {} {
+    global leaf_slew_limit srams
+    set pins {}
+    dict for {clock registers} [::clock_arrival::latencies] {
+        lappend pins {*}[dict keys $registers]
+    }
+    foreach sram $srams {
+        foreach name {A_CLK A_BIST_CLK} {
+            lappend pins {*}[get_pins -quiet "[$sram getName]/$name"]
+        }
+    }
+    set nets [dict create]
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set slew [tcl::mathfunc::max [$vertex slew rise max] [$vertex slew fall max]]
+        if {$slew <= $leaf_slew_limit} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {[[$db_pin getInst] isBlock]} continue
+        set net [$db_pin getNet]
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
+# Groups of load iterms whose boxes stay within leaf_span, taken in x order
+proc sink_groups {loads} {
+    global leaf_span
+    set placed {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend placed [list [um $x] [um $y] $iterm]
+    }
+    set groups {}
+    set group {}
+    foreach entry [lsort -real -index 0 $placed] {
+        set trial [concat $group [list $entry]]
+        set xs [lmap item $trial {lindex $item 0}]
+        set ys [lmap item $trial {lindex $item 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] && $span > $leaf_span} {
+            lappend groups $group
+            set group [list $entry]
+        } else {
+            set group $trial
+        }
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+# One buffer for each group of sinks, at the group's centre; counter names
+# the variable that numbers the buffers.
+proc buffer_groups {loads cell prefix counter} {
+    upvar #0 $counter count
+    foreach group [sink_groups $loads] {
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set pins [lmap item $group {
+            set iterm [lindex $item 2]
+            get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $centre_x $centre_y] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+    }
+}
+
+set slew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+    set slow_nets [slow_leaf_nets]
+    if {![llength $slow_nets]} break
+    foreach net $slow_nets {
+        set driver ""
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+        buffer_groups $loads sg13g2_buf_8 clock_slew slew_buffers
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "cts: slew round %d buffered %d leaf nets, %d buffers in all" $round [llength $slow_nets] $slew_buffers]
+}
+arrival_lines "slew repaired"
+
+# ----------------------------------------------------------------------------
+# Routed clock arrivals
+# ----------------------------------------------------------------------------
+
+# Even with fitted wires, the placement estimate put single branches up to
+# 0.4 ns off the global route, whose detours and layers differ from the
+# Steiner trees. The design is therefore routed globally once, on the
+# routing stage's layers and adjustments, and each clock pin keeps the
+# difference between its two arrivals, which the balance below adds to every
+# arrival it measures. The layer values are fitted to the extraction of the
+# routed top (0.06 ns a pin, one sigma), where setRC.tcl gives Metal2 and
+# Metal3 2.5 and 1.5 ohm/um.
+proc clock_pin_times {} {
+    global quads srams
+    set times [dict create]
+    dict for {clock registers} [::clock_arrival::latencies] {
+        dict for {pin corners} $registers {
+            dict for {corner time} $corners {
+                dict set times [list $clock [get_full_name $pin] $corner] $time
+            }
+        }
+    }
+    set pins [lmap quad $quads {get_pins "[$quad getName]/clk_core"}]
+    foreach sram $srams {
+        foreach name {A_CLK A_BIST_CLK} {
+            lappend pins {*}[get_pins -quiet "[$sram getName]/$name"]
+        }
+    }
+    foreach pin $pins {
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            dict for {corner time} $corners {
+                dict set times [list $clock [get_full_name $pin] $corner] $time
+            }
+        }
+    }
+    return $times
+}
+
+set placed_times [clock_pin_times]
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2    0.50
+set_global_routing_layer_adjustment Metal3    0.30
+set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal5    0.05
+set_global_routing_layer_adjustment TopMetal1 0.00
+global_route -allow_congestion
+
+extracted_layer_rc
+estimate_parasitics -global_routing
+set routed_times [clock_pin_times]
+estimate_parasitics -placement
+
+dict for {key time} $placed_times {
+    if {[dict exists $routed_times $key]} {
+        dict set route_offsets $key [expr {[dict get $routed_times $key] - $time}]
+    }
+}
+set shifts [lmap {key value} $route_offsets {expr {[lindex $key 2] eq "slow" ? $value : [continue]}}]
+puts [format "cts: routed offsets of %d clock pins (slow) %.3f to %.3f ns" [llength $shifts] \
+    [expr {[tcl::mathfunc::min {*}$shifts] * 1e9}] [expr {[tcl::mathfunc::max {*}$shifts] * 1e9}]]
+arrival_lines "routed estimate"
 
 # ----------------------------------------------------------------------------
 # Balance with the partitions
@@ -261,7 +476,7 @@ proc register_branches {net} {
 
 proc register_mean {clock corner} {
     set times {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    dict for {pin corners} [dict get [tree_latencies] $clock] {
         if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
         lappend times [dict get $corners $corner]
     }
@@ -348,7 +563,7 @@ foreach {clock root_name} {clk_core clk_core_root clk_cfg clk_cfg_root} {
 proc top_leaf_arrivals {} {
     global srams
     set pins [dict create]
-    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    dict for {pin corners} [dict get [tree_latencies] clk_core] {
         if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
         dict set pins $pin [dict get $corners slow]
     }
@@ -356,7 +571,7 @@ proc top_leaf_arrivals {} {
         foreach name {A_CLK A_BIST_CLK} {
             set pin [get_pins -quiet "[$sram getName]/$name"]
             if {![llength $pin]} continue
-            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            set found [tree_at_vertex $pin]
             if {[dict exists $found clk_core slow]} {
                 dict set pins $pin [dict get $found clk_core slow]
             }
@@ -374,7 +589,41 @@ proc top_leaf_arrivals {} {
     return $leaves
 }
 
+# ----------------------------------------------------------------------------
+# Partition branch delay
+# ----------------------------------------------------------------------------
+
+# The capture SRAMs sit behind the tree builder's own delay chains and can
+# arrive up to 0.5 ns after the partitions' registers, while the leaf balance
+# below can only delay. The partitions' branch is therefore delayed, a
+# buffer at a time, until their latest register lies mid-window below the
+# latest of the top's leaves.
 set leaf_window 150e-12
+
+proc leaf_latest {} {
+    set means {}
+    dict for {name times} [top_leaf_arrivals] {
+        lappend means [mean $times]
+    }
+    return [tcl::mathfunc::max {*}$means]
+}
+
+proc quad_latest {} {
+    return [tcl::mathfunc::max {*}[dict get [core_arrivals slow] quad]]
+}
+
+set quad_delays 0
+set quad_location [lmap value [[$block findInst clk_core_quad_driver] getLocation] {um $value}]
+set lag [expr {[leaf_latest] - $leaf_window / 2 - [quad_latest]}]
+while {$lag > 0.05e-9 && $quad_delays < 12} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins clk_core_quad_driver/A] -location $quad_location \
+        -buffer_name clock_quad_delay_$quad_delays -net_name clock_quad_delay_net_$quad_delays
+    incr quad_delays
+    estimate_parasitics -placement
+    set lag [expr {[leaf_latest] - $leaf_window / 2 - [quad_latest]}]
+}
+puts [format "cts: partition branch delayed by %d buffers, %.3f ns left (slow)" $quad_delays [expr {$lag * 1e9}]]
+
 set leaf_delays 0
 for {set round 1} {$round <= 8} {incr round} {
     set means [dict create]
@@ -412,7 +661,7 @@ for {set round 1} {$round <= 8} {incr round} {
             } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 incr branches
             } else {
-                lappend sinks [get_pins "[$inst getName]/[[$load getMTerm] getName]"]
+                lappend sinks $load
             }
         }
         set location [lmap value [$driver getLocation] {um $value}]
@@ -420,11 +669,13 @@ for {set round 1} {$round <= 8} {incr round} {
             insert_buffer -buffer_cell sg13g2_buf_2 \
                 -load_pins [get_pins "$name/[[$input getMTerm] getName]"] -location $location \
                 -buffer_name clock_leaf_delay_$leaf_delays -net_name clock_leaf_delay_net_$leaf_delays
-        } elseif {[llength $sinks]} {
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sinks -location $location \
-                -buffer_name clock_leaf_delay_$leaf_delays -net_name clock_leaf_delay_net_$leaf_delays
+            incr leaf_delays
+            continue
         }
-        incr leaf_delays
+
+        # Sinks far apart get a delay buffer a group, so that no long wire
+        # hangs on a small buffer.
+        buffer_groups $sinks sg13g2_buf_4 clock_leaf_delay leaf_delays
     }
     estimate_parasitics -placement
     puts [format "cts: leaf round %d delays %d of %d leaves, latest %.3f ns (slow)" \
@@ -473,7 +724,7 @@ arrival_lines "after repair"
 foreach clock {clk_cfg jtag_tck} {
     foreach corner {slow fast} {
         set times {}
-        dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        dict for {pin corners} [dict get [tree_latencies] $clock] {
             lappend times [dict get $corners $corner]
         }
         puts [format "cts: after repair: %s %s: %d pins %.3f to %.3f ns (mean %.3f)" $clock $corner [llength $times] \

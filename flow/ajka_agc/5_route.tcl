@@ -116,6 +116,10 @@ if {$start eq "3_place.odb"} {
     exit
 }
 
+# Estimates with setRC.tcl read long wires up to 0.8 ns slow, and hold
+# repair on them put delay chains on pt_in_data that then missed setup by
+# 0.8 ns, so the wires are estimated with the extracted layer values.
+extracted_layer_rc
 estimate_parasitics -global_routing
 slack_line "global route"
 
@@ -132,7 +136,7 @@ foreach round {1 2} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
-    repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -skip_buffer_removal
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
     global_route -start_incremental

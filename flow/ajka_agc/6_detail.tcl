@@ -41,3 +41,4 @@ for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr roun
 }
 puts "detail: router violations [drt::detailed_route_num_drvs], antenna nets [ant::antenna_violation_count]"
 write_db $build_dir/6_route.odb
+

@@ -200,6 +200,55 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail.sum
 detail-top: $(TOP_BUILD)/6_route.odb
 
 # ----------------------------------------------------------------------------
+# Repair on the extracted routing
+# ----------------------------------------------------------------------------
+
+# Each round reads the extraction of the database before it. Shift goes
+# first, so that the functional round repairs setup over its hold buffers.
+# A second functional round on the extraction of the first mended the slew
+# and capacitance that the first round's new wires left (6 slew and 13
+# capacitance pins on a trial top), but costs another detailed route.
+# The rounds time the partitions by their routed views, as sign-off does.
+# The post-tree views read the partitions' input pins up to 0.08 pF low.
+QUAD_ROUTED_VIEWS := build/agc_quad/views/agc_quad_slow.lib build/agc_quad/views/agc_quad_fast.lib
+
+TOP_ROUTED_SPEF := $(addprefix $(TOP_BUILD)/,6_route.spef 6_1_eco.spef 6_eco.spef)
+
+$(TOP_ROUTED_SPEF): $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_SCRIPTS)/extract.tcl
+	EXTRACT_FROM=$* QUAD_TREE_SLOW_LIB=$(word 1,$(QUAD_ROUTED_VIEWS)) QUAD_TREE_FAST_LIB=$(word 2,$(QUAD_ROUTED_VIEWS)) \
+	$(OPENROAD) -no_init -exit $(TOP_SCRIPTS)/extract.tcl > $(TOP_BUILD)/logs/extract_$*.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/extract_$*.log; exit 1; }
+	@grep '^extract:' $(TOP_BUILD)/logs/extract_$*.log
+	@test -s $@
+
+TOP_SHIFT := constraints/ajka_agc_shift.sdc constraints/ajka_agc_common.sdc
+TOP_ECO   := $(TOP_LOAD) $(TOP_SCRIPTS)/6_eco.tcl $(QUAD_ROUTED_VIEWS)
+
+$(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_eco.odb: export QUAD_TREE_SLOW_LIB = $(word 1,$(QUAD_ROUTED_VIEWS))
+$(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_eco.odb: export QUAD_TREE_FAST_LIB = $(word 2,$(QUAD_ROUTED_VIEWS))
+
+TOP_INPUTS_eco_1 := $(TOP_ECO) $(TOP_SHIFT) $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef
+TOP_INPUTS_eco_2 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_1_eco.spef
+
+$(foreach stage,eco_1 eco_2,$(eval \
+$(TOP_BUILD)/stamps/$(stage).sum: $(TOP_INPUTS_$(stage)) top-force ; $$(call top_stamp,$(TOP_INPUTS_$(stage)))))
+
+$(TOP_BUILD)/6_1_eco.odb: export ECO_MODE = shift
+$(TOP_BUILD)/6_1_eco.odb: export ECO_FROM = 6_route
+$(TOP_BUILD)/6_1_eco.odb: export ECO_TO   = 6_1_eco
+$(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/stamps/eco_1.sum
+	$(call top_openroad,6_eco.tcl,6_1_eco)
+
+$(TOP_BUILD)/6_eco.odb: export ECO_MODE = func
+$(TOP_BUILD)/6_eco.odb: export ECO_FROM = 6_1_eco
+$(TOP_BUILD)/6_eco.odb: export ECO_TO   = 6_eco
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco_2.sum
+	$(call top_openroad,6_eco.tcl,6_2_eco)
+
+.PHONY: eco-top
+eco-top: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef
+
+# ----------------------------------------------------------------------------
 # Fill, netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 
@@ -210,7 +259,7 @@ space := $(empty) $(empty)
 comma := ,
 TOP_STREAM_LEFS := $(subst $(space),$(comma),$(strip $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ROUTED_LEF))))
 
-TOP_INPUTS_finish := $(TOP_LOAD) $(TOP_SCRIPTS)/6_finish.tcl $(TOP_BUILD)/6_route.odb
+TOP_INPUTS_finish := $(TOP_LOAD) $(TOP_SCRIPTS)/6_finish.tcl $(TOP_BUILD)/6_eco.odb
 
 $(TOP_BUILD)/stamps/finish.sum: $(TOP_INPUTS_finish) top-force
 	$(call top_stamp,$(TOP_INPUTS_finish))

@@ -31,41 +31,56 @@ set_voltage_domain -power VDD -ground VSS
 # TopMetal2 straps and tap landings
 # ----------------------------------------------------------------------------
 
-# Horizontal VDD and VSS pairs of 20 um cross the whole die, from a VDD strap
-# just above the south margin to a VSS strap 10 um below the north edge.
-# Straps of 5 um and wider need 5 um between them over a parallel run of
-# 50 um.
+# Horizontal VDD and VSS pairs cross the whole die on rows of 20 um, from a
+# VDD row just above the south margin to a VSS row 10 um below the north
+# edge. The landings end on these rows. Each strap is wider than its row and
+# grows away from its partner (VDD down, VSS up), because the partitions
+# draw about 0.26 A through the top, and a 20 um strap fed from one tap lost
+# up to 9 mV along its length. TopMetal2 wider than 30 um needs slits
+# (Slt.c.TM2), so the straps stay just under that. Straps of 5 um and wider
+# need 5 um between them over a parallel run of 50 um.
 set tm2_width   20.0
+set tm2_growth  9.5
 set tm2_spacing 5.0
 set tm2_pairs   14
 set tm2_first   20.0
 set tm2_last    [expr {$die_height - 10.0}]
 set tm2_pitch   [expr {floor(($tm2_last - $tm2_first - 2 * $tm2_width - $tm2_spacing) / ($tm2_pairs - 1) * 100) / 100.0}]
+set strap_width [expr {$tm2_width + $tm2_growth}]
 
+# The north VDD landings cut the outermost VSS strap, and over the west
+# capture SRAM that left the macro's own VSS grid joined to the taps only
+# through the west margin (14.8 mV at sign-off). Grown, the VSS strap below
+# reaches 3 um under the macros' south edge, where their TopMetal1 straps
+# drop onto it.
+set tm2_rows {}
 set tm2_straps {}
 for {set i 0} {$i < $tm2_pairs} {incr i} {
     set y [expr {$tm2_first + $i * $tm2_pitch}]
-    lappend tm2_straps [list VDD $y [expr {$y + $tm2_width}]]
+    lappend tm2_rows [list VDD $y [expr {$y + $tm2_width}]]
+    lappend tm2_straps [list VDD [expr {$y - $tm2_growth}] [expr {$y + $tm2_width}]]
     set y [expr {$y + $tm2_width + $tm2_spacing}]
-    lappend tm2_straps [list VSS $y [expr {$y + $tm2_width}]]
+    lappend tm2_rows [list VSS $y [expr {$y + $tm2_width}]]
+    lappend tm2_straps [list VSS $y [expr {$y + $strap_width}]]
 }
 
 # Three taps per rail on each long edge, at W/6, W/2 and 5W/6, the VDD tap
 # 25 um west of that point and the VSS tap 25 um east of it. Each landing
-# runs from the die edge to the nearest wide strap of its own rail. Straps
-# of the other rail that it crosses are cut around it while pdngen runs.
+# runs from the die edge to the row of the nearest strap of its own rail.
+# Straps of the other rail that it crosses are cut around it while pdngen
+# runs.
 set tap_width 20.0
 set taps {}
 foreach fraction {1 3 5} {
     set x [expr {$die_width * $fraction / 6.0}]
     foreach edge {south north} {
         foreach net {VDD VSS} offset {-25.0 25.0} {
-            set wide [lsearch -all -inline -index 0 $tm2_straps $net]
+            set rows [lsearch -all -inline -index 0 $tm2_rows $net]
             if {$edge eq "south"} {
                 set y0 0.0
-                set y1 [lindex $wide 0 2]
+                set y1 [lindex $rows 0 2]
             } else {
-                set y0 [lindex $wide end 1]
+                set y0 [lindex $rows end 1]
                 set y1 $die_height
             }
             lappend taps [list $net $edge [snap [expr {$x + $offset}] 0.01] $y0 $y1]
@@ -93,14 +108,15 @@ foreach tap $taps {
 
 define_pdn_grid -name top -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
-    -pitch $tm2_pitch -offset [expr {$tm2_first + $tm2_width / 2 - $core_bottom}] -number_of_straps $tm2_pairs
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $tm2_spacing -pitch $tm2_pitch \
+    -offset [expr {$tm2_first + $tm2_width - $strap_width / 2 - $core_bottom}] -number_of_straps $tm2_pairs
 
 # TopMetal1 pairs stand in each margin and channel over the full height, and
 # at about 100 um over the strip of each partition. pdngen stops the latter
 # at the partition, whose own grid owns that area. Below a partition they
-# are kept out of the south margin, where no TopMetal2 strap would reach
-# them; the margin's rails are fed along Metal1 from the margins and channels.
+# are kept out of the south margin, and the margin's rails are fed along
+# Metal1 from the margins and channels. Stubs of them left in the margin
+# make pdngen fail its channel repair (PDN-0179).
 set tm1_width   10.0
 set tm1_spacing 4.0
 set pair_span   [expr {2 * $tm1_width + $tm1_spacing}]
@@ -214,8 +230,12 @@ add_pdn_connect -grid quad -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5
-# crosses them, and TopMetal1 pairs take the current up to TopMetal2.
-define_pdn_grid -name sram -macro -cells $::env(CAPTURE_SRAM) -grid_over_boundary -starts_with POWER
+# crosses them, and TopMetal1 pairs take the current up to TopMetal2. The
+# halo stops the top's TopMetal1 pairs 4 um short of each macro's south
+# edge. Without it they stopped at the 1.64 um minimum, and the VDD straps
+# ended 1.55 um from the macro grid's own straps (TM1.b).
+define_pdn_grid -name sram -macro -cells $::env(CAPTURE_SRAM) -grid_over_boundary -starts_with POWER \
+    -halo {0 4 0 0}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 4.0
 add_pdn_stripe -grid sram -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 130.0 -offset 40.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -53,6 +53,26 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Layer values fitted to the extraction of a routed top at the slow corner
+# (0.06 ns a clock pin, one sigma), for estimates from global routes.
+# setRC.tcl gives Metal2 and Metal3 2.5 and 1.5 ohm/um, which put long
+# branches up to 1 ns slower than they routed.
+proc extracted_layer_rc {} {
+    foreach {layer resistance capacitance} {
+        Metal2    4.4E-04 1.05E-04
+        Metal3    4.4E-04 1.70E-04
+        Metal4    4.4E-04 1.15E-04
+        Metal5    4.4E-04 2.10E-04
+        TopMetal1 1.3E-05 1.35E-04
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 2.0E-02
+    }
+    set_layer_rc -via TopVia1 -resistance 4.0E-03
+}
+
 # ----------------------------------------------------------------------------
 # Shared queries
 # ----------------------------------------------------------------------------

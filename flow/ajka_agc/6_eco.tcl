@@ -1,0 +1,199 @@
+# ============================================================================
+# 6_eco.tcl  Repair of ajka_agc on its extracted routing
+# ============================================================================
+
+# The stage runs as rounds, each in a session of its own with the SDC of one
+# mode. The makefile chains them: shift first, which only mends hold, then
+# a functional round.
+set mode   $::env(ECO_MODE)
+set start  $::env(ECO_FROM).odb
+set result $::env(ECO_TO)
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc constraints/ajka_agc_$mode.sdc
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+set block [ord::get_db_block]
+
+proc slack_line {stage} {
+    set fields {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend fields [format "%s %s WNS %.3f TNS %.2f" $corner $check $wns $tns]
+        }
+    }
+    puts "eco: $::result: $stage: [join $fields {, }]"
+}
+
+proc electrical_line {stage} {
+    set report $::report_dir/${::result}_check_types.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set handle [open $report]
+    set misses [regexp -all -line {VIOLATED} [read $handle]]
+    close $handle
+    puts "eco: $::result: $stage: $misses slew, capacitance and fanout misses"
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing of the routed top
+# ----------------------------------------------------------------------------
+
+# Each routed database is extracted in a session of its own (extract.tcl),
+# because extraction here, ahead of detailed routing, would leave wires that
+# the router refuses (DRT-1010).
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/[file rootname $start].spef
+}
+
+# Sign-off reads the slow corner's wires with 12% more capacitance and the
+# fast corner's with 12% less, which this session does not model. Setup is
+# therefore repaired to 0.25 ns, design rules with 25% to spare and hold
+# with 0.08 ns. With both corners loaded, the divided clk_cfg takes the slow
+# latency at the fast corner too, so hold read here is pessimistic there.
+slack_line "routed"
+electrical_line "routed"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each net's pins and each cell's master and place before the repair, so
+# that every net whose pins change or move afterwards is routed again.
+# Incremental global routing drops the wires of the nets that the repair
+# edits, resized cells included, but not of those whose cells only moved.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set masters [dict create]
+set places  [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places  [$inst getName] [$inst getLocation]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# The functional SDC makes the scan inputs' hold checks false, so the shift
+# round mends those with the shift constraints, where scan_en and test_mode
+# are already high. In the functional round both are released for hold
+# repair, as in the tree and route stages, so that the chains between
+# registers are mended at the functional clocks as well.
+if {$mode eq "shift"} {
+    repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+} else {
+    repair_design -slew_margin 25 -cap_margin 25
+    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
+}
+
+# A new gate on a net that a partition drives gets a diode beside it, as in
+# the route stage, because the partition's abstract has no antenna values
+# and check_antennas passes such a net.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "agc_quad"} {
+                set diode [odb::dbInst_create $block $diode_master diode_${result}_$diodes]
+                $diode setLocation {*}[$inst getLocation]
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                incr diodes
+                break
+            }
+        }
+    }
+}
+
+# Only new and resized cells move, so that the routing of the rest holds.
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name    [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {!$touched} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "eco: $result: [llength $changed] cells added or resized, $diodes boundary diodes, [dict size $moved] moved, $rerouted nets to route again"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/${result}_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/${result}_antenna.rpt
+for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $report_dir/${result}_drc.rpt -verbose 1
+    check_antennas -report_file $report_dir/${result}_antenna.rpt
+}
+puts "eco: $result: router violations [drt::detailed_route_num_drvs], antenna nets [ant::antenna_violation_count]"
+write_db $build_dir/$result.odb

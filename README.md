@@ -125,7 +125,7 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make signoff-quad` | sign-off layout and timing groups of the routed partition |
 | `make place-top` | floorplan, grid, scan and placement of ajka_agc in `build/ajka_agc/` |
 | `make cts-top`, `make route-top`, `make detail-top` | clock tree, global and detailed routing of ajka_agc |
-| `make eco-top` | three repair rounds of ajka_agc on its extracted routing (shift hold, then functional twice) |
+| `make eco-top` | two repair rounds of ajka_agc on its extracted routing (shift hold, then functional) |
 | `make finish-top` | fill, netlist, SPEF and merged GDS of ajka_agc |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make check-final-floorplan` | utilization, SRAM channels, margins and partition channels of both routed levels |
