@@ -20,33 +20,34 @@ and the review record in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. Both levels have been taken to a routed GDS
-and judged by a whole `signoff run` in every mode at every corner.
+and judged by a whole `signoff run` in every mode at every corner, after the
+last RTL change (`runs/r10_reset_gates_rebuild.rst`).
 
-- agc_quad: **SIGNOFF PASS** (29 checks passed, none open), its fourth whole
-  run (`runs/r09_signoff_both.rst`).
-- ajka_agc: the first whole run (`runs/r09_signoff_both.rst`) gave SIGNOFF
-  FAIL, 17 checks passed and 13 failed; every failure stands in
-  `signoff/pending` with its figure and cause. The largest are LVS shorts and
-  spacing markers where the top was routed on the partition's placement
-  abstract, NW.b markers where the window SRAMs abut inside each partition,
-  gate-level runs that fail from one random start (registers with an
-  asynchronous reset behind clock gates closed during reset), and timing and
-  skew after routing.
-- The top flow now reads the routed partition's abstract, and the rebuilt top
-  was judged in part (every layout and timing check except drc, no bench
-  runs): LVS is clean and the levels check passes, while antenna (2 nets),
-  timing, clocks, electrical, IR and one constraint check still fail.
+- agc_quad: **SIGNOFF PASS** (29 checks passed, none open).
+- ajka_agc: SIGNOFF FAIL. Gate-level runs, clocks, crossings, constraints,
+  antennas, DRC, LVS and the levels check now pass. Open, each in
+  `signoff/pending` with its figure and cause: setup -0.762 ns on the
+  cap_sel paths from the register file into the capture block (hold is met),
+  4 capacitance pins and 400 unbuffered input ports, static IR drop 1.162%
+  (VDD) and 0.858% (VSS) against 0.64%, and the partition scan
+  inputs that equivalence and the RTL comparison read as changed. The last
+  is a limit of the sign-off command, which takes only ports under
+  `[[inserted]]`; `make check-scan-top` shifts every chain through both
+  levels in its place.
+- Own checks: `check-scan-top`, `check-skew`, `check-xreset` and
+  `test-random-start` pass; `check-flat-timing` fails (setup -0.379 ns,
+  hold -0.081 ns) and `check-final-floorplan` fails on the partition's
+  utilization (54.5% against 52 +/- 2%).
 
-RTL freeze is declared at commit `3d22cde`, the last change to `rtl/`. Any
-later RTL change needs a reason from a report, a review or a failing test.
-The first such reason stands open: the gate-level random-start failure above
-calls for the track clock gates to be opened while reset is asserted
-(`signoff/pending`, row `ajka_agc:gatesim:*`).
+RTL freeze is declared at commit `3d22cde`. One change followed, called for
+by the gate-level report of the first whole top run: the clock gates in
+front of registers with an asynchronous reset open while reset is asserted
+(commit `b3fadd9`). Any further RTL change needs a reason from a report, a
+review or a failing test.
 
-The figures below come from the runs of `runs/r08_quad_tree_eco.rst` and
-`runs/r09_signoff_both.rst`, made with the flow of commit `6bbfbff`,
-except where a row names an earlier run. The top's whole run was made on the
-layout that the flow of commit `41259b1` builds (placement abstract).
+The figures below come from the runs of `runs/r10_reset_gates_rebuild.rst`,
+made with the flow of commit `345826f`, except where a row names an earlier
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,27 +56,30 @@ layout that the flow of commit `41259b1` builds (placement abstract).
 | Baseline loop latency | at most 8 cycles | 3 | bench `test=loops` |
 | Pass-through latency | exactly 3 cycles | 3 | bench `test=passthrough` |
 | Bench runs | all pass, under 40 s | 10 of 10, about 5 s | `signoff run --only bench`, both levels |
-| Mutants, all / control | 26 of 30 / 14 of 20 | pass at both levels | R09 |
-| Coverage, lines / branches | 90% / 90% | pass at both levels | R09 |
-| Partition cells | planned 17,000 (limit 34,000) | 26,338 logic cells | R09 |
+| Bench from random starts | | 64 of 64 runs | `make test-random-start` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | pass at both levels | R10 |
+| Coverage, lines / branches | 90% / 90% | pass at both levels | R10 |
+| Partition cells | planned 17,000 (limit 34,000) | 26,713 synthesized cells | R10 |
 | Top own cells | planned 11,000 (limit 22,000) | 8,537 logic cells | R09 |
-| Die outline | about 3:1 | 4,746.24 x 1,621.62 um (2.93:1) | R07 |
-| Partition outline | | 1,124.16 x 1,251.18 um | R04 |
-| Partition utilization | 52 +/- 2% at final placement | 52.8% (`check-final-floorplan`), 53.8% by sign-off's count | R09 |
-| Partition local density | no region above 60% | peak bin 75% (open) | R04 |
-| agc_quad setup / hold, every mode and corner, extracted | met | +0.145 / +0.015 ns | R09 |
-| agc_quad clock skew / clock-pin slew | clock-pin slew at most 150 ps | 0.314 ns / 106 ps | R09 |
-| agc_quad static IR drop at virus power | at most 0.96% | 0.275% (3.3 mV) at 77.6 mW | R09 |
-| agc_quad DRC / LVS | clean | clean / clean | R09 |
-| ajka_agc setup / hold, extracted (top's own paths, partitions by views) | met | first run -0.520 / -0.925 ns; rebuilt -0.748 / -0.825 ns | R09 |
-| Flat setup / hold across both levels (`check-flat-timing`) | met | rebuilt -0.534 / -0.324 ns (slow), hold -0.149 ns (fast) | R09 |
-| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | rebuilt 1.389 (slow), 0.776 (typical), passes at fast | R09 |
-| ajka_agc static IR drop at virus power | at most 0.64% | first run 0.883% (10.6 mV) at 42.1 mW own power; rebuilt 1.380% | R09 |
-| ajka_agc DRC / LVS | clean | first run 4,371 markers / 9 shorts; rebuilt not run / clean | R09 |
-| Scan chains, shifted through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,110 shift cycles | R09 |
+| Die outline | about 3:1 | 4,732.80 x 1,625.40 um (2.91:1) | R10 |
+| Partition outline | | 1,120.80 x 1,254.96 um | R10 |
+| Partition utilization | 52 +/- 2% at final placement | 54.5% (`check-final-floorplan`, open) | R10 |
+| Partition local density | no region above 60% | peak bin 72% at placement (open) | R10 |
+| agc_quad setup / hold, every mode and corner, extracted | met | +0.086 / +0.025 ns | R10 |
+| agc_quad clock skew / port skew / clock-pin slew | clock-pin slew at most 150 ps | 0.412 ns / 0.121 ns / 79 ps | R10 |
+| agc_quad static IR drop at virus power | at most 0.96% | 0.202% (2.42 mV) at 80.8 mW | R10 |
+| agc_quad DRC / LVS | clean | clean / clean | R10 |
+| ajka_agc setup / hold, extracted (top's own paths, partitions by views) | met | -0.762 ns / met | R10 |
+| ajka_agc port skew, clock-pin slew | 0.5 ns, 150 ps | pass | R10 |
+| Flat setup / hold across both levels (`check-flat-timing`) | met | -0.379 ns (slow) / -0.081 ns (fast) | R10 |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.565 (slow), 0.404 (typical), 0.324 ns (fast) | R10 |
+| ajka_agc static IR drop at virus power | at most 0.64% | 1.162% VDD, 0.858% VSS | R10 |
+| ajka_agc DRC / LVS | clean | clean (0 markers) / clean | R10 |
+| Scan chains, shifted through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,110 shift cycles | R10 |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
-Rows without a colon are the project's own checks.
+Rows without a colon are the project's own checks, and a reason that begins
+with 'tool:' is a limit of the sign-off command.
 
 ### Supply taps
 
@@ -84,10 +88,10 @@ the long edges of the die. Their centres:
 
 | Net | Edge | x (um) | y (um) |
 |---|---|---|---|
-| VDD | south | 766.04, 2,348.12, 3,930.20 | 20.00 |
-| VSS | south | 816.04, 2,398.12, 3,980.20 | 32.50 |
-| VDD | north | 766.04, 2,348.12, 3,930.20 | 1,594.11 |
-| VSS | north | 816.04, 2,398.12, 3,980.20 | 1,606.61 |
+| VDD | south | 763.80, 2,341.40, 3,919.00 | 20.00 |
+| VSS | south | 813.80, 2,391.40, 3,969.00 | 32.50 |
+| VDD | north | 763.80, 2,341.40, 3,919.00 | 1,597.89 |
+| VSS | north | 813.80, 2,391.40, 3,969.00 | 1,610.39 |
 
 ## Tools
 
