@@ -120,7 +120,11 @@ The R09 misses of the top were read and fixed as follows before the rebuild
 The whole run (``build/signoff/ajka_agc``, 14 threads, 33 minutes) gave
 SIGNOFF FAIL with 23 checks passed. drc and clocks failed only on their
 pending rows, which no longer had anything to hold, and the rows were
-removed; slack, electrical, IR, equiv and rtl stay open on their rows.
+removed; slack, electrical, IR, equiv and rtl stay open on their rows. A
+second whole run on the corrected pending file (31 minutes) gave SIGNOFF
+OPEN, 25 checks passed and those five open, each failure under its row.
+Its verdict lines are in ``runs/r10_ajka_agc_signoff.txt``, and those of
+the partition in ``runs/r10_agc_quad_signoff.txt``.
 
 .. list-table:: Table 2. ajka_agc, R09 and R10
    :header-rows: 1
@@ -167,3 +171,21 @@ cells, the floorplan's core height then passed 1,236.06 um and took one
 more row, so agc_quad is now 1,120.80 x 1,254.96 um and the die 4,732.80 x
 1,625.40 um, with the taps at W/6, W/2 and 5W/6 of the new width. The top's
 floorplan check had held the old outline and was brought to the new one.
+
+Not run, and weaknesses found
+-----------------------------
+
+- ``make check-selftest`` was not run on these databases. The random-start
+  runs were seen to fail on the RTL without the change (4 of 64), which is
+  the broken copy that its new step builds.
+- The second ECO round of agc_quad reported 15 cells resized and 10 moved,
+  but no routed net destroyed; sign-off's routing and LVS checks passed on
+  the result, and the cause of the zero count was not read.
+- The top's capture SRAM clock pins were estimated at 149.5 ps at the
+  typical corner at global route, just under the 150 ps limit; sign-off's
+  clocks check passed on the routed top.
+- The stage scripts of both levels each carry their own slack report
+  procedure, and the top's ECO repeats the partition ECO's bookkeeping of
+  changed nets.
+- The top's second functional ECO round, tried on the R09 top only, was
+  left out for time; the capacitance misses that it mended there are open.
