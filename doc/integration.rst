@@ -337,13 +337,18 @@ agc_quad was rebuilt on the frozen outline in run R11 and passed a whole
 sign-off run with 29 checks (setup +0.095 ns, hold +0.014 ns, static IR
 drop 0.149 % on both rails at 80.9 mW). Its timing views carry the 5 %
 derates and assume at most 0.25, 0.35 and 0.45 ns of slew at its clock pin
-at the fast, typical and slow corners. The top was rebuilt on the frozen die
-through placement, with the new scan order, the port buffers and the
-clk_core register of CAP_SEL, and stops in its clock tree stage, so it has
-no routed layout and no sign-off run on the frozen outline. Its last whole
+at the fast, typical and slow corners, and check-quad-clock-slew holds the
+top's tree to that slew. The partition's abstract view gives its TopMetal1
+supply straps at their exact shapes, so the slots between them are free for
+the top's straps. The top was rebuilt on the frozen die with the new scan
+order, the port buffers and the clk_core register of CAP_SEL; since run R12
+it passes its clock tree stage, but it has not been routed to the end, so it
+has no routed layout and no sign-off run on the frozen outline. Its last whole
 run is R10, on the earlier outline, with slack, electrical, IR, equivalence
 and the RTL comparison open. The insertion delays of Table 5 and the top's
 IR figures of Table 10 are R10's and are to be replaced with those of the
-routed top. The redesigned top grid reads 0.49 % and 0.61 % in the flow's
-own analysis at placement.
+routed top. The redesigned top grid reads 0.35 % on each rail in the flow's
+own analysis of the R12 placement (``make ir-estimate-top``, fixed powers
+near the virus load), worst at the east end of the strip; no routed top has
+been judged on it.
 What is not signed off is listed in signoff/pending and in the README.

@@ -70,7 +70,12 @@ PLACE_DENSITY ?= 0.60
 # north pins.
 QUAD_PLACE_DENSITY ?= 0.55
 
+# The slowest clock edge, in ns at each corner, that the top may deliver at
+# each partition's clk_core pin. The partition's timing views are written
+# for it, and check-quad-clock-slew holds the top's tree to it.
+QUAD_CLOCK_SLEW := fast 0.25 typ 0.35 slow 0.45
+
 export PDK_ROOT FLOW_HOME KIT_DIR KIT_CELLS KIT_SRAM PLATFORM_DIR TECH_LEF CELL_LEF
 export WINDOW_SRAM CAPTURE_SRAM SRAM_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS
 export CLOCK_PERIOD_PS NUM_THREADS SCAN_FLOP SCAN_CHAINS TARGET_UTIL PLACE_DENSITY
-export QUAD_PLACE_DENSITY
+export QUAD_PLACE_DENSITY QUAD_CLOCK_SLEW

@@ -150,4 +150,12 @@ stage does not produce.
      - 0 (placement global route)
      - -
      - -
-
+   * - R12
+     - ajka_agc
+     - tree buffers out of the partitions, margin density 0.45, no channel rows, narrow margin pairs, pass-through clock branches; clock tree and global route
+     - see record
+     - -
+     - see record
+     - see record
+     - -
+     - -

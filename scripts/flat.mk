@@ -57,15 +57,32 @@ check-flat-timing:
 check-skew:
 	@$(FLAT_RUN) skew
 
+# The clock slew at each partition's clk_core pin, timed on the top's final
+# netlist and parasitics with the partition's view of each corner, against
+# the slew that the views were written for (QUAD_CLOCK_SLEW).
+SLEW_DIR      ?= build/quad_slew
+SLEW_TOP_V    ?= $(FLAT_TOP_V)
+SLEW_TOP_SPEF ?= $(FLAT_TOP_SPEF)
+SLEW_VIEW_DIR ?= build/agc_quad/views
+SLEW_CORNERS  ?= slow typ fast
+
+.PHONY: check-quad-clock-slew
+check-quad-clock-slew:
+	@STA="$(STA)" KIT_CELLS="$(KIT_CELLS)" KIT_SRAM="$(KIT_SRAM)" SLEW_DIR="$(SLEW_DIR)" \
+	    SLEW_TOP_V="$(SLEW_TOP_V)" SLEW_TOP_SPEF="$(SLEW_TOP_SPEF)" SLEW_VIEW_DIR="$(SLEW_VIEW_DIR)" \
+	    SLEW_SDC="$(FLAT_SDC_DIR)/ajka_agc_func.sdc" SLEW_SRAMS="$(CAPTURE_SRAM)" \
+	    SLEW_CORNERS="$(SLEW_CORNERS)" QUAD_CLOCK_SLEW="$(QUAD_CLOCK_SLEW)" \
+	    scripts/quad_slew/run.sh
+
 # ----------------------------------------------------------------------------
 # Checks of the checks
 # ----------------------------------------------------------------------------
 
 # Each check must fail on a bad input, and for the reason given: a missing
 # netlist or SPEF, a partition SPEF cut after its header, a partition SPEF
-# without its clock nets, a core period of 3 ns, a spread limit of 50 ps and
-# a partition netlist without its first leaf clock buffer. Each run takes
-# func at one corner to stay short.
+# without its clock nets, a core period of 3 ns, a spread limit of 50 ps, a
+# partition netlist without its first leaf clock buffer and a partition
+# clock slew limit of 50 ps. Each run takes func at one corner to stay short.
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 flat_again = $(MAKE) --no-print-directory -f scripts/flat.mk FLAT_DIR=$(FLAT_SELFTEST)/$(1) \
              FLAT_MODES=func FLAT_CORNERS=slow FLAT_SKEW_CORNERS=slow
@@ -113,5 +130,9 @@ check-flat-selftest:
 	    > $(FLAT_SELFTEST)/clock_buffer.log 2>&1
 	grep -Eq 'FAIL [0-9]+ (registers of u_quad[0-9] without a clock|SRAM clock pins without clk_core)' \
 	    $(FLAT_SELFTEST)/clock_buffer.log
+
+	! $(MAKE) --no-print-directory -f scripts/flat.mk check-quad-clock-slew SLEW_DIR=$(FLAT_SELFTEST)/slew \
+	    SLEW_CORNERS=slow QUAD_CLOCK_SLEW="slow 0.05" > $(FLAT_SELFTEST)/slew.log 2>&1
+	grep -q 'quad_slew: slow: FAIL 4 partition clock pins over 0.050 ns' $(FLAT_SELFTEST)/slew.log
 
 	@echo "check-flat-selftest: PASS, every bad input failed its check"

@@ -51,6 +51,7 @@ step scan_top make check-scan-top
 step floorplan make check-final-floorplan
 step flat_timing make check-flat-timing
 step skew make check-skew
+step quad_clock_slew make check-quad-clock-slew
 step sram_conflict make test-sram-conflict
 step mbist_fault make test-mbist-fault
 step selftest make check-selftest check-flat-selftest check-floorplan-selftest

@@ -10,6 +10,69 @@ file mkdir $views
 # Hand-off views, one corner a session
 # ----------------------------------------------------------------------------
 
+# write_abstract_lef bloats every obstruction and merges neighbours, which
+# on TopMetal1 joined the supply pairs into two blocks 543 and 391 um wide
+# and hid the 27 to 141 um slots that the partition's grid leaves for the
+# top's straps. The route and ECO stages limit signals to Metal5 and below
+# (set_routing_layers), so TopMetal1 holds only the supply straps: the
+# view's TopMetal1 obstructions are replaced by those straps' exact shapes. Every other layer keeps the bloated shapes.
+proc exact_top_obstructions {lef} {
+    set block [ord::get_db_block]
+    set tm1   [[[ord::get_db] getTech] findLayer TopMetal1]
+    set unit  [expr {double([$block getDbUnitsPerMicron])}]
+    set rects {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $tm1} continue
+                lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" [expr {[$sbox xMin] / $unit}] \
+                    [expr {[$sbox yMin] / $unit}] [expr {[$sbox xMax] / $unit}] [expr {[$sbox yMax] / $unit}]]
+            }
+        }
+    }
+    if {![llength $rects]} {
+        error "views: no TopMetal1 supply shapes found in agc_quad"
+    }
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set out {}
+    set in_obs 0
+    set skip 0
+    set replaced 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            if {!$replaced} {
+                lappend out "      LAYER TopMetal1 ;" {*}$rects
+                set replaced 1
+            }
+            set in_obs 0
+            set skip 0
+        } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skip [expr {$layer eq "TopMetal1"}]
+            if {$skip && $replaced} {
+                continue
+            } elseif {$skip} {
+                lappend out $line {*}$rects
+                set replaced 1
+                continue
+            }
+        } elseif {$skip && [regexp {^\s*RECT} $line]} {
+            continue
+        }
+        lappend out $line
+    }
+    if {!$replaced} {
+        error "views: no OBS section in $lef"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    puts "views: [llength $rects] exact TopMetal1 obstructions in [file tail $lef]"
+}
+
 # With both corners loaded, the fast view would take the slow corner's
 # clock-to-output and hide hold misses at the top, so each corner's view is
 # written in a session of its own, started with VIEW_CORNER set.
@@ -47,6 +110,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     # slots (PDN-0179).
     if {$corner eq "slow"} {
         write_abstract_lef $views/agc_quad.lef
+        exact_top_obstructions $views/agc_quad.lef
     }
     puts "views: $corner written"
     exit

@@ -84,7 +84,7 @@ export TYP_LIBS
 .PRECIOUS: $(QUAD_BUILD)/views/agc_quad_%.stamp
 
 $(QUAD_BUILD)/views/agc_quad_%.stamp: $(QUAD_BUILD)/final.gds FORCE
-	$(call stamp,$(QUAD_BUILD)/final.gds $(QUAD_BUILD)/6_final.odb $(QUAD_SCRIPTS)/6_finish.tcl $(QUAD_ARCS) $(QUAD_FUNC),$(FLOW_SETTINGS))
+	$(call stamp,$(QUAD_BUILD)/final.gds $(QUAD_BUILD)/6_final.odb $(QUAD_SCRIPTS)/6_finish.tcl $(QUAD_ARCS) $(QUAD_FUNC),$(FLOW_SETTINGS) $(QUAD_CLOCK_SLEW))
 
 # The model from write_timing_model carries no derate and assumes an ideal
 # edge at clk_core, so a second session per corner times every input's setup

@@ -71,9 +71,10 @@ set_input_delay 0 -clock clk_core $inputs
 # Setup and hold from every input, two clock edges
 # ----------------------------------------------------------------------------
 
-# The top must deliver an edge no slower than this at u_quad*/clk_core. Its
-# tree gave at most 0.21, 0.27 and 0.38 ns there in R10 (fast, typ, slow).
-set clock_slew [dict get {fast 0.25 typ 0.35 slow 0.45} $corner]
+# The top must deliver an edge no slower than this at u_quad*/clk_core
+# (QUAD_CLOCK_SLEW, held by check-quad-clock-slew). Its tree gave at most
+# 0.21, 0.27 and 0.38 ns there in R10 (fast, typ, slow).
+set clock_slew [dict get $::env(QUAD_CLOCK_SLEW) $corner]
 
 # Each margin is the one write_timing_model takes, counted from the input:
 # setup = data - clock + setup time, hold = clock - data + hold time. The

@@ -76,19 +76,61 @@ foreach {port x} [list clk_core [expr {$die_width / 2 - 10.0}] \
 # The partitions' registers are clocked about 2.3 ns (slow) after their
 # pins, so the four pins hang on a branch of their own from the root, and
 # the top's registers are delayed to meet them further down.
-set quad_net [odb::dbNet_create $block clk_core_quads]
-$quad_net setSigType CLOCK
-set quad_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_quad_driver]
 set core_root [$block findNet clk_core_root]
-foreach quad $quads {
-    set pin [$quad findITerm clk_core]
-    $pin disconnect
-    $pin connect $quad_net
+
+# Moves the clock pins onto a new net NAME, driven from clk_core_root by a
+# buffer NAME_driver at location (in database units)
+proc clock_branch {name pins location} {
+    global block core_root
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_driver]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    [$driver findITerm A] connect $core_root
+    [$driver findITerm X] connect $net
+    $driver setLocation {*}$location
+    $driver setPlacementStatus PLACED
 }
-[$quad_driver findITerm A] connect $core_root
-[$quad_driver findITerm X] connect $quad_net
-$quad_driver setLocation {*}[[$block findInst clk_core_root_buffer] getLocation]
-$quad_driver setPlacementStatus PLACED
+clock_branch clk_core_quad [lmap quad $quads {$quad findITerm clk_core}] \
+    [[$block findInst clk_core_root_buffer] getLocation]
+
+# ----------------------------------------------------------------------------
+# Pass-through branches
+# ----------------------------------------------------------------------------
+
+# The clock gates of the pass-through stages stand in the end margins, two
+# in the west and one in the east. The tree builder clustered all three
+# into one leaf in the south margin under u_quad1, whose wires ran 1.6 mm
+# along the 15 um margin to the west gates; at global route they detoured,
+# the pass-through flops' clock then read up to 1.7 ns late at the fast
+# corner, and hold repair put three delay cells on each pt_in bit, which
+# crowded the west margin (run R12). Each margin's gates now hang on a
+# branch of their own, driven from the top of that margin at the strip's
+# lower edge, so that their clock runs along the strip and straight down
+# the margin.
+set pt_branches 0
+foreach side {west east} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match u_pt_stage*/u_data_gate/u_icg [$inst getName]]} continue
+        set west_side [expr {[um [lindex [$inst getLocation] 0]] < $die_width / 2}]
+        if {$west_side == ($side eq "west")} {
+            lappend gates $inst
+        }
+    }
+    if {![llength $gates]} {
+        error "cts: no pass-through clock gate in the $side margin"
+    }
+    set gate_x [tcl::mathop::+ {*}[lmap gate $gates {um [lindex [$gate getLocation] 0]}]]
+    set gate_x [expr {$gate_x / [llength $gates]}]
+    clock_branch clk_core_pt_$side [lmap gate $gates {$gate findITerm CLK}] \
+        [list [dbu [snap $gate_x 0.48]] [dbu [snap [expr {$strip_bottom + 4.0}] 3.78]]]
+    incr pt_branches
+}
+puts "cts: $pt_branches pass-through clock branches"
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -139,9 +181,12 @@ foreach net $wide_nets {
 puts "cts: $split buffers split clock nets over a fanout of 8"
 
 # The legalizations of this stage search 300 um, for the repair buffers in
-# the margins beside the port buffers. A wire buffer of the tree builder
-# still found no site within it (DPL-0036, run R11), and a 1,000 um window
-# moved it so far that the leaf balance chased it to 8.7 ns.
+# the margins beside the port buffers. The tree builder's long-wire buffers
+# inside the partitions found no site within it (DPL-0036, run R11), and a
+# 1,000 um window moved one so far that the leaf balance chased it to
+# 8.7 ns, so each cell inside a block first goes to that block's nearest
+# edge.
+move_off_blocks
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement 300
 global_connect
@@ -362,6 +407,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$driver eq "" || [[$driver getMaster] isBlock]} continue
         buffer_groups $loads sg13g2_buf_8 clock_slew slew_buffers
     }
+    move_off_blocks
     set_placement_padding -global -left 1 -right 1
     detailed_placement
     estimate_parasitics -placement
@@ -415,6 +461,15 @@ set_global_routing_layer_adjustment Metal3    0.30
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.00
+no_signals_over_partitions
+# As in the routing stage, the clock nets' non-default rule is taken off:
+# with it the router dropped the rule one net at a time, each followed by
+# another round of iterations, and this estimate took 35 minutes (run R12).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 global_route -allow_congestion
 
 extracted_layer_rc
@@ -694,6 +749,7 @@ for {set round 1} {$round <= 8} {incr round} {
         $round [llength $early] [dict size $means] [expr {$latest * 1e9}]]
 }
 
+move_off_blocks
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement 300
 global_connect
@@ -719,6 +775,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 
 global_connect
+move_off_blocks
 detailed_placement -max_displacement 300
 optimize_mirroring
 check_placement -verbose

@@ -49,6 +49,7 @@ set_global_routing_layer_adjustment Metal3    0.30
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.00
+no_signals_over_partitions
 
 # ----------------------------------------------------------------------------
 # Partition boundary diodes
@@ -100,6 +101,20 @@ if {$start ne "3_place.odb"} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+
+# The tree builder gives clock nets a non-default rule of double width and
+# spacing. In the strip the router could not remove the last overflow with
+# them, and dropped the rule one net at a time, each followed by another
+# round of 100 iterations (GRT-0273; the clock tree stage's own global
+# route took 35 minutes so, run R12). The rule is taken off every net first.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "route: non-default rule taken off $ndr_nets nets"
 
 set congestion $report_dir/${prefix}.rpt
 file delete -force $congestion

@@ -98,6 +98,7 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+no_signals_over_partitions
 global_route -start_incremental
 
 # The functional SDC makes the scan inputs' hold checks false, so the shift

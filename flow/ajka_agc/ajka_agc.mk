@@ -181,6 +181,18 @@ $(TOP_BUILD)/ajka_agc_congestion.png: $(TOP_BUILD)/3_congestion.odb $(TOP_SCRIPT
 	PICTURE_LEFS="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ROUTED_LEF))" \
 	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/picture.py
 
+# The flow's own static IR estimate of the placed top's grid, with fixed
+# powers near the virus load: 77.6 mW a partition (R10 virus run), 8 mW a
+# capture SRAM and 30 mW over the top's cells.
+.PHONY: ir-estimate-top
+ir-estimate-top: $(TOP_BUILD)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/ir_estimate
+	IR_ODB=$(TOP_BUILD)/3_place.odb IR_OUT=$(TOP_BUILD)/ir_estimate/ir \
+	QUAD_WATTS=0.07758 SRAM_WATTS=0.0080 CELL_WATTS=0.030 \
+	$(OPENROAD) -no_init -exit $(TOP_SCRIPTS)/ir_estimate.tcl > $(TOP_BUILD)/ir_estimate/ir.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/ir_estimate/ir.log; exit 1; }
+	python3 $(TOP_SCRIPTS)/ir_regions.py $(TOP_BUILD)/ir_estimate/ir
+
 .PHONY: congestion-top cts-top route-top
 congestion-top: $(TOP_BUILD)/3_congestion.odb $(TOP_BUILD)/ajka_agc_congestion.png
 cts-top: $(TOP_BUILD)/4_cts.odb

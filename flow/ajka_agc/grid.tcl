@@ -186,9 +186,20 @@ foreach quad $quads {
     set left [um [[$quad getBBox] xMax]]
 }
 lappend gaps [list $left $die_width]
+# The end margins take one narrow pair. Under each strap the via stacks down
+# to the rails close Metal2 to Metal5, and with two pairs of 11.74 um the
+# 80 um west margin kept 33 um for the vertical routes between the
+# pass-through pins and flops; the global route of the placement
+# overflowed there (run R12). Their cells draw little current.
+set end_width 5.86
 foreach gap $gaps {
     lassign $gap gap_left gap_right
     set room  [expr {$gap_right - $gap_left}]
+    if {$gap eq [lindex $gaps 0] || $gap eq [lindex $gaps end]} {
+        set left [snap [expr {($gap_left + $gap_right) / 2 - $end_width - $clearance / 2}] 0.01]
+        tm1_pair top [expr {$left - $core_left}] $end_width $clearance
+        continue
+    }
     set count [expr {max(1, int(round(($room - 8.0) / $margin_pitch)))}]
     set step  [expr {$room / $count}]
     for {set i 0} {$i < $count} {incr i} {

@@ -100,6 +100,111 @@ proc instances_of {master_name} {
     return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
 }
 
+# Standard cells that a tool placed inside a macro or partition, where no
+# row lies, are moved just past the nearest edge of the obstacle, so that
+# legalization finds a site there. The tree builder's long-wire repair
+# spaces its buffers along a straight line between a clock leaf and its
+# sinks, and put four of them inside the partitions, up to 420 um from any
+# row (DPL-0036 in the tree stage, run R11). The channels between the
+# partitions are hard placement blockages, so the partitions and channels
+# count as one obstacle, and a cell leaves it into the south margin, the
+# strip or an end margin, on its wire's path round the partitions. Exits
+# outside the core do not count.
+proc move_off_blocks {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # Boxes that touch or overlap are merged into their bounding box until
+    # none touch.
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set count [llength $boxes]
+        for {set i 0} {$i < $count && !$merged} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < $count && !$merged} {incr j} {
+                lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+                lassign [lindex $boxes $j] bx0 by0 bx1 by1
+                if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+                    set union [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+                                    [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+                    set boxes [lreplace [lreplace $boxes $j $j] $i $i $union]
+                    set merged 1
+                }
+            }
+        }
+    }
+
+    set past  [dbu 2.0]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set width  [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set choices {}
+            foreach choice [list \
+                [list [expr {$x - $x0}] [expr {$x0 - $past - $width}] [$cell yMin]] \
+                [list [expr {$x1 - $x}] [expr {$x1 + $past}] [$cell yMin]] \
+                [list [expr {$y - $y0}] [$cell xMin] [expr {$y0 - $past - $height}]] \
+                [list [expr {$y1 - $y}] [$cell xMin] [expr {$y1 + $past}]]] {
+                lassign $choice distance new_x new_y
+                if {$new_x >= [$core xMin] && $new_x + $width <= [$core xMax] &&
+                    $new_y >= [$core yMin] && $new_y + $height <= [$core yMax]} {
+                    lappend choices $choice
+                }
+            }
+            if {![llength $choices]} {
+                error "move_off_blocks: no exit in the core for [$inst getName]"
+            }
+            lassign [lindex [lsort -integer -index 0 $choices] 0] distance new_x new_y
+            $inst setLocation $new_x $new_y
+            puts [format "move_off_blocks: %s moved %.1f um to (%.1f, %.1f)" [$inst getName] [um $distance] \
+                [um $new_x] [um $new_y]]
+            incr moved
+            break
+        }
+    }
+    puts "move_off_blocks: $moved cells moved out of blocks"
+    return $moved
+}
+
+# Over a partition, the top's TopMetal1 supply pairs fill every slot that
+# the partition's own straps leave, and only slivers between them remain.
+# They are no routing room for signals, so global routing is given none
+# there, and signals go round the partitions through the channels and
+# margins. The first placement with the open slots diverged in its
+# routability loop (GPL-0305, 134% inflation, run R12); with this setting
+# it converged at 106%, though its first overflow figures were the same,
+# so the setting is not shown to be what cured it.
+proc no_signals_over_partitions {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "agc_quad"} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment \
+            [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
+            -layer TopMetal1 -adjustment 1.0
+        incr count
+    }
+    puts "grt: no TopMetal1 routing room over $count partitions"
+}
+
 # Leaf cells below one hierarchical instance; the netlist writer separates
 # levels with '/' or '.' depending on the tool that flattened it.
 proc cells_under {hier_name} {

@@ -88,6 +88,27 @@ foreach left [lrange $quads 0 end-1] right [lrange $quads 1 end] {
                                   [um [[$right getBBox] xMin]] [um [[$left getBBox] yMax]]]
 }
 
+# No row stays in a channel either. pdngen joins every row's Metal1 rail to
+# the TopMetal1 pair above it with a via stack, and each stack's Metal2 to
+# Metal5 pads close the vertical tracks under the pair, in a channel that
+# carries the only vertical routes between the strip and the south margin.
+set channel_rows 0
+foreach left [lrange $quads 0 end-1] right [lrange $quads 1 end] {
+    set x0 [[$left getBBox] xMax]
+    set x1 [[$right getBBox] xMin]
+    set y0 [[$left getBBox] yMin]
+    set y1 [[$left getBBox] yMax]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $x0 - [dbu 2.5] && [$box xMax] <= $x1 + [dbu 2.5] &&
+            [$box yMin] >= $y0 - [dbu 2.5] && [$box yMax] <= $y1 + [dbu 2.5]} {
+            odb::dbRow_destroy $row
+            incr channel_rows
+        }
+    }
+}
+puts "macros: $channel_rows rows removed from the channels"
+
 # The partition's view is taken before its own routing, so it shows free
 # Metal1 to Metal5 over most of its area, and the global router sent top
 # nets across the row (3,972 overflows in gcells over the partitions). Those

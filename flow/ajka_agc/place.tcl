@@ -62,6 +62,7 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
 # The top's cells fill about a sixth of the free rows, so the target density
 # only sets how tightly each group packs around its pins.
+no_signals_over_partitions
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
@@ -130,10 +131,16 @@ set west_margin  [um [[[lindex $quads 0] getBBox] xMin]]
 set margin_width [expr {$west_margin - 2.0 - $core_left}]
 set west_cells   [concat [cells_under [lindex $pt_stages 0]] [cells_under [lindex $pt_stages 1]]]
 set east_cells   [cells_under [lindex $pt_stages 2]]
-# The margins also take the pass-through port buffers and the hold delays
-# that the tree stage adds on the inputs, and at 0.45 the legalizer found no
-# site for two stage-1 flops there (DPL-0036), so these regions are sparser.
-set margin_density 0.30
+# The cells are spread evenly over the box's height, while the pt_in and
+# pt_west pins span only 220 um of it, so each bit's wires run up and down
+# the 80 um margin, where only Metal2 and Metal4 go that way. At a density
+# of 0.30 the box was 786 um tall, each bit's flops stood 246 um from its
+# pins on average, and the global route of the placement overflowed by
+# 3,202, mostly in the margin and over u_quad0 (run R12). At 0.45 (R10,
+# routed) the box is two thirds as tall. The legalizer's misses that led to
+# 0.30 (DPL-0036, run R11) came from cells that repair put inside the
+# partitions, which the tree stage now moves out first.
+set margin_density 0.45
 set west_top [expr {$core_bottom + ceil([cell_area $west_cells] / $margin_density / $margin_width / $row_height) * $row_height}]
 set east_top [expr {$core_bottom + ceil([cell_area $east_cells] / $margin_density / $margin_width / $row_height) * $row_height}]
 region_for pt_west $west_cells [list $core_left $core_bottom [expr {$core_left + $margin_width}] $west_top]
@@ -388,8 +395,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set flop  [$block findInst $name]
         set clock [dict get $flop_clock $flop]
         if {[lindex $clock 0] ne [lindex $previous_clock 0]} {
-            set previous [lockup_latch $previous_launch $previous $previous_at [$flop getLocation]]
-            set previous_at [$flop getLocation]
+            # The latch stands beside the element it follows, whose clock it
+            # takes. Beside the next flop, the latch of chain 0 hung a leaf
+            # of the west margin's gated clock at the east end of the strip,
+            # and the tree builder's repair strung three buffers across the
+            # partitions to reach it (run R11).
+            set previous [lockup_latch $previous_launch $previous $previous_at $previous_at]
             lappend changes "[lindex $previous_clock 0] to [lindex $clock 0]"
             puts $handle [format "%5d  %8d  scan_lockup_%d  %s" $chain $position [expr {$latch_count - 1}] [lindex $previous_clock 0]]
             incr position

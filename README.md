@@ -31,19 +31,26 @@ that the record names).
   verdict lines are in `runs/r11_agc_quad_signoff.txt`). Final utilization
   52.0 %. Its timing views now carry the 5 % derates and a stated clock slew,
   which the previous views left out and which hid hold misses from the top.
-- ajka_agc: rebuilt through placement and the clock tree on the frozen die
-  with the CAP_SEL register stage, the new scan order and a buffer on every
-  port, but not yet routed, so it has no sign-off run on the frozen outline.
-  Its last whole run is R10 on the old outline (SIGNOFF OPEN, 25 checks
-  passed): setup -0.762 ns on the cap_sel paths, 4 capacitance pins and 400
+- ajka_agc: rebuilt on the frozen die with the CAP_SEL register stage, the
+  new scan order and a buffer on every port. Run R12
+  (`runs/r12_top_route.rst`) found and fixed the cause of R11's stop in the
+  clock tree stage (tree buffers left inside the partitions) and three
+  causes of routing overflow that followed it (the pass-through margin
+  spread too thin, via stacks under the margin and channel supply straps,
+  and the pass-through clock gates clustered into one far leaf). The top
+  passes its clock tree stage, but has not been routed to the end, so it
+  has no sign-off run on the frozen outline and is not signed off. Its last
+  whole run is R10 on the old outline (SIGNOFF OPEN, 25 checks passed):
+  setup -0.762 ns on the cap_sel paths, 4 capacitance pins and 400
   unbuffered input ports, static IR drop 1.162 % (VDD) and 0.858 % (VSS)
   against 0.64 %, and the partition scan inputs that equivalence read as
   changed. Each has a fix in the flow or the RTL that awaits the routed top.
 - Own checks on the R11 partition: `check-scan-quad`, `check-xreset`,
   `test-random-start` (64 of 64), `test-sram-conflict` and
   `test-mbist-fault` pass. `check-flat-timing`, `check-skew`,
-  `check-scan-top`, `check-mbist-gates` and `check-virus-power` need the
-  routed top and were last run on R10 (flat timing failed there).
+  `check-quad-clock-slew`, `check-scan-top`, `check-mbist-gates` and
+  `check-virus-power` need the routed top and were last run on R10 (flat
+  timing failed there; `check-quad-clock-slew`, new in R12, passed there).
   `check-final-floorplan` passes for the partition and fails for the top
   while its final database is the R10 one.
 
@@ -55,7 +62,8 @@ commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 simulation-only port-conflict assertion, which leaves the synthesized
 netlist unchanged.
 
-Rows marked R11 come from `runs/r11_frozen_outline.rst`; rows marked R10
+Rows marked R12 come from `runs/r12_top_route.rst`, rows marked R11 from
+`runs/r11_frozen_outline.rst`; rows marked R10
 from `runs/r10_reset_gates_rebuild.rst` (flow of commit `345826f`) on the
 old outline.
 
@@ -80,6 +88,7 @@ old outline.
 | ajka_agc setup / hold, extracted | met | -0.762 ns / met | R10, old outline |
 | Flat setup / hold across both levels (`check-flat-timing`) | met | -0.379 ns (slow) / -0.081 ns (fast) | R10, old outline |
 | Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.565 (slow), 0.404 (typical), 0.324 ns (fast) | R10, old outline |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | 0.344 / 0.271 / 0.232 ns | R10 top, old outline (check run in R12) |
 | ajka_agc static IR drop at virus power | at most 0.64% | 1.162% VDD, 0.858% VSS; redesigned grid 0.49% / 0.61% in the flow's own analysis at placement | R10, old outline (`runs/ir/ajka_agc_*.png`); R11 placement |
 | IR sum of both levels at virus power | at most 1.6% | 1.333% VDD, 1.060% VSS | R10 (`make ir-maps`) |
 | ajka_agc DRC / LVS | clean | clean / clean | R10, old outline |
@@ -144,6 +153,7 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make check-final-floorplan` | utilization, SRAM channels, margins and partition channels of both routed levels |
 | `make check-flat-timing`, `make check-skew` | flat timing and clk_core spread across both levels in sta |
+| `make check-quad-clock-slew` | clock slew at each partition's clk_core pin on the top's final netlist, against the slew that the partition's views assume |
 | `make check-xreset`, `make check-scan-quad`, `make check-scan-top` | four-state reset simulation, scan shift through every chain |
 | `make check-selftest check-flat-selftest check-floorplan-selftest` | each own check run on broken inputs, where it must fail |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
