@@ -224,3 +224,82 @@ the outline. Table 3 lists its findings.
        +4.01 ns and the copy to the capture words with +1.52 ns at the
        clock tree stage.
      - Setup at the slow corner in the top's whole sign-off run
+
+4 Fourth review
+===============
+
+The floorplan and grid changes of run R12 were reviewed against the
+requirements and the plan by a reviewer who had no part in them: the
+channels without rows, the planned densities of the pass-through margins
+(0.45) and the settings banks (0.35), one narrow TopMetal1 pair in each end
+margin, the partition's view with exact TopMetal1 straps, and no TopMetal1
+routing room over the partitions (sections 6.3 and 7.1 of the Ajka-AGC
+Specification). The review read the run record, the placed top's DEF, the
+routing stage's guides, the partition's view and the kit's rule decks, and
+ran no tool. Table 4 lists its findings. Findings U1 to U4 and U6 stay
+open until the top is routed.
+
+.. list-table:: Table 4. Fourth review
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - In the routing stage's guides, 23 nets whose pins all lie in the
+       strip (cap_raw[48] to [60], cfg_gain[243], cfg_ctrl[149] and nets of
+       u_capture, u_regfile and u_track_regs1) run down one channel, along
+       the south margin and up another, about 2.6 mm of extra wire each,
+       where no row can take a buffer or a diode.
+     - medium
+     - Open. The text no longer calls the channels the only vertical
+       passage.
+     - Timing, slew, capacitance and antenna of those nets after detailed
+       routing; a check of the guides for strip nets that leave the strip
+       is not written yet
+   * - U2
+     - The narrow end-margin pair also feeds the east end of the strip,
+       where both rails' worst drop of the estimate lies (u_regfile), and
+       no estimate compares narrow and wide pairs there. The estimate has
+       not been compared with a sign-off run.
+     - medium
+     - Open
+     - ``make ir-estimate-top`` with both pair widths, and the top's
+       sign-off IR check at the virus load
+   * - U3
+     - The top's TopMetal1 now covers about 57 % of each partition (13 %
+       before), above the partition's Metal4 and Metal5 wiring, and the
+       partition's extraction and timing views do not include it, while its
+       own margins are thin (+0.095 ns setup, +0.014 ns hold in R11).
+     - medium
+     - Open
+     - An extraction of agc_quad with the top's straps above it, timed at
+       the slow and fast corners, or a flat extraction of the top
+   * - U4
+     - TopMetal1 covers about 63.7 % of the die against the kit's 70 %
+       limit (TM1.d), and the sign-off deck reports density as not
+       checked. The partition alone is near 12 %, below the kit's 25 %
+       minimum, which matters only once it stands alone.
+     - low
+     - Open
+     - The kit's density deck on the top's final GDS with the partitions
+       merged, as a project check not yet written
+   * - U5
+     - Section 7.1 still gave a 20 um pair every 190 um as the example of
+       the reserved slots.
+     - low
+     - Text corrected to the view's 4 um straps, 27 to 141 um slots and the
+       top's 31 pairs a partition
+     - The grid stage's log line on the top pairs over each partition
+   * - U6
+     - The channels' share of the fall in overflow from 900 to 132 was not
+       measured on its own, because the channel rows and the end-margin
+       pairs changed in one step.
+     - low
+     - Open, stated in the run record
+     - A 5-iteration global route of the placement with the channel rows
+       back and the narrow pairs kept
+

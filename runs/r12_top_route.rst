@@ -247,10 +247,72 @@ partitions' pins, where the settings banks, the clock tree's buffers and
 the leaf balance's delay buffers stand (worst gcells near x = 1,800, 2,600
 and 2,800 um). The west margin and the partitions no longer overflow.
 
-Overflow fell from 5,040 to 123, but the stage is not yet fit for detailed
-routing, which this flow starts only with no overflow and timing nearly
-met, and setup at the global-route estimate is 3 ns short. The top was not
-detail-routed in R12 and has no sign-off run on the frozen outline. Next:
-the congestion in the strip's lowest band (the banks' density and the
-delay buffers that the balance adds there) and the setup paths of the
-global-route estimate, read before the repair rounds.
+The stage's first repair round brought the worst setup path
+(u_capture/word_raw[33], -3.018 ns at the estimate) to met and left
+199 hold endpoints short by at most 0.049 ns; the stage was stopped in its
+first incremental route to try the fix below.
+
+Settings banks spread over a taller band
+----------------------------------------
+
+The four settings banks took the same density as the other regions, 0.45,
+in a band 83 um tall over the partitions' pins. They now plan 0.35, a band
+106 um tall (1,304.1 to 1,409.9 um). Everything else is as above.
+
+::
+
+   cts: after repair: slow setup WNS -0.732 TNS -2.45, slow hold WNS 0.062,
+        fast hold WNS 0.034
+   cts: after repair: clk_core slow: top 705 pins 5.676 to 5.913 ns (mean 5.780),
+        quad 4 pins 5.773 to 5.821 ns
+
+   Metal2          140830         57315           40.70%             0 /  2 /  4
+   Metal3          411642        247674           60.17%             1 /  0 /  4
+   Metal4          238723         70954           29.72%             0 /  2 /  6
+   Metal5          585441        281639           48.11%             1 /  1 / 31
+   Total          1411832        660724           46.80%             2 /  5 / 45
+   route: global route: slow setup WNS -0.458 TNS -1.53, slow hold WNS -0.030,
+          fast hold WNS -0.026
+
+.. list-table:: Table 2. Routing stage's global route, before its repair rounds
+   :header-rows: 1
+
+   * - Tree stage
+     - Overflow
+     - Setup WNS, slow (ns)
+     - Hold WNS, fast (ns)
+   * - one leaf for the pass-through gates
+     - 5,040
+     - -4.423
+     - -1.766
+   * - pass-through branches
+     - 123
+     - -3.018
+     - -0.178
+   * - and banks at 0.35
+     - 45
+     - -0.458
+     - -0.026
+
+The band no longer overflows. The 45 left lie along the north edge over the
+capture SRAMs (det_data pins, horizontal, x = 0 to 1,700 um) and at the
+north-east corner above the register file (vertical), where pins are
+reached. The clock spread of the top's clk_core registers fell to 0.24 ns
+at slow. The first repair round left setup at -0.238 ns on
+u_quad0/adc_valid (adc_valid, which fans out to all four partitions within
+its 2.6 ns budget) and met hold.
+
+Not run
+-------
+
+The top was not detail-routed in R12, so it has no DRC, LVS, extracted
+timing or sign-off run on the frozen outline, and the own checks that need
+its final netlist (flat timing, skew, scan shift, clock slew at the
+partitions, MBIST and virus power on the final netlists) did not run on it.
+The last routing stage was still in its first incremental global route
+after 20 minutes when the run ended; the first repair round had left setup
+at -0.238 ns on u_quad0/adc_valid and met hold. The partition's layout is
+R11's. The fall in overflow from 900 to 132 came from two changes made
+together (channel rows and end-margin pairs), and the share of each was
+not measured. The floorplan and grid changes were reviewed afterwards
+(Ajka-AGC Design Review, section 4); five of its six findings stay open.

@@ -151,10 +151,16 @@ set quad_top    [um [[[lindex $quads 0] getBBox] yMax]]
 set quad_width  [um [[[lindex $quads 0] getBBox] getDX]]
 set bank_bottom [expr {ceil(($quad_top + 2.0) / $row_height) * $row_height}]
 set bank_top    $bank_bottom
+# The banks sit in the strip's lowest band, over the partitions' pins, with
+# the clock tree's buffers and the leaf balance's delays among them. At the
+# shared density of 0.45 that band held nearly all of the routing stage's
+# remaining overflow, most of it vertical (run R12), so the banks spread
+# over a taller band.
+set bank_density 0.35
 foreach bank [hier_names {u_track_regs[0-9]+}] quad $quads {
     set cells  [cells_under $bank]
     set box    [$quad getBBox]
-    set height [expr {ceil([cell_area $cells] / $region_density / $quad_width / $row_height) * $row_height}]
+    set height [expr {ceil([cell_area $cells] / $bank_density / $quad_width / $row_height) * $row_height}]
     set bank_top [expr {max($bank_top, $bank_bottom + $height)}]
     region_for $bank $cells [list [um [$box xMin]] $bank_bottom [um [$box xMax]] [expr {$bank_bottom + $height}]]
 }

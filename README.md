@@ -37,9 +37,11 @@ that the record names).
   clock tree stage (tree buffers left inside the partitions) and three
   causes of routing overflow that followed it (the pass-through margin
   spread too thin, via stacks under the margin and channel supply straps,
-  and the pass-through clock gates clustered into one far leaf). The top
-  passes its clock tree stage, but has not been routed to the end, so it
-  has no sign-off run on the frozen outline and is not signed off. Its last
+  the pass-through clock gates clustered into one far leaf, and the settings
+  banks packed over the partitions' pins). The top passes its clock tree
+  stage, and its global route ends with 45 overflows (5,040 at the start of
+  R12) and setup -0.458 ns at the estimate. It has not been detail-routed,
+  so it has no sign-off run on the frozen outline and is not signed off. Its last
   whole run is R10 on the old outline (SIGNOFF OPEN, 25 checks passed):
   setup -0.762 ns on the cap_sel paths, 4 capacitance pins and 400
   unbuffered input ports, static IR drop 1.162 % (VDD) and 0.858 % (VSS)
@@ -89,7 +91,8 @@ old outline.
 | Flat setup / hold across both levels (`check-flat-timing`) | met | -0.379 ns (slow) / -0.081 ns (fast) | R10, old outline |
 | Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.565 (slow), 0.404 (typical), 0.324 ns (fast) | R10, old outline |
 | Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | 0.344 / 0.271 / 0.232 ns | R10 top, old outline (check run in R12) |
-| ajka_agc static IR drop at virus power | at most 0.64% | 1.162% VDD, 0.858% VSS; redesigned grid 0.49% / 0.61% in the flow's own analysis at placement | R10, old outline (`runs/ir/ajka_agc_*.png`); R11 placement |
+| ajka_agc static IR drop at virus power | at most 0.64% | 1.162% VDD, 0.858% VSS; redesigned grid 0.35% / 0.35% in the flow's own analysis at placement (`make ir-estimate-top`) | R10, old outline (`runs/ir/ajka_agc_*.png`); R12 placement |
+| ajka_agc global routing overflow | none before detailed routing | 45 | R12 |
 | IR sum of both levels at virus power | at most 1.6% | 1.333% VDD, 1.060% VSS | R10 (`make ir-maps`) |
 | ajka_agc DRC / LVS | clean | clean / clean | R10, old outline |
 | Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,110 shift cycles (old order) | R10, old outline |
