@@ -303,3 +303,105 @@ open until the top is routed.
      - A 5-iteration global route of the placement with the channel rows
        back and the narrow pairs kept
 
+
+5 Fifth review
+==============
+
+The top's flow changes of run R13 were reviewed against the requirements,
+the plan and the specification by a reviewer who had no part in them: the
+TopMetal1 pins over the capture SRAMs and their port buffers, the adc_valid
+tree, the control region's density, the place of the CAP_SEL copy, the
+pass-through clock branches and the full global route in the routing
+stage's repair (sections 6.3 and 8 of the Ajka-AGC Specification). The
+review read the changed scripts, the specification and the logs and
+placement of an earlier R13 attempt, and ran no tool. Table 5 lists its
+findings and what became of each.
+
+.. list-table:: Table 5. Fifth review
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A pin rule that closed the TopMetal1 tracks of every strip pair
+       reaching the SRAMs left at most 19 pin positions over them for 86
+       ports. The pin stage spread det_data from x 8 um to 4,820 um and
+       stopped on scan_in[2].
+     - high
+     - Fixed. The strip's pairs stop 20 um short of the SRAMs, level with
+       the keep-out, and the pins keep the edge rule at two tracks apart.
+     - R13 pin stage (86 TopMetal1 pins), route stage global route with no
+       overflow; none of the 86 port wires is longer than 500 um in the
+       guides (read in a scratch session, not a project check)
+   * - V2
+     - A pin lands on the nearest free track of the whole edge, so a
+       TopMetal1 pin could stand far from its partition pin without an
+       error, and place.tcl moves every such buffer to the row under the
+       SRAMs wherever its pin is.
+     - medium
+     - Partly fixed. The pin stage fails for a det_data or scan_in pin
+       more than 100 um from its partition pin. place.tcl has no check.
+     - The earlier form of the check (pin outside the SRAM span) failed
+       the pin stage on det_data[36]; the 100 um form has not been seen to
+       fail
+   * - V3
+     - The adc_valid nets were kept from repair in every later stage, with
+       +0.08 ns at the route estimate, and a tool that connects to a
+       dont_touch net stops.
+     - medium
+     - Fixed. The route stage releases them before writing its database,
+       so antenna repair and the ECO rounds may act on them.
+     - adc_valid slack in the route stage's report and the sign-off run
+   * - V4
+     - The CAP_SEL copy goes to the centre of its direct loads, which may
+       be repeaters, and nothing checks its distance from the capture
+       block.
+     - medium
+     - Open
+     - A placement log line with each flop's distance from the capture
+       block, not written yet
+   * - V5
+     - The pass-through branch delay stops silently at 16 buffers, and it
+       balances at the slow corner only; the branches' place at the fast
+       corner is not reported.
+     - medium
+     - Open
+     - ``check-skew`` at every corner on the routed top
+   * - V6
+     - The ungated-flop count took the clock gates' own pins as well.
+     - low
+     - Fixed
+     - R13 tree log: 2 ungated flops in the west branch, 1 in the east
+   * - V7
+     - Two procedures of the branch delay repeat each other, and a comment
+       places the delay buffers in the margin's upper part, where the code
+       puts them at the driver on the strip's lower edge.
+     - low
+     - Open in the script; the specification was corrected
+     - None
+   * - V8
+     - The repair rounds read timing with nets left unrouted by the
+       repair (1,001 EST-0026 warnings on 257 nets in an R13 attempt).
+     - low
+     - Open
+     - None
+   * - V9
+     - The port buffers under the SRAMs stay PLACED, so a later
+       legalization can move them off their pins' tracks.
+     - low
+     - Open
+     - None beyond the route stage's guides in V1
+   * - V10
+     - The specification disagreed with the code on the control region's
+       density, the branch delay buffers' place and their count, and did
+       not give the two-track pin pitch. A comment in place.tcl refers the
+       reader to the specification. The port budgets' reference clock pin
+       lies on a pass-through branch.
+     - low
+     - Text corrected in sections 6.3 and 8. The comment and the budget
+       reference are open.
+     - None

@@ -111,7 +111,13 @@ clock_branch clk_core_quad [lmap quad $quads {$quad findITerm clk_core}] \
 # branch of their own, driven from the top of that margin at the strip's
 # lower edge, so that their clock runs along the strip and straight down
 # the margin.
+#
+# The stages' ungated flops (the valid bits) join their margin's branch as
+# well. On the main tree the east one hung 1.6 mm from its leaf and arrived
+# 0.4 ns after every other top register (5.919 ns slow after the tree, run
+# R13), and the leaf balance delayed every other leaf toward it.
 set pt_branches 0
+set pt_stages [dict create]
 foreach side {west east} {
     set gates {}
     foreach inst [$block getInsts] {
@@ -124,10 +130,22 @@ foreach side {west east} {
     if {![llength $gates]} {
         error "cts: no pass-through clock gate in the $side margin"
     }
+    set stages [lmap gate $gates {lindex [split [$gate getName] /] 0}]
+    dict set pt_stages $side $stages
+    set pins [lmap gate $gates {$gate findITerm CLK}]
+    set ungated 0
+    foreach iterm [[$block findNet clk_core_root] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $gates
+            && [lindex [split [[$iterm getInst] getName] /] 0] in $stages} {
+            lappend pins $iterm
+            incr ungated
+        }
+    }
     set gate_x [tcl::mathop::+ {*}[lmap gate $gates {um [lindex [$gate getLocation] 0]}]]
     set gate_x [expr {$gate_x / [llength $gates]}]
-    clock_branch clk_core_pt_$side [lmap gate $gates {$gate findITerm CLK}] \
+    clock_branch clk_core_pt_$side $pins \
         [list [dbu [snap $gate_x 0.48]] [dbu [snap [expr {$strip_bottom + 4.0}] 3.78]]]
+    puts "cts: clk_core_pt_$side: [llength $gates] clock gates and $ungated ungated flops of [join $stages {, }]"
     incr pt_branches
 }
 puts "cts: $pt_branches pass-through clock branches"
@@ -690,6 +708,77 @@ while {$lag > 0.05e-9 && $quad_delays < 12} {
     set lag [expr {[leaf_latest] - $leaf_window / 2 - [quad_latest]}]
 }
 puts [format "cts: partition branch delayed by %d buffers, %.3f ns left (slow)" $quad_delays [expr {$lag * 1e9}]]
+
+# The pass-through branches are short, so their flops arrived about 0.35 ns
+# before the latest leaf, and the leaf balance below put 514 delay buffers
+# on their leaves in the west margin, beside 128 hold buffers. The margin
+# then held 73% of its area in cells, the legalizer pushed the pt_in port
+# buffers out into the south margin, and global routing overflowed by 1,732
+# in the south-west corner (run R13). Each branch is delayed at its driver
+# instead, in the empty upper part of its margin, until its latest leaf
+# meets the latest of the other leaves. With the branch's mean set
+# mid-window below it instead, its own latest leaf, 0.3 ns after its mean,
+# became the latest of all, and the leaf balance delayed every other leaf
+# and left the partitions 0.25 ns early (run R13).
+proc pt_branch_latest {stages} {
+    set means {}
+    dict for {name times} [top_leaf_arrivals] {
+        set inside 0
+        foreach pin [[[ord::get_db_block] findInst $name] getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            foreach load [[$pin getNet] getITerms] {
+                if {[lindex [split [[$load getInst] getName] /] 0] in $stages} {
+                    set inside 1
+                }
+            }
+        }
+        if {$inside} {
+            lappend means [mean $times]
+        }
+    }
+    return [tcl::mathfunc::max {*}$means]
+}
+
+# The target leaves the branch's own leaves out: they spread by 0.25 ns, so
+# with them the latest leaf rose with every buffer and the loop never closed
+# (run R13).
+proc leaf_latest_outside {stages} {
+    set means {}
+    dict for {name times} [top_leaf_arrivals] {
+        set inside 0
+        foreach iterm [[ord::get_db_block] findInst $name] {
+            foreach pin [$iterm getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+                foreach load [[$pin getNet] getITerms] {
+                    if {[lindex [split [[$load getInst] getName] /] 0] in $stages} {
+                        set inside 1
+                    }
+                }
+            }
+        }
+        if {!$inside} {
+            lappend means [mean $times]
+        }
+    }
+    return [tcl::mathfunc::max {*}$means]
+}
+
+foreach side {west east} {
+    set stages   [dict get $pt_stages $side]
+    set driver   clk_core_pt_${side}_driver
+    set location [lmap value [[$block findInst $driver] getLocation] {um $value}]
+    set delays   0
+    set target   [leaf_latest_outside [concat {*}[dict values $pt_stages]]]
+    set lag [expr {$target - [pt_branch_latest $stages]}]
+    while {$lag > 0.04e-9 && $delays < 16} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $driver/A] -location $location \
+            -buffer_name clock_pt_${side}_delay_$delays -net_name clock_pt_${side}_delay_net_$delays
+        incr delays
+        estimate_parasitics -placement
+        set lag [expr {$target - [pt_branch_latest $stages]}]
+    }
+    puts [format "cts: clk_core_pt_%s delayed by %d buffers, %.3f ns left (slow)" $side $delays [expr {$lag * 1e9}]]
+}
 
 set leaf_delays 0
 for {set round 1} {$round <= 8} {incr round} {

@@ -143,24 +143,56 @@ slack_line "global route"
 # ----------------------------------------------------------------------------
 
 # As after the tree, scan_en and test_mode are released for hold repair, so
-# that the shift paths are timed, and only the nets that moved are routed
-# again. The routed clock wires move the gated branches of the settings
-# banks apart, and one round left 24 shift paths short of hold, so there
-# are two.
+# that the shift paths are timed. The routed clock wires move the gated
+# branches of the settings banks apart, and one round left 24 shift paths
+# short of hold, so a second round runs where the first left a miss, with
+# the scan controls held for setup and released for hold.
+proc worst_slacks {} {
+    set worst 1.0
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+    }
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    return $worst
+}
+
 foreach round {1 2} {
+    if {$round > 1 && [worst_slacks] >= 0.0} {
+        puts "route: no miss after round [expr {$round - 1}], no further round"
+        break
+    }
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -skip_buffer_removal
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
     global_connect
+    # An incremental global route after these repairs ran for over 20
+    # minutes without a result (runs R12 and R13), where a whole one takes
+    # about 9, so the design is routed globally again in full.
+    file delete -force $congestion
+    global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion
+    if {![file exists $congestion]} {
+        close [open $congestion w]
+    }
 
     estimate_parasitics -global_routing
     slack_line "global route repaired ($round)"
+}
+# The adc_valid tree was kept from repair up to here. Antenna repair and
+# the ECO rounds may add to its nets.
+foreach net {adc_valid_trunk adc_valid_west adc_valid_east} {
+    unset_dont_touch [get_nets $net]
 }
 write_db $build_dir/5_1_grt.odb
 

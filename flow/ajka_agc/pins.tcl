@@ -15,11 +15,12 @@ set srams       [instances_of $::env(CAPTURE_SRAM)]
 # Slots
 # ----------------------------------------------------------------------------
 
-# Pins stand on the tracks of their layer, two tracks apart on Metal2 and
-# Metal3 and on every track of TopMetal1.
+# Pins stand on the tracks of their layer, two tracks apart. On TopMetal1,
+# pins on every track put two or three wires into each 7.2 um column of
+# global routing cells over the SRAMs, which holds about two.
 set track_pitch  {Metal2 0.48 Metal3 0.42 TopMetal1 3.28}
 set track_offset {Metal2 0.0  Metal3 0.0  TopMetal1 1.64}
-set track_step   {Metal2 2    Metal3 2    TopMetal1 1}
+set track_step   {Metal2 2    Metal3 2    TopMetal1 2}
 set pin_size     {Metal2 {0.2 1.0} Metal3 {1.0 0.2} TopMetal1 {1.64 1.64}}
 set taken  [dict create]
 set placed [dict create]
@@ -152,7 +153,11 @@ place_port adc_valid south Metal2 [expr {$valid_sum / 4}]
 for {set bit 0} {$bit < 208} {incr bit} {
     set quad [lindex $quads [expr {$bit / 52}]]
     set x [quad_pin $quad "det_data\[[expr {$bit % 52}]\]" x]
-    place_port "det_data\[$bit\]" north [north_layer $x] $x
+    set layer [north_layer $x]
+    set placed_x [place_port "det_data\[$bit\]" north $layer $x]
+    if {abs($placed_x - $x) > 100.0} {
+        error "pins: det_data\[$bit\] at $placed_x um, over 100 um from $x um"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -188,7 +193,11 @@ foreach name {clk_core clk_cfg rst_core_n rst_cfg_n scan_en test_mode} {
 # u_quad3.
 for {set chain 0} {$chain < 8} {incr chain} {
     set x [quad_pin $first_quad "scan_in\[$chain\]" x]
-    place_port "scan_in\[$chain\]" north [north_layer $x] $x
+    set layer [north_layer $x]
+    set placed_x [place_port "scan_in\[$chain\]" north $layer $x]
+    if {abs($placed_x - $x) > 100.0} {
+        error "pins: scan_in\[$chain\] at $placed_x um, over 100 um from $x um"
+    }
     set x [quad_pin $last_quad "scan_out\[$chain\]" x]
     place_port "scan_out\[$chain\]" north [north_layer $x] $x
 }

@@ -166,10 +166,14 @@ foreach bank [hier_names {u_track_regs[0-9]+}] quad $quads {
 }
 
 # The register file, TAP and BIST controller stand at the east end of the
-# strip, under the AXI and JTAG pins.
+# strip, under the AXI and JTAG pins. At the shared density of 0.45 the
+# BIST controller's nets overflowed the vertical tracks in the row under the
+# 138 Metal2 pins there, between the wide VSS pairs (run R12), so the region
+# plans the banks' density.
+set control_density 0.35
 set control_cells  [concat [cells_under u_regfile] [cells_under u_jtag_tap] [cells_under u_mbist_ctrl]]
 set control_height [expr {$core_top - $bank_top}]
-set control_width  [expr {ceil([cell_area $control_cells] / $region_density / $control_height / $site_width) * $site_width}]
+set control_width  [expr {ceil([cell_area $control_cells] / $control_density / $control_height / $site_width) * $site_width}]
 region_for control $control_cells [list [expr {$core_right - $control_width}] $bank_top $core_right $core_top]
 
 global_placement -incremental -timing_driven -routability_driven \
@@ -180,6 +184,35 @@ foreach region $regions {
         $inst setPlacementStatus PLACED
     }
 }
+
+# The capture unit's clk_core copy of CAP_SEL stands beside the lane
+# multiplexers that it drives, as the specification places it. The placer
+# left its 16 flops about 1.5 mm east of them, halfway along the wire from
+# the register file, where their clock leaf arrived 0.4 ns after the other
+# top registers (slow, run R13) and the leaf balance delayed every leaf
+# toward it. Each flop goes to the centre of its loads.
+set lane_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_capture/g_lane\\?\[[0-9]+\\?\]\.track\\?\[[0-9]+\\?\]} [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend xs [lindex [[$load getInst] getLocation] 0]
+                lappend ys [lindex [[$load getInst] getLocation] 1]
+            }
+        }
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr lane_flops
+}
+if {$lane_flops != 16} {
+    error "place: expected 16 lane select flops in u_capture, found $lane_flops"
+}
+puts "place: $lane_flops lane select flops beside the lane multiplexers"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -460,6 +493,111 @@ unset_case_analysis [get_ports test_mode]
 # legalizes them.
 buffer_ports
 puts "place: port buffers on [llength [get_cells -quiet input*]] inputs and [llength [get_cells -quiet output*]] outputs"
+
+# The ports over the capture SRAMs are on TopMetal1. The legalizer moved
+# their buffers to the nearest free rows, in the west margin or east of the
+# second SRAM, and their wires then ran along the SRAMs on Metal5 between
+# its straps, which held 33 of the routing stage's 45 overflows (run R12).
+# Each such buffer stands instead in the first row below the SRAMs' 20 um
+# keep-out, straight under its port, so that its wire runs north on
+# TopMetal1 alone.
+set sram_halo  20.0
+set sram_floor [tcl::mathfunc::min {*}[lmap sram [instances_of $::env(CAPTURE_SRAM)] {um [[$sram getBBox] yMin]}]]
+set under_sram_y [expr {$core_bottom + floor(($sram_floor - $sram_halo - $row_height - $core_bottom) / $row_height) * $row_height}]
+set under_sram 0
+foreach bterm [$block getBTerms] {
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq "" || [[[lindex [$bpin getBoxes] 0] getTechLayer] getName] ne "TopMetal1"} continue
+    set port_x [um [[$bpin getBBox] xCenter]]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+        set width [um [[$inst getMaster] getWidth]]
+        $inst setLocation [dbu [snap [expr {$port_x - $width / 2}] $site_width]] [dbu $under_sram_y]
+        $inst setPlacementStatus PLACED
+        incr under_sram
+    }
+}
+puts "place: $under_sram port buffers under the capture SRAMs at y $under_sram_y"
+
+# adc_valid enters at the middle of the south edge and reaches all four
+# partitions, the outer two 1.77 mm away, within the 0.6 ns of the boundary
+# path that the top keeps. Repair chained two buffers 200 um apart at the
+# port and one long wire to each pair, 0.98 ns from port to the far pins
+# (slow, placement estimate with the extracted Metal5 values), and left
+# -0.24 ns after routing (run R12). The port's buffer drives one 16x driver
+# for each half of the row instead, both beside it in the south margin:
+# 0.55 ns in the same estimate. The three nets are kept from repair.
+proc adc_valid_tree {} {
+    set block    [ord::get_db_block]
+    set port_net [[$block findBTerm adc_valid] getNet]
+
+    # The port's buffer and the repeaters that the timing-driven placement
+    # put behind it are taken out, down to the four partition pins.
+    set pins    {}
+    set buffers {}
+    set nets    [list $port_net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                lappend pins $iterm
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                error "place: adc_valid reaches [$inst getName] before the partitions"
+            }
+        }
+    }
+    if {[llength $pins] != 4} {
+        error "place: adc_valid reaches [llength $pins] partition pins"
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    foreach inst $buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach net [lrange $nets 1 end] {
+        odb::dbNet_destroy $net
+    }
+
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] adc_valid_port]
+    set trunk [odb::dbNet_create $block adc_valid_trunk]
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm X] connect $trunk
+    set port_x [um [[[lindex [[$block findBTerm adc_valid] getBPins] 0] getBBox] xCenter]]
+    set y      [expr {$::core_bottom + $::row_height}]
+    $port_buffer setLocation [dbu [snap [expr {$port_x - 3.0}] $::site_width]] [dbu $y]
+    $port_buffer setPlacementStatus PLACED
+    set nets [list $trunk]
+    foreach side {west east} offset {-30.0 20.0} {
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] adc_valid_$side]
+        $driver setLocation [dbu [snap [expr {$port_x + $offset}] $::site_width]] [dbu $y]
+        $driver setPlacementStatus PLACED
+        set net [odb::dbNet_create $block adc_valid_$side]
+        [$driver findITerm A] connect $trunk
+        [$driver findITerm X] connect $net
+        foreach iterm $pins {
+            set pin_x [um [lindex [$iterm getAvgXY] 1]]
+            if {($side eq "west") == ($pin_x < $port_x)} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        lappend nets $net
+    }
+    foreach net $nets {
+        if {[llength [$net getITerms]] != 3} {
+            error "place: adc_valid net [$net getName] has [llength [$net getITerms]] pins"
+        }
+        set_dont_touch [get_nets [$net getName]]
+    }
+    puts "place: adc_valid tree in place of [llength $buffers] buffers, [$port_buffer getName] and two sg13g2_buf_16 at x [format %.1f $port_x]"
+}
+adc_valid_tree
 
 # ----------------------------------------------------------------------------
 # Repair
