@@ -332,7 +332,7 @@ findings and what became of each.
        ports. The pin stage spread det_data from x 8 um to 4,820 um and
        stopped on scan_in[2].
      - high
-     - Fixed. The strip's pairs stop 20 um short of the SRAMs, level with
+     - Fixed. The strip's pairs stop 18 um short of the SRAMs, just inside
        the keep-out, and the pins keep the edge rule at two tracks apart.
      - R13 pin stage (86 TopMetal1 pins), route stage global route with no
        overflow; none of the 86 port wires is longer than 500 um in the

@@ -252,14 +252,16 @@ add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5
 # crosses them, and TopMetal1 pairs take the current up to TopMetal2. The
-# halo stops the top's TopMetal1 pairs 20 um short of each macro's south
-# edge, level with the placement keep-out. The det_data wires come down
+# halo stops the top's TopMetal1 pairs 18 um short of each macro's south
+# edge, just inside the placement keep-out. The det_data wires come down
 # over the macros on TopMetal1 to port buffers in the first row below that
 # keep-out, and where the pairs stopped 4 um short, the wires over a pair
 # had only that band to leave TopMetal1 in, and global routing sent 50 of
-# 86 round through the strip and the south margin (run R13).
+# 86 round through the strip and the south margin (run R13). At 20 um the
+# pairs ended short of the port buffers' upper rail, which then had no via
+# along the SRAMs, and the flow's estimate read 0.94 % of drop there.
 define_pdn_grid -name sram -macro -cells $::env(CAPTURE_SRAM) -grid_over_boundary -starts_with POWER \
-    -halo {0 20 0 0}
+    -halo {0 18 0 0}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 4.0
 add_pdn_stripe -grid sram -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 130.0 -offset 40.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -1,0 +1,175 @@
+.. ============================================================================
+.. r13_top_closure.rst  The top routed on the frozen outline
+.. ============================================================================
+
+R13 Top routing on the frozen outline
+=====================================
+
+R12 left the top's global route with 45 overflows and setup -0.238 ns on
+u_quad0/adc_valid after the first repair round, whose incremental global
+route was stopped after 20 minutes. R13 removes the causes, in five
+attempts on the same partition (R11's layout and views), and takes the top
+through detailed routing. The flow is that of commit 81b17ef with the grid
+change below.
+
+adc_valid
+---------
+
+adc_valid enters at the middle of the south edge and feeds all four
+partitions, the outer two 1.77 mm away. Repair had put two buffers 200 um
+apart at the port and one unbuffered wire to each pair of partitions:
+
+::
+
+   adc_valid (in)                 0.320   (0.132 pF on the port)
+   wire4741/X (sg13g2_buf_16)     0.260
+   wire6928/X (sg13g2_buf_16)     0.158
+   u_quad0/adc_valid (agc_quad)   0.464   slack -0.732 (tree stage, slow)
+
+The placement stage now builds a fixed tree: the port buffer (sg13g2_buf_8)
+drives one sg13g2_buf_16 for each half of the row, all three in the south
+margin beside the pin, and the three nets are kept from repair until the
+routing stage has written its database. Timed in one session on the
+placement estimate with the extracted Metal5 values, the port-to-pin delay
+fell from 0.986 to 0.55 ns at the slow corner. At the routing stage's
+estimate the path no longer appears among the misses.
+
+Port buffers over the capture SRAMs
+-----------------------------------
+
+33 of R12's 45 overflows lay along the SRAMs' top edge, on det_data and
+scan_in nets. Their TopMetal1 pins stand over the macros, where no row is,
+and the legalizer had moved their buffers to the west margin or east of
+the second SRAM, so that the wires ran along the macros on Metal5 between
+its straps. The buffers now stand in the first row below the SRAMs' 20 um
+keep-out, straight under their pins.
+
+That alone did not do it. With pins on every TopMetal1 track (3.28 um) and
+the strip's supply pairs ending 5.3 um below the macros, global routing
+sent 50 of the 86 port wires round through the strip, a channel and the
+south margin, up to 6.6 mm:
+
+::
+
+   det_data[61] x 1434.18 guides 6,631 um
+   det_data[62] x 1437.46 guides 6,494 um   slack -1.595 (buf_1, 0.849 pF)
+
+Each 7.2 um column of routing cells holds about two TopMetal1 wires, and
+the wires over a pair had only the 5.3 um band to leave TopMetal1. The pins
+now stand two tracks apart (6.56 um), and the strip's pairs stop 18 um
+short of the SRAMs, just inside the placement keep-out. A first try that
+instead closed every track over a strip pair left 19 positions for 86 pins,
+and the pin stage spread det_data along the whole north edge (finding V1 of
+the fifth review). The pin stage now fails for a pin more than 100 um from
+its partition pin.
+
+At 20 um the pairs ended 1 um short of the upper rail of the port buffers'
+row, which then had no via to TopMetal1 along the 1.6 mm of the SRAMs. The
+flow's estimate (``make ir-estimate-top``) read it at once:
+
+::
+
+   ir_estimate: VDD worst 11.25 mV (0.94 %) at u_capture/u_sram_det/u_macro_237   (halo 20 um)
+   ir_estimate: VDD worst 3.33 mV (0.28 %) at u_pt_stage2/out_data\[124\]$_DFF_P__651  (halo 18 um)
+   ir_estimate: VSS worst 4.02 mV (0.34 %) at u_pt_stage1/out_data\[96\]$_DFF_P_       (halo 18 um)
+
+R12's placement read 0.35 % on each rail in the same estimate. A detailed
+route started on the 20 um grid was stopped.
+
+Pass-through clock branches
+---------------------------
+
+With the SRAM and adc_valid changes alone, global routing overflowed by
+1,732, nearly all in the south-west corner, with setup -10.788 ns. The tree
+stage had put 514 delay buffers on the leaves of the west margin, beside
+128 hold buffers, so the margin held 73 % of its area in cells, and the
+legalizer pushed the pt_in port buffers out into the south margin, up to
+260 um from their pins. Two things caused the delays:
+
+- The stages' ungated valid flops hung on the main tree, and the east one
+  arrived at 5.919 ns (slow), 0.2 ns after every other top register, from a
+  leaf 1.6 mm away. The balance raised every leaf toward it.
+- The pass-through branches are short, so all their leaves were early, and
+  the balance delayed each one separately.
+
+The valid flops now join their margin's branch, and each branch is delayed
+by buffers at its driver until its latest leaf meets the latest of the
+other top leaves. A first version aimed the branch's mean at the window
+below the latest leaf; the branch's own leaves spread by 0.25 ns, its
+latest leaf then became the latest of all, the loop stopped at 16 buffers,
+and the balance left the partitions 0.7 ns early. The CAP_SEL copy in
+u_capture (16 flops) stood 1.5 mm east of the multiplexers that it drives,
+on a leaf 0.4 ns late; it is now placed beside them, as the specification
+has it.
+
+Table 1 gives the clock arrivals after the tree stage's repair.
+
+.. list-table:: Table 1. clk_core arrivals after the tree stage
+   :header-rows: 1
+
+   * - Group
+     - Slow
+     - Fast
+   * - Top registers
+     - 5.928 to 6.101 ns
+     - 2.566 to 2.770 ns
+   * - Capture SRAM clock pins
+     - 5.927 to 5.995 ns
+     - 2.612 to 2.655 ns
+   * - Partition registers (pin plus the view's insertion delay)
+     - 5.964 to 6.025 ns
+     - 2.766 to 2.821 ns
+
+R12 had the top's registers at 5.676 to 5.913 ns (slow). Each
+pass-through branch took 8 (west) and 2 (east) delay buffers, and the leaf
+balance ran five rounds. The west margin now holds 192 leaf delay buffers
+and 254 hold buffers (68 % of its area in cells), and every pt_in port
+buffer stays in it.
+
+Routing stage
+-------------
+
+The incremental global route after each repair round again ran for over 20
+minutes without a result. Each round now routes the whole design again
+(4 min 15 s in the final attempt), and a second round runs only where the first left a
+miss. Table 2 compares the routing stages.
+
+.. list-table:: Table 2. Routing stage
+   :header-rows: 1
+
+   * - Figure
+     - R12
+     - R13
+   * - Global routing overflow
+     - 45
+     - 0
+   * - Global routing time
+     - 7 min 27 s
+     - 4 min 15 s
+   * - Setup at the estimate, before repair / after
+     - -0.458 / -0.238 ns (one round)
+     - met / met (one round)
+   * - Hold at the estimate after repair, slow / fast
+     - met
+     - +0.074 / +0.032 ns
+   * - Port wires over the SRAMs longer than 500 um
+     - not measured
+     - 0 of 86
+
+::
+
+   Total          1416914        635896           44.88%             0 /  0 /  0
+   route: global route: slow setup WNS 0.000 TNS 0.00, slow hold WNS -0.059 TNS -0.12,
+          fast setup WNS 0.000 TNS 0.00, fast hold WNS -0.085 TNS -3.78
+   route: global route repaired (1): slow setup WNS 0.000 TNS 0.00, slow hold WNS 0.074 TNS 0.00,
+          fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.032 TNS 0.00
+   route: no miss after round 1, no further round
+
+The port-wire lengths were read from the routing guides in a scratch
+session; that is not a project check.
+
+Open after the routing stage
+----------------------------
+
+The fifth review's open findings (Ajka-AGC Design Review, section 5) and
+the partition's local density peaks stand as listed in signoff/pending.
