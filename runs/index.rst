@@ -159,3 +159,12 @@ stage does not produce.
      - see record
      - -
      - -
+   * - R13
+     - ajka_agc
+     - port buffers under the SRAMs, pins two TopMetal1 tracks apart, adc_valid tree, pass-through branches delayed at their drivers; detailed route and shift ECO round, functional ECO round stopped
+     - -0.637 (extracted, after the shift round)
+     - -5.59
+     - +0.068 (fast, extracted)
+     - 0 (routing stage)
+     - 0 router violations, 1 antenna net (before the ECO rounds)
+     - -

@@ -168,8 +168,108 @@ miss. Table 2 compares the routing stages.
 The port-wire lengths were read from the routing guides in a scratch
 session; that is not a project check.
 
-Open after the routing stage
-----------------------------
+Detailed routing
+----------------
 
-The fifth review's open findings (Ajka-AGC Design Review, section 5) and
-the partition's local density peaks stand as listed in signoff/pending.
+The detailed route of the routing stage's database ended with no router
+violation. It took three passes in 50 minutes (38,882 violations at the
+first iteration, none after the 29th), two of them for antenna repair:
+66 antenna nets after the first pass, 11 after the second and 1 after the
+third.
+
+::
+
+   detail: router violations 0, antenna nets 1
+
+ECO rounds
+----------
+
+The shift round read the extracted top at the fast corner with hold
+-0.108 ns on 365 endpoints, added 265 hold buffers and routed 661 nets
+again in 14 minutes, with no router violation and no antenna net left.
+
+The functional round did not finish. On the extracted top it read:
+
+::
+
+   eco: 6_eco: routed: slow setup WNS -0.637 TNS -5.59, slow hold WNS 0.180 TNS 0.00,
+        fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.068 TNS 0.00
+   eco: 6_eco: routed: 112 slew, capacitance and fanout misses
+
+Its repair_design added 842 buffers on 2,191 nets, and setup repair then
+stopped at -0.241 ns on u_regfile/axi_rdata (RSZ-0062). With 1,077 cells
+added or resized and 1,807 nets to route again, its detailed route stood at
+10,318 violations after six iterations and 57 minutes, falling by about a
+tenth an iteration, and was stopped. The top therefore has no final
+database in R13, and no sign-off run.
+
+Two causes stand behind the round's size, and neither is mended yet:
+
+- The setup misses are the readback paths from the capture unit's BIST
+  registers (clk_core) to the register file's axi_rdata (clk_cfg) across
+  the strip. The tree stage delays the clk_cfg register tree to the
+  partitions before the leaf balance, which then raises the clk_core leaves
+  by about 0.5 ns, so clk_cfg ends at 5.267 to 6.094 ns (mean 5.473, slow)
+  against 5.928 to 6.101 ns for the top's clk_core registers, whereas the
+  specification builds clk_cfg to the clk_core insertion delay. Delaying
+  it again after the balance would give these paths about 0.5 ns, but take
+  as much from the paths that leave the register file for the partitions,
+  which already miss in flat timing (table 3), so both families need a
+  fix of their own.
+- Of the electrical misses, 97 were already in the routing stage's report:
+  the partition's det_data pins drive four capture multiplexers, the port
+  buffer and a boundary diode beside each of those five gates, a fanout of
+  10 against Liberty's 8, and two such nets reached 4.50 and 2.62 ns of
+  slew against 2.51 ns. The diodes go in after the placement's electrical
+  repair, and nothing repairs the nets again before detailed routing.
+
+Clock checks on the shift round's database
+-------------------------------------------
+
+With no final database, three of the top's own checks were run on a
+netlist written from the shift round's database and that round's
+extraction, with the partition's final netlist and parasitics. The
+functional round would have changed these figures.
+
+.. list-table:: Table 3. Checks on the shift round's database
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - check-skew
+     - FAIL, 3 of 3 sessions
+     - spread 0.675 / 0.433 / 0.359 ns (slow / typical / fast) against 0.7
+   * - check-flat-timing
+     - FAIL, 6 of 6 sessions
+     - setup -0.611 ns at 39 endpoints (func, slow) and 37 (bist, slow);
+       hold met, worst +0.021 ns (fast)
+   * - check-quad-clock-slew
+     - FAIL at the fast corner
+     - 0.385 / 0.315 / 0.278 ns against 0.45 / 0.35 / 0.25 ns, worst at
+       u_quad0/clk_core
+
+Every session of the first two fails also because two loaded nets have no
+parasitics and the timer printed 61 unexpected messages: the adc_valid
+tree's two drivers carry the names of their nets (adc_valid_west and
+adc_valid_east), and the SPEF reader takes those nets' internal nodes for
+pins of the instances. The drivers need names of their own. The worst flat
+setup path runs from u_regfile/cap_read_word[2] (clk_cfg) at the east end
+to u_quad1/ls_data[3] (clk_core), 2.7 mm away, even though the early
+clk_cfg tree lengthens its window. The drivers' names are changed in the
+flow after R13 (place.tcl); that change has not been run. u_quad0's clock pin lies farthest from the
+partition branch's driver at the middle of the strip, with no buffer near
+it.
+
+The picture runs/ajka_agc_route.png is the shift round's database drawn by
+flow/ajka_agc/picture_final.tcl (pointed at 6_1_eco.odb) and reduced to 64
+colours. runs/ajka_agc_place.png is the R13 placement.
+
+Open after R13
+--------------
+
+The fifth review's open findings (Ajka-AGC Design Review, section 5), the
+two causes above and the partition's local density peaks stand as listed
+in signoff/pending. The top's own checks that need its final netlist
+(flat timing, scan shift, MBIST and virus power on the final netlists,
+final floorplan) did not run on a final database in R13.

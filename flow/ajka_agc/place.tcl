@@ -574,7 +574,10 @@ proc adc_valid_tree {} {
     $port_buffer setPlacementStatus PLACED
     set nets [list $trunk]
     foreach side {west east} offset {-30.0 20.0} {
-        set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] adc_valid_$side]
+        # The drivers must not share their nets' names: the SPEF reader then
+        # took the nets' internal nodes for the instances' pins and left both
+        # nets without parasitics (run R13).
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] adc_valid_${side}_driver]
         $driver setLocation [dbu [snap [expr {$port_x + $offset}] $::site_width]] [dbu $y]
         $driver setPlacementStatus PLACED
         set net [odb::dbNet_create $block adc_valid_$side]

@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of run R10, on the outline before the freeze](runs/ajka_agc_route.png)
+![Routed top level of run R13 on the frozen outline, after its first ECO round and before the unfinished second one](runs/ajka_agc_route.png)
 
 ![Routed agc_quad of run R11, on the frozen outline](runs/agc_quad_route.png)
 
@@ -32,29 +32,29 @@ that the record names).
   52.0 %. Its timing views now carry the 5 % derates and a stated clock slew,
   which the previous views left out and which hid hold misses from the top.
 - ajka_agc: rebuilt on the frozen die with the CAP_SEL register stage, the
-  new scan order and a buffer on every port. Run R12
-  (`runs/r12_top_route.rst`) found and fixed the cause of R11's stop in the
-  clock tree stage (tree buffers left inside the partitions) and three
-  causes of routing overflow that followed it (the pass-through margin
-  spread too thin, via stacks under the margin and channel supply straps,
-  the pass-through clock gates clustered into one far leaf, and the settings
-  banks packed over the partitions' pins). The top passes its clock tree
-  stage, and its global route ends with 45 overflows (5,040 at the start of
-  R12) and setup -0.458 ns at the estimate. It has not been detail-routed,
-  so it has no sign-off run on the frozen outline and is not signed off. Its last
-  whole run is R10 on the old outline (SIGNOFF OPEN, 25 checks passed):
-  setup -0.762 ns on the cap_sel paths, 4 capacitance pins and 400
-  unbuffered input ports, static IR drop 1.162 % (VDD) and 0.858 % (VSS)
-  against 0.64 %, and the partition scan inputs that equivalence read as
-  changed. Each has a fix in the flow or the RTL that awaits the routed top.
+  new scan order and a buffer on every port. Run R13
+  (`runs/r13_top_closure.rst`) took its global route from 45 overflows to
+  none, with setup and hold met at the estimate, and its detailed route ends
+  with no router violation and one antenna net. The first ECO round (shift
+  mode, hold) ended clean. The second (functional) read setup -0.637 ns on
+  the extracted top, on the readback paths from the capture unit to the
+  register file, where the clk_cfg tree ends about 0.5 ns before clk_core,
+  and 112 slew and fanout misses on the partitions' det_data nets. Its
+  repair added 842 buffers, and its detailed route was stopped at 10,318
+  violations after 57 minutes. The top therefore has no final database and
+  no sign-off run on the frozen outline, and is not signed off. Its last
+  whole run is R10 on the old outline (SIGNOFF OPEN, 25 checks passed).
 - Own checks on the R11 partition: `check-scan-quad`, `check-xreset`,
   `test-random-start` (64 of 64), `test-sram-conflict` and
-  `test-mbist-fault` pass. `check-flat-timing`, `check-skew`,
-  `check-quad-clock-slew`, `check-scan-top`, `check-mbist-gates` and
-  `check-virus-power` need the routed top and were last run on R10 (flat
-  timing failed there; `check-quad-clock-slew`, new in R12, passed there).
-  `check-final-floorplan` passes for the partition and fails for the top
-  while its final database is the R10 one.
+  `test-mbist-fault` pass. On the R13 top after its shift ECO round,
+  `check-quad-clock-slew` fails at the fast corner (0.278 ns at
+  u_quad0/clk_core against 0.25 ns), and `check-skew` (spread 0.675 ns at
+  slow against 0.7) and `check-flat-timing` (setup -0.611 ns, hold met)
+  fail, both also on two adc_valid nets whose parasitics were not read
+  (the tree's drivers share their nets' names). `check-scan-top`,
+  `check-mbist-gates` and `check-virus-power` need the top's final
+  netlist and were last run on R10. `check-final-floorplan` passes for the
+  partition and fails for the top while its final database is the R10 one.
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -64,7 +64,8 @@ commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 simulation-only port-conflict assertion, which leaves the synthesized
 netlist unchanged.
 
-Rows marked R12 come from `runs/r12_top_route.rst`, rows marked R11 from
+Rows marked R13 come from `runs/r13_top_closure.rst` (flow of commit
+`52876d4`), rows marked R12 from `runs/r12_top_route.rst`, rows marked R11 from
 `runs/r11_frozen_outline.rst`; rows marked R10
 from `runs/r10_reset_gates_rebuild.rst` (flow of commit `345826f`) on the
 old outline.
@@ -88,11 +89,13 @@ old outline.
 | agc_quad static IR drop at virus power | at most 0.96% | 0.149% VDD, 0.149% VSS (1.79 mV) | R11 (`runs/ir/agc_quad_*.png`) |
 | agc_quad DRC / LVS | clean | clean / clean | R11 |
 | ajka_agc setup / hold, extracted | met | -0.762 ns / met | R10, old outline |
-| Flat setup / hold across both levels (`check-flat-timing`) | met | -0.379 ns (slow) / -0.081 ns (fast) | R10, old outline |
-| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.565 (slow), 0.404 (typical), 0.324 ns (fast) | R10, old outline |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | 0.344 / 0.271 / 0.232 ns | R10 top, old outline (check run in R12) |
-| ajka_agc static IR drop at virus power | at most 0.64% | 1.162% VDD, 0.858% VSS; redesigned grid 0.35% / 0.35% in the flow's own analysis at placement (`make ir-estimate-top`) | R10, old outline (`runs/ir/ajka_agc_*.png`); R12 placement |
-| ajka_agc global routing overflow | none before detailed routing | 45 | R12 |
+| Flat setup / hold across both levels (`check-flat-timing`) | met | -0.611 ns (slow) / +0.021 ns (fast); the check also fails on two nets without parasitics | R13, after the first ECO round |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.675 (slow), 0.433 (typical), 0.359 ns (fast); the check also fails on two nets without parasitics | R13, after the first ECO round |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | 0.385 / 0.315 / 0.278 ns (fast fails) | R13 top after the shift ECO round |
+| ajka_agc static IR drop at virus power | at most 0.64% | 1.162% VDD, 0.858% VSS; redesigned grid 0.28% / 0.34% in the flow's own analysis at placement (`make ir-estimate-top`) | R10, old outline (`runs/ir/ajka_agc_*.png`); R13 placement |
+| ajka_agc global routing overflow | none before detailed routing | 0 | R13 |
+| ajka_agc detailed routing | no router violation | 0 violations, 1 antenna net (before the ECO rounds) | R13 |
+| ajka_agc setup, extracted, after the shift ECO round | met | -0.637 ns (slow) | R13 |
 | IR sum of both levels at virus power | at most 1.6% | 1.333% VDD, 1.060% VSS | R10 (`make ir-maps`) |
 | ajka_agc DRC / LVS | clean | clean / clean | R10, old outline |
 | Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,110 shift cycles (old order) | R10, old outline |
