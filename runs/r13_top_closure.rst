@@ -220,7 +220,10 @@ Two causes stand behind the round's size, and neither is mended yet:
   the partition's det_data pins drive four capture multiplexers, the port
   buffer and a boundary diode beside each of those five gates, a fanout of
   10 against Liberty's 8, and two such nets reached 4.50 and 2.62 ns of
-  slew against 2.51 ns. The diodes go in after the placement's electrical
+  slew against 2.51 ns. Those two are cap_raw[53] and cap_raw[49], driven
+  by u_quad1's cap_raw[21] and [17] pins, with their multiplexers and
+  diodes within 80 um of each other; why they read such slews (the
+  partition pins' drive, or their routes) was not looked into. The diodes go in after the placement's electrical
   repair, and nothing repairs the nets again before detailed routing.
 
 Clock checks on the shift round's database
