@@ -9,8 +9,8 @@ R12 left the top's global route with 45 overflows and setup -0.238 ns on
 u_quad0/adc_valid after the first repair round, whose incremental global
 route was stopped after 20 minutes. R13 removes the causes, in five
 attempts on the same partition (R11's layout and views), and takes the top
-through detailed routing. The flow is that of commit 81b17ef with the grid
-change below.
+through detailed routing and its first ECO round. The flow is that of
+commit 52876d4.
 
 adc_valid
 ---------
