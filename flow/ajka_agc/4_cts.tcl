@@ -198,6 +198,23 @@ foreach net $wide_nets {
 }
 puts "cts: $split buffers split clock nets over a fanout of 8"
 
+# The tree builder hung u_quad0 and u_quad1 on one buffer 1.56 mm from
+# u_quad0's clock pin, which then saw 0.278 ns of slew at the fast corner
+# against the 0.25 ns that the partition's views assume (run R13). Each
+# partition's clock pin now gets a driver of its own in the strip, straight
+# above the pin.
+set pin_drivers 0
+foreach quad $quads {
+    set iterm [$quad findITerm clk_core]
+    set pin_box [$iterm getBBox]
+    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$quad getName]/clk_core"] \
+        -location [list [snap $pin_x 0.48] [snap [expr {$strip_bottom + 4.0}] 3.78]] \
+        -buffer_name clock_pin_[$quad getName] -net_name clock_pin_net_[$quad getName]
+    incr pin_drivers
+}
+puts "cts: $pin_drivers partition clock pins with a driver of their own"
+
 # The legalizations of this stage search 300 um, for the repair buffers in
 # the margins beside the port buffers. The tree builder's long-wire buffers
 # inside the partitions found no site within it (DPL-0036, run R11), and a
@@ -214,9 +231,16 @@ write_db $build_dir/4_1_tree.odb
 # Constraints with the built trees
 # ----------------------------------------------------------------------------
 
+# The clocks are propagated from here on. The SDC is read again with the
+# built trees only once they are balanced (below), because its port budgets
+# count from the register nearest the mean clock arrival, which is chosen
+# when the SDC is read and cannot be changed in the same session. Read here,
+# before the balance, it chose a register that the balance then moved
+# 0.41 ns past the mean, and the repair below met adc_valid against a
+# budget 0.41 ns tighter than sign-off's (run R14 attempt).
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 slack_line "after tree"
 
@@ -599,8 +623,10 @@ proc delay_branches {root_name count} {
     estimate_parasitics -placement
 }
 
-foreach {clock root_name} {clk_core clk_core_root clk_cfg clk_cfg_root} {
-    set target [mean [dict get [core_arrivals slow] quad]]
+# Delays the register tree of clock below root_name until its mean slow
+# arrival meets target
+proc delay_register_tree {clock root_name target} {
+    global delays
     set lag [expr {$target - [register_mean $clock slow]}]
     set added 0
     if {$lag > 0.06e-9} {
@@ -637,22 +663,32 @@ foreach {clock root_name} {clk_core clk_core_root clk_cfg clk_cfg_root} {
         }
         set lag [expr {$target - [register_mean $clock slow]}]
     }
-    puts [format "cts: %s register tree delayed by %d buffers, %.3f ns left to the partitions (slow)" \
-        $clock $added [expr {$lag * 1e9}]]
+    return [list $added $lag]
 }
+
+# clk_core's register tree goes to the partitions' mean here. clk_cfg
+# follows once the leaves of clk_core are balanced, further below.
+lassign [delay_register_tree clk_core clk_core_root [mean [dict get [core_arrivals slow] quad]]] added lag
+puts [format "cts: clk_core register tree delayed by %d buffers, %.3f ns left to the partitions (slow)" \
+    $added [expr {$lag * 1e9}]]
 
 # The top's own clk_core sinks spread over 0.7 ns after that, the registers
 # at the east end latest. Every leaf is brought within 0.15 ns of the latest
 # sink of either level, one delay buffer a round in front of its driver, or
 # in front of its sinks alone where the driver also feeds other buffers.
-proc top_leaf_arrivals {} {
+proc top_leaf_arrivals {{clock clk_core}} {
     global srams
     set pins [dict create]
-    dict for {pin corners} [dict get [tree_latencies] clk_core] {
+    dict for {pin corners} [dict get [tree_latencies] $clock] {
         if {[[[sta::sta_to_db_pin $pin] getInst] isBlock] || [lockup_pin $pin]} continue
         dict set pins $pin [dict get $corners slow]
     }
-    foreach sram $srams {
+    if {$clock ne "clk_core"} {
+        set srams_of_clock {}
+    } else {
+        set srams_of_clock $srams
+    }
+    foreach sram $srams_of_clock {
         foreach name {A_CLK A_BIST_CLK} {
             set pin [get_pins -quiet "[$sram getName]/$name"]
             if {![llength $pin]} continue
@@ -780,14 +816,70 @@ foreach side {west east} {
     puts [format "cts: clk_core_pt_%s delayed by %d buffers, %.3f ns left (slow)" $side $delays [expr {$lag * 1e9}]]
 }
 
+# Delays the leaf that inst name drives by count buffers. A buffer that
+# drives sinks only gets a chain of sg13g2_buf_2 in front of it; any other
+# driver gets one sg13g2_buf_4 in front of each group of its sinks, and
+# count is then taken as one, the rest left to the next round.
 set leaf_delays 0
-for {set round 1} {$round <= 8} {incr round} {
-    set means [dict create]
-    dict for {name times} [top_leaf_arrivals] {
-        dict set means $name [mean $times]
+proc delay_leaf {name count} {
+    global block leaf_delays
+    set driver [$block findInst $name]
+    set output ""
+    set input  ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    set sinks    {}
+    set branches 0
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "agc_quad"} {
+            incr branches
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            incr branches
+        } else {
+            lappend sinks $load
+        }
+    }
+    set location [lmap value [$driver getLocation] {um $value}]
+    if {$branches == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_2 \
+                -load_pins [get_pins "$name/[[$input getMTerm] getName]"] -location $location \
+                -buffer_name clock_leaf_delay_$leaf_delays -net_name clock_leaf_delay_net_$leaf_delays
+            incr leaf_delays
+        }
+        return
+    }
+
+    # Sinks far apart get a delay buffer a group, so that no long wire
+    # hangs on a small buffer.
+    buffer_groups $sinks sg13g2_buf_4 clock_leaf_delay leaf_delays
+}
+
+# The latest clk_core arrival of either level, as the slow means of the
+# top's leaves and the partitions' registers
+proc core_latest {} {
+    set means {}
+    dict for {name times} [top_leaf_arrivals clk_core] {
+        lappend means [mean $times]
     }
     set quad_latest [tcl::mathfunc::max {*}[dict get [core_arrivals slow] quad]]
-    set latest [tcl::mathfunc::max $quad_latest {*}[dict values $means]]
+    return [tcl::mathfunc::max $quad_latest {*}$means]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+    set means [dict create]
+    dict for {name times} [top_leaf_arrivals clk_core] {
+        dict set means $name [mean $times]
+    }
+    set latest [core_latest]
     set early {}
     dict for {name value} $means {
         if {$value < $latest - $leaf_window} {
@@ -796,47 +888,28 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     if {![llength $early]} break
     foreach name $early {
-        set driver [$block findInst $name]
-        set output ""
-        set input  ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm getNet] eq "NULL"} continue
-            if {[$iterm isOutputSignal]} {
-                set output $iterm
-            } elseif {[$iterm isInputSignal]} {
-                set input $iterm
-            }
-        }
-        set sinks    {}
-        set branches 0
-        foreach load [[$output getNet] getITerms] {
-            if {![$load isInputSignal]} continue
-            set inst [$load getInst]
-            if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "agc_quad"} {
-                incr branches
-            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                incr branches
-            } else {
-                lappend sinks $load
-            }
-        }
-        set location [lmap value [$driver getLocation] {um $value}]
-        if {$branches == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            insert_buffer -buffer_cell sg13g2_buf_2 \
-                -load_pins [get_pins "$name/[[$input getMTerm] getName]"] -location $location \
-                -buffer_name clock_leaf_delay_$leaf_delays -net_name clock_leaf_delay_net_$leaf_delays
-            incr leaf_delays
-            continue
-        }
-
-        # Sinks far apart get a delay buffer a group, so that no long wire
-        # hangs on a small buffer.
-        buffer_groups $sinks sg13g2_buf_4 clock_leaf_delay leaf_delays
+        delay_leaf $name 1
     }
     estimate_parasitics -placement
     puts [format "cts: leaf round %d delays %d of %d leaves, latest %.3f ns (slow)" \
         $round [llength $early] [dict size $means] [expr {$latest * 1e9}]]
 }
+
+# clk_cfg is built to the insertion delay of the top's clk_core sinks,
+# because the paths between the two clocks are timed as synchronous
+# (Ajka-AGC Specification, section 8). Balanced to the partitions' mean
+# ahead of the partition branch and the leaf balance, which then raised
+# clk_core by about 0.5 ns, it ended at a mean of 5.47 ns against 5.99 ns
+# for clk_core (slow, run R13), and the readback paths from clk_core
+# registers into u_regfile missed setup by 0.64 ns. Its register tree is
+# therefore delayed at its root, now, to the mean of the top's clk_core
+# registers. Its leaves keep the tree builder's spread: bringing each into
+# the clk_core window took 2,011 delay buffers in one attempt.
+lassign [delay_register_tree clk_cfg clk_cfg_root [register_mean clk_core slow]] added lag
+set cfg_times [lmap {name times} [top_leaf_arrivals clk_cfg] {mean $times}]
+puts [format "cts: clk_cfg register tree delayed by %d buffers, %.3f ns left to clk_core's mean; leaves %.3f to %.3f ns (slow)" \
+    $added [expr {$lag * 1e9}] [expr {[tcl::mathfunc::min {*}$cfg_times] * 1e9}] \
+    [expr {[tcl::mathfunc::max {*}$cfg_times] * 1e9}]]
 
 move_off_blocks
 set_placement_padding -global -left 1 -right 1
@@ -844,13 +917,15 @@ detailed_placement -max_displacement 300
 global_connect
 estimate_parasitics -placement
 arrival_lines "balanced"
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
 slack_line "balanced"
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 
 # Shift paths only fail on hold, so scan_en and test_mode are released for

@@ -90,12 +90,25 @@ proc boundary_diodes {} {
     return $count
 }
 
+# The diodes are loads too: a partition pin that drives four capture
+# multiplexers and a port buffer then drove ten pins against Liberty's
+# fanout limit of 8, and two such nets read 4.50 and 2.62 ns of slew against
+# 2.51 ns (run R13), which nothing mended before detailed routing. The
+# design rules are therefore repaired once the diodes stand, with the
+# margins of the placement and the ECO rounds.
 if {$start ne "3_place.odb"} {
     set diodes [boundary_diodes]
     global_connect
     detailed_placement
     check_placement -verbose
     puts "route: $diodes boundary diodes"
+    estimate_parasitics -placement
+    set cells_before [llength [$block getInsts]]
+    repair_design -slew_margin 25 -cap_margin 25
+    detailed_placement
+    global_connect
+    check_placement -verbose
+    puts "route: design rules repaired after the diodes, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 }
 
 # ----------------------------------------------------------------------------

@@ -109,9 +109,12 @@ global_route -start_incremental
 if {$mode eq "shift"} {
     repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 } else {
-    # As in the partition: a load limit under sign-off's, whose extraction
-    # reads about 11% above this flow's.
-    set_max_capacitance 0.25 [current_design]
+    # Sign-off's extraction reads about 11% above this flow's, which the
+    # margins of 25% cover. A load limit of 0.25 pF on every pin, as in the
+    # partition, held the top's long wires on sg13g2_buf_8 and larger to
+    # 0.19 pF, whose own limits are 2.4 pF and up; with it, this round
+    # added 842 buffers on 2,191 nets where the extraction read 112 misses,
+    # and its detailed route did not converge (run R13).
     repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
     unset_case_analysis [get_ports {scan_en test_mode}]

@@ -119,31 +119,23 @@ floorplan-top: $(TOP_BUILD)/2_4_pins.odb
 place-top: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/ajka_agc_place.png
 
 # ----------------------------------------------------------------------------
-# Partition views after its clock tree
+# Partition views from the clock tree on
 # ----------------------------------------------------------------------------
 
 # The top's tree is balanced against the partition's own insertion delay,
-# which only a view taken after the partition's tree carries. The placement
-# view also shows the untreed clock net as a 3.3 pF pin.
-QUAD_TREE_ODB ?= build/agc_quad/4_cts.odb
-QUAD_TREE_DIR := $(TOP_BUILD)/quad_tree
+# which the placement view (ideal clock) does not carry. From the tree stage
+# on, the top times the partitions by their routed and extracted views, the
+# same views that sign-off and the ECO rounds read. Views taken from the
+# partition's post-tree database, used up to run R13, read input setup up to
+# 0.96 ns more lenient (adc_data, ls_sel, cfg_*) and input pins up to
+# 0.08 pF lighter, so the tree and routing stages met timing that the
+# extracted top then missed by 0.64 ns.
+QUAD_ROUTED_VIEWS := build/agc_quad/views/agc_quad_slow.lib build/agc_quad/views/agc_quad_fast.lib
 
-export QUAD_TREE_SLOW_LIB = $(QUAD_TREE_DIR)/agc_quad_slow.lib
-export QUAD_TREE_FAST_LIB = $(QUAD_TREE_DIR)/agc_quad_fast.lib
+export QUAD_TREE_SLOW_LIB = $(word 1,$(QUAD_ROUTED_VIEWS))
+export QUAD_TREE_FAST_LIB = $(word 2,$(QUAD_ROUTED_VIEWS))
 
-TOP_INPUTS_tree_views := $(QUAD_TREE_ODB) $(TOP_SCRIPTS)/abstract.tcl
-
-$(TOP_BUILD)/stamps/tree_views.sum: $(TOP_INPUTS_tree_views) top-force
-	$(call top_stamp,$(TOP_INPUTS_tree_views))
-
-$(QUAD_TREE_DIR)/agc_quad_%.lib: $(TOP_BUILD)/stamps/tree_views.sum
-	@mkdir -p $(TOP_BUILD)/logs
-	CORNER=$* CORNER_LIBS="$(QUAD_LIBS_$*)" QUAD_ODB=$(QUAD_TREE_ODB) ABSTRACT_DIR=$(QUAD_TREE_DIR) QUAD_CLOCK=propagated \
-	$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) $(TOP_SCRIPTS)/abstract.tcl \
-	    > $(TOP_BUILD)/logs/tree_view_$*.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/tree_view_$*.log; exit 1; }
-
-TOP_TREE_VIEWS := $(QUAD_TREE_SLOW_LIB) $(QUAD_TREE_FAST_LIB)
+TOP_TREE_VIEWS := $(QUAD_ROUTED_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
@@ -221,13 +213,11 @@ detail-top: $(TOP_BUILD)/6_route.odb
 # and capacitance that the first round's new wires left (6 slew and 13
 # capacitance pins on a trial top), but costs another detailed route.
 # The rounds time the partitions by their routed views, as sign-off does.
-# The post-tree views read the partitions' input pins up to 0.08 pF low.
-QUAD_ROUTED_VIEWS := build/agc_quad/views/agc_quad_slow.lib build/agc_quad/views/agc_quad_fast.lib
 
 TOP_ROUTED_SPEF := $(addprefix $(TOP_BUILD)/,6_route.spef 6_1_eco.spef 6_eco.spef)
 
 $(TOP_ROUTED_SPEF): $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_SCRIPTS)/extract.tcl
-	EXTRACT_FROM=$* QUAD_TREE_SLOW_LIB=$(word 1,$(QUAD_ROUTED_VIEWS)) QUAD_TREE_FAST_LIB=$(word 2,$(QUAD_ROUTED_VIEWS)) \
+	EXTRACT_FROM=$* \
 	$(OPENROAD) -no_init -exit $(TOP_SCRIPTS)/extract.tcl > $(TOP_BUILD)/logs/extract_$*.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/extract_$*.log; exit 1; }
 	@grep '^extract:' $(TOP_BUILD)/logs/extract_$*.log
@@ -235,9 +225,6 @@ $(TOP_ROUTED_SPEF): $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_SCRIPTS)/extra
 
 TOP_SHIFT := constraints/ajka_agc_shift.sdc constraints/ajka_agc_common.sdc
 TOP_ECO   := $(TOP_LOAD) $(TOP_SCRIPTS)/6_eco.tcl $(QUAD_ROUTED_VIEWS)
-
-$(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_eco.odb: export QUAD_TREE_SLOW_LIB = $(word 1,$(QUAD_ROUTED_VIEWS))
-$(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_eco.odb: export QUAD_TREE_FAST_LIB = $(word 2,$(QUAD_ROUTED_VIEWS))
 
 TOP_INPUTS_eco_1 := $(TOP_ECO) $(TOP_SHIFT) $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef
 TOP_INPUTS_eco_2 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_1_eco.spef

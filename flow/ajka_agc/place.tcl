@@ -607,9 +607,12 @@ adc_valid_tree
 # ----------------------------------------------------------------------------
 
 # Long broadcast nets (settings, BIST, resets, readback selects) cross the
-# strip and need repeaters before their slews can be trusted.
+# strip and need repeaters before their slews can be trusted. Every stage
+# repairs the design rules with the margins of the ECO rounds, 25%, which
+# cover sign-off's extraction (about 11% above this flow's), so that the
+# rounds on the extracted top find little left to mend.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 25 -cap_margin 25
 
 # The readback and broadcast paths span the die in one cycle, which only
 # sized repeaters meet. Buffer removal is skipped, so that the repeaters
