@@ -168,3 +168,12 @@ stage does not produce.
      - 0 (routing stage)
      - 0 router violations, 1 antenna net (before the ECO rounds)
      - -
+   * - R14a
+     - ajka_agc
+     - routed partition views from the tree on, clk_cfg at clk_core's mean, a driver per partition clock pin, repair after the boundary diodes; both ECO rounds, GDS, whole sign-off (SIGNOFF FAIL)
+     - -0.418 (sign-off)
+     - -1.712
+     - met (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 373,614 (sign-off's cell area)

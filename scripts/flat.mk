@@ -80,9 +80,12 @@ check-quad-clock-slew:
 
 # Each check must fail on a bad input, and for the reason given: a missing
 # netlist or SPEF, a partition SPEF cut after its header, a partition SPEF
-# without its clock nets, a core period of 3 ns, a spread limit of 50 ps, a
-# partition netlist without its first leaf clock buffer and a partition
-# clock slew limit of 50 ps. Each run takes func at one corner to stay short.
+# without its clock nets, a top SPEF whose capacitance unit is not the
+# nominal one (so that it cannot be scaled per corner), a core period of
+# 3 ns, a spread limit of 50 ps, a partition netlist without its first leaf
+# clock buffer and a partition clock slew limit of 10 ps (each pin has a
+# driver of its own since R14 and sees under 50 ps). Each run takes func at
+# one corner to stay short.
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 flat_again = $(MAKE) --no-print-directory -f scripts/flat.mk FLAT_DIR=$(FLAT_SELFTEST)/$(1) \
              FLAT_MODES=func FLAT_CORNERS=slow FLAT_SKEW_CORNERS=slow
@@ -112,6 +115,12 @@ check-flat-selftest:
 	    > $(FLAT_SELFTEST)/clock_spef.log 2>&1
 	grep -q 'FAIL [0-9]* loaded nets without parasitics' $(FLAT_SELFTEST)/clock_spef.log
 
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1000 FF/' $(FLAT_TOP_SPEF) > $(FLAT_SELFTEST)/ajka_agc_unit.spef
+	! cmp -s $(FLAT_TOP_SPEF) $(FLAT_SELFTEST)/ajka_agc_unit.spef
+	! $(call flat_again,unit_spef) check-flat-timing FLAT_TOP_SPEF=$(FLAT_SELFTEST)/ajka_agc_unit.spef \
+	    > $(FLAT_SELFTEST)/unit_spef.log 2>&1
+	grep -q "FAIL no '\*C_UNIT 1 PF' line" $(FLAT_SELFTEST)/unit_spef.log
+
 	cp -r $(FLAT_SDC_DIR) $(FLAT_SELFTEST)/constraints
 	sed -i 's/^set core_period 7\.27$$/set core_period 3.0/' $(FLAT_SELFTEST)/constraints/ajka_agc_func.sdc
 	! cmp -s $(FLAT_SDC_DIR)/ajka_agc_func.sdc $(FLAT_SELFTEST)/constraints/ajka_agc_func.sdc
@@ -132,7 +141,7 @@ check-flat-selftest:
 	    $(FLAT_SELFTEST)/clock_buffer.log
 
 	! $(MAKE) --no-print-directory -f scripts/flat.mk check-quad-clock-slew SLEW_DIR=$(FLAT_SELFTEST)/slew \
-	    SLEW_CORNERS=slow QUAD_CLOCK_SLEW="slow 0.05" > $(FLAT_SELFTEST)/slew.log 2>&1
-	grep -q 'quad_slew: slow: FAIL 4 partition clock pins over 0.050 ns' $(FLAT_SELFTEST)/slew.log
+	    SLEW_CORNERS=slow QUAD_CLOCK_SLEW="slow 0.01" > $(FLAT_SELFTEST)/slew.log 2>&1
+	grep -q 'quad_slew: slow: FAIL 4 partition clock pins over 0.010 ns' $(FLAT_SELFTEST)/slew.log
 
 	@echo "check-flat-selftest: PASS, every bad input failed its check"

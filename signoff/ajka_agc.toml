@@ -93,6 +93,13 @@ to     = ["u_reset_cfg.g_sync_assert.stage"]
 reason = "the configuration reset enters through its three-flop reset_sync, which synchronizes assertion and release"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_quad0.scan_in"]
+modes  = ["func", "bist"]
+reason = "scan data into the partitions' chains, which the top connects straight to u_quad0's scan_in pins; func and bist hold scan_en low by case analysis, so the scan multiplexers inside the partition, which its timing view does not show, deselect these pins; the data moves only in shift mode, where the pins are timed against the scan clock"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_mbist_ctrl.cap_fail", "u_quad*.bist_fail"]
 to     = ["u_jtag_tap.fail_held"]

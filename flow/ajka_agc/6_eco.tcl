@@ -55,13 +55,12 @@ proc electrical_line {stage} {
 # Each routed database is extracted in a session of its own (extract.tcl),
 # because extraction here, ahead of detailed routing, would leave wires that
 # the router refuses (DRT-1010).
+# Each corner reads its copy scaled as sign-off scales it (extract.tcl).
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/[file rootname $start].spef
+    read_spef -corner $corner $build_dir/[file rootname $start]_$corner.spef
 }
 
-# Sign-off reads the slow corner's wires with 12% more capacitance and the
-# fast corner's with 12% less, which this session does not model. Setup is
-# therefore repaired to 0.25 ns, design rules with 25% to spare and hold
+# Setup is repaired to 0.25 ns, design rules with 25% to spare and hold
 # with 0.08 ns. With both corners loaded, the divided clk_cfg takes the slow
 # latency at the fast corner too, so hold read here is pessimistic there.
 slack_line "routed"
@@ -98,6 +97,97 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# An X1 logic cell or flop that drives a long wire is slow and
+# sensitive to the wire's capacitance: in R14 a scan flop drove 0.26 pF and
+# a sg13g2_mux4_1 0.25 pF on the readback path from u_capture to
+# u_regfile, 3.3 ns of the 7.27 ns window, and eight track-register flops
+# drove up to 0.38 pF against their 0.3 pF limit. Repair did not buffer
+# those nets (RSZ-0075 on each attempt) and could not size the flops, whose
+# scan cell is fixed. Each such driver therefore gets a sg13g2_buf_8 beside
+# it that takes over all of its loads, so that it drives a few um only.
+# The partitions' output pins are as weak: u_quad3/det_data[38] took
+# 4.46 ns into 0.21 pF of wire and four capture multiplexers (sign-off,
+# R14), so each partition output whose net spans more than 500 um and whose
+# paths have less than 0.5 ns of setup slack gets a sg13g2_buf_8 just
+# outside the partition's edge at the pin. Given to every partition output
+# over 500 um, 199 of them, these buffers crowded the row above the
+# partitions, and the round's detailed route still stood at 4,216
+# violations after six iterations (R14 attempt).
+
+# Half the perimeter of the box around a net's pins, in um
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# The worst slow setup slack of the paths through a pin, in ns
+proc setup_slack_through {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst 1e9
+    foreach path [find_timing_paths -through $pin -path_delay max -scenes slow -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+set long_wire_um 750.0
+set quad_wire_um 500.0
+set quad_slack   0.5
+proc strong_drivers_on_long_wires {} {
+    global block long_wire_um quad_wire_um quad_slack
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set span [net_span $net]
+        if {$span < min($long_wire_um, $quad_wire_um)} continue
+        set driver ""
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master getName] eq "agc_quad"} {
+            if {$span < $quad_wire_um || [setup_slack_through $driver] >= $quad_slack} continue
+            # Straight outside the partition's edge at the pin
+            lassign [$driver getAvgXY] found x y
+            set box [[$driver getInst] getBBox]
+            set y [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? [$box yMax] + [dbu 2.0] : [$box yMin] - [dbu 6.0]}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
+                -location [list [um $x] [um $y]] \
+                -buffer_name long_wire_$count -net_name long_wire_net_$count
+            incr count
+            continue
+        }
+        if {$span < $long_wire_um || [$master isBlock] || ![string match *_1 [$master getName]]
+            || [string match sg13g2_buf_* [$master getName]]
+            || [string match sg13g2_dlygate* [$master getName]]
+            || [string match *gcp* [$master getName]]} continue
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
+            -location [lmap value [[$driver getInst] getLocation] {um $value}] \
+            -buffer_name long_wire_$count -net_name long_wire_net_$count
+        incr count
+    }
+    puts "eco: $::result: $count long wires from X1 cells (over $long_wire_um um) and partition pins (over $quad_wire_um um, under $quad_slack ns of slack) get a sg13g2_buf_8"
+}
+
 no_signals_over_partitions
 global_route -start_incremental
 
@@ -115,6 +205,7 @@ if {$mode eq "shift"} {
     # 0.19 pF, whose own limits are 2.4 pF and up; with it, this round
     # added 842 buffers on 2,191 nets where the extraction read 112 misses,
     # and its detailed route did not converge (run R13).
+    strong_drivers_on_long_wires
     repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
     unset_case_analysis [get_ports {scan_en test_mode}]

@@ -63,9 +63,38 @@ puts "flat: $tag: [sta::network_leaf_instance_count] cells, agc_quad placed as [
 # The top's file is read first, and each partition copy's file then joins its
 # port nets onto the top's nets. Nothing may be timed before the last file is
 # read, because a net reduced once is not rebuilt when a later file adds to it.
-read_spef $::env(FLAT_TOP_SPEF)
+#
+# Sign-off reads each corner's wires with their capacitance scaled by the
+# SPEF's unit: 1.12 at slow, 1 at typical and 0.88 at fast. Both files are
+# read through a copy so scaled. A file without the nominal unit line
+# ('*C_UNIT 1 PF') fails the session.
+set wire_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+proc scaled_spef {path} {
+    global out wire_scale corner
+    set copy $out/[file rootname [file tail $path]]_$corner.spef
+    set in  [open $path]
+    set to  [open $copy w]
+    set done 0
+    while {[gets $in line] >= 0} {
+        if {!$done && $line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $wire_scale PF"
+            set done 1
+        }
+        puts $to $line
+    }
+    close $in
+    close $to
+    if {$done} {
+        puts "flat: $::tag: [file tail $path] read with wire capacitance x $wire_scale"
+    } else {
+        fail "no '*C_UNIT 1 PF' line in $path, so its wires cannot be scaled as sign-off scales them"
+    }
+    return $copy
+}
+read_spef [scaled_spef $::env(FLAT_TOP_SPEF)]
+set quad_spef [scaled_spef $::env(FLAT_QUAD_SPEF)]
 foreach quad $quads {
-    read_spef -path $quad $::env(FLAT_QUAD_SPEF)
+    read_spef -path $quad $quad_spef
 }
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of run R13 on the frozen outline, after its first ECO round and before the unfinished second one](runs/ajka_agc_route.png)
+![Routed top level of attempt R14a on the frozen outline, after both ECO rounds and fill](runs/ajka_agc_route.png)
 
 ![Routed agc_quad of run R11, on the frozen outline](runs/agc_quad_route.png)
 
@@ -31,30 +31,32 @@ that the record names).
   verdict lines are in `runs/r11_agc_quad_signoff.txt`). Final utilization
   52.0 %. Its timing views now carry the 5 % derates and a stated clock slew,
   which the previous views left out and which hid hold misses from the top.
-- ajka_agc: rebuilt on the frozen die with the CAP_SEL register stage, the
-  new scan order and a buffer on every port. Run R13
-  (`runs/r13_top_closure.rst`) took its global route from 45 overflows to
-  none, with setup and hold met at the estimate, and its detailed route ends
-  with no router violation and one antenna net. The first ECO round (shift
-  mode, hold) ended clean. The second (functional) read setup -0.637 ns on
-  the extracted top, on the readback paths from the capture unit to the
-  register file, where the clk_cfg tree ends about 0.5 ns before clk_core,
-  and 112 slew and fanout misses on the partitions' det_data nets. Its
-  repair added 842 buffers, and its detailed route was stopped at 10,318
-  violations after 57 minutes. The top therefore has no final database and
-  no sign-off run on the frozen outline, and is not signed off. Its last
-  whole run is R10 on the old outline (SIGNOFF OPEN, 25 checks passed).
-- Own checks on the R11 partition: `check-scan-quad`, `check-xreset`,
-  `test-random-start` (64 of 64), `test-sram-conflict` and
-  `test-mbist-fault` pass. On the R13 top after its shift ECO round,
-  `check-quad-clock-slew` fails at the fast corner (0.278 ns at
-  u_quad0/clk_core against 0.25 ns), and `check-skew` (spread 0.675 ns at
-  slow against 0.7) and `check-flat-timing` (setup -0.611 ns, hold met)
-  fail, both also on two adc_valid nets whose parasitics were not read
-  (the tree's drivers share their nets' names). `check-scan-top`,
-  `check-mbist-gates` and `check-virus-power` need the top's final
-  netlist and were last run on R10. `check-final-floorplan` passes for the
-  partition and fails for the top while its final database is the R10 one.
+- ajka_agc: **not signed off**. Attempt R14a (`runs/r14_top_signoff.rst`,
+  flow of commit `eaf028c`) took the top on the frozen die through both
+  ECO rounds, fill and GDS for the first time since R10, and through a
+  whole sign-off run: **SIGNOFF FAIL**, 22 checks passed, drc and routing
+  clean. Open in it: setup -0.418 ns at the slow corner on 9 endpoints
+  (readback from u_capture to u_regfile, and u_quad3's det_data into the
+  capture flags), 13 pins over the 300 fF capacitance limit (X1 flops on
+  long wires), the scan inputs' crossings into u_quad0 (listed since),
+  three pending rows that no longer fail (removed since), and lvs, levels
+  and record, which need the run under `build/signoff` beside the
+  partition's and a `--record` run. The flow's ECO rounds had read its
+  extraction at nominal capacitance, 12% under sign-off's slow corner; they
+  now read it scaled per corner and buffer weak drivers of long wires. That
+  attempt (R14c) had not finished its functional round when this status
+  was written.
+- Own checks on R14a's final netlists: `check-quad-clock-slew` (worst
+  0.024 ns, fast), `check-scan-top` (8 chains, 5,116 shift cycles),
+  `check-final-floorplan` (both levels), `check-mbist-gates` (18 SRAMs,
+  no fail flag) and `check-virus-power` (virus above sustained at both
+  levels) pass. `check-skew` fails at the slow corner (0.940 ns against
+  0.7; 0.708 ns without the seven scan lockup latches) and
+  `check-flat-timing` fails (setup -0.533 ns and hold -0.052 ns with
+  sign-off's corner scaling, which the check now applies; hold misses of
+  up to 0.012 ns inside the frozen partitions at the fast corner). On the
+  R11 partition `check-scan-quad`, `check-xreset`, `test-random-start`
+  (64 of 64), `test-sram-conflict` and `test-mbist-fault` pass.
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -64,7 +66,8 @@ commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 simulation-only port-conflict assertion, which leaves the synthesized
 netlist unchanged.
 
-Rows marked R13 come from `runs/r13_top_closure.rst` (flow of commit
+Rows marked R14a come from `runs/r14_top_signoff.rst` (flow of commit
+`eaf028c`), rows marked R13 from `runs/r13_top_closure.rst` (flow of commit
 `52876d4`), rows marked R12 from `runs/r12_top_route.rst`, rows marked R11 from
 `runs/r11_frozen_outline.rst`; rows marked R10
 from `runs/r10_reset_gates_rebuild.rst` (flow of commit `345826f`) on the
@@ -88,17 +91,18 @@ old outline.
 | agc_quad power at test=virus | | 80.9 mW | R11 |
 | agc_quad static IR drop at virus power | at most 0.96% | 0.149% VDD, 0.149% VSS (1.79 mV) | R11 (`runs/ir/agc_quad_*.png`) |
 | agc_quad DRC / LVS | clean | clean / clean | R11 |
-| ajka_agc setup / hold, extracted | met | -0.762 ns / met | R10, old outline |
-| Flat setup / hold across both levels (`check-flat-timing`) | met | -0.611 ns (slow) / +0.021 ns (fast); the check also fails on two nets without parasitics | R13, after the first ECO round |
-| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.675 (slow), 0.433 (typical), 0.359 ns (fast); the check also fails on two nets without parasitics | R13, after the first ECO round |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | 0.385 / 0.315 / 0.278 ns (fast fails) | R13 top after the shift ECO round |
-| ajka_agc static IR drop at virus power | at most 0.64% | 1.162% VDD, 0.858% VSS; redesigned grid 0.28% / 0.34% in the flow's own analysis at placement (`make ir-estimate-top`) | R10, old outline (`runs/ir/ajka_agc_*.png`); R13 placement |
-| ajka_agc global routing overflow | none before detailed routing | 0 | R13 |
-| ajka_agc detailed routing | no router violation | 0 violations, 1 antenna net (before the ECO rounds) | R13 |
-| ajka_agc setup, extracted, after the shift ECO round | met | -0.637 ns (slow) | R13 |
+| ajka_agc setup / hold, every mode and corner, extracted | met | -0.418 ns (slow, 9 endpoints) / met | R14a sign-off |
+| Flat setup / hold across both levels (`check-flat-timing`, sign-off's corner scaling) | met | -0.533 ns (slow) / -0.052 ns (fast) | R14a final netlist |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.940 (slow; 0.708 without the lockup latches), 0.599 (typical), 0.372 ns (fast) | R14a final netlist |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | under 0.05 ns at every corner (0.024 ns fast) | R14a final netlist |
+| ajka_agc static IR drop at virus power | at most 0.64% | 0.167% (2.0 mV), the partitions counted by their Liberty power only | R14a sign-off |
+| ajka_agc global routing overflow | none before detailed routing | 0 | R14a |
+| ajka_agc detailed routing | no router violation | 0 violations, 0 antenna nets after both ECO rounds | R14a |
+| MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro, 8,735 in the run | R14a final netlists |
+| Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 53.0 / 23.1 mW | R14a final netlists |
 | IR sum of both levels at virus power | at most 1.6% | 1.333% VDD, 1.060% VSS | R10 (`make ir-maps`) |
-| ajka_agc DRC / LVS | clean | clean / clean | R10, old outline |
-| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,110 shift cycles (old order) | R10, old outline |
+| ajka_agc DRC / LVS | clean | clean (0) / not judged (the partition's run was not beside the top's) | R14a sign-off |
+| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 1,607 to 1,620 flops, 5,116 shift cycles | R14a final netlists |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
 Rows without a colon are the project's own checks, and a reason that begins
