@@ -131,19 +131,21 @@ inside the block is built to the insertion delay of the top's clk_core sinks
 pins adds directly to the paths between the two clocks, which are timed as
 synchronous.
 
-Table 5 gives the clk_core arrival from the pin in run R10, as the project's
-skew check measured it on the extracted layout. It must be replaced with the
-figures of the final run.
+Table 5 gives the clk_core arrival from the pin in attempt R14a of the top,
+as the project's skew check measured it on the extracted layout (flow's
+extraction at nominal capacitance). The top's range includes its seven scan
+lockup latches, at 6.47 to 6.63 ns (slow); without them it ends at
+6.399 ns. R14a is not a signed-off layout.
 
-.. table:: Table 5. clk_core insertion delay, run R10
+.. table:: Table 5. clk_core insertion delay, attempt R14a
 
    ======================  ===================  ========================  ==========
    Corner                  Top's own registers  Partition registers and   Spread of
                                                 SRAM clock pins           all sinks
    ======================  ===================  ========================  ==========
-   slow (1.08 V, 125 C)    5.158 to 5.544 ns    5.018 to 5.583 ns         0.565 ns
-   typical (1.20 V, 25 C)  3.277 to 3.545 ns    3.233 to 3.636 ns         0.404 ns
-   fast (1.32 V, -40 C)    2.237 to 2.443 ns    2.224 to 2.548 ns         0.324 ns
+   slow (1.08 V, 125 C)    6.058 to 6.631 ns    5.691 to 6.167 ns         0.940 ns
+   typical (1.20 V, 25 C)  3.857 to 4.259 ns    3.660 to 4.014 ns         0.599 ns
+   fast (1.32 V, -40 C)    2.658 to 2.892 ns    2.520 to 2.813 ns         0.372 ns
    ======================  ===================  ========================  ==========
 
 5 Scan
@@ -267,27 +269,27 @@ release (Ajka-AGC Specification, section 4.2).
 The specification allows 2 % static drop per rail at 1.25 times the
 power-virus power, shared 1.2 % to the partition and 0.8 % to the top
 (Ajka-AGC Specification, section 7.2). Table 10 gives the worst static drop
-of each rail at the virus power in run R10, in which the block drew
-367.6 mW at the virus workload.
+of each rail at the virus power: the partition's from its sign-off run of
+R11 (80.9 mW), the top's from the sign-off run of attempt R14a (46.9 mW,
+with the partitions counted by their Liberty power only, as that run notes).
 
-.. table:: Table 10. Static IR drop, run R10
+.. table:: Table 10. Static IR drop, R11 (agc_quad) and R14a (ajka_agc)
 
    ========  ====  ==================  =====================  ================
    Level     Rail  At virus power      At 1.25 x virus power  Share at 1.25 x
    ========  ====  ==================  =====================  ================
-   agc_quad  VDD   0.171 % (2.06 mV)   0.214 %                1.2 %
-   agc_quad  VSS   0.202 % (2.42 mV)   0.253 %                1.2 %
-   ajka_agc  VDD   1.162 % (13.94 mV)  1.453 %                0.8 %
-   ajka_agc  VSS   0.858 % (10.30 mV)  1.073 %                0.8 %
-   Sum       VDD   1.333 % (16.00 mV)  1.666 %                2.0 %
-   Sum       VSS   1.060 % (12.72 mV)  1.325 %                2.0 %
+   agc_quad  VDD   0.149 % (1.79 mV)   0.186 %                1.2 %
+   agc_quad  VSS   0.149 % (1.79 mV)   0.186 %                1.2 %
+   ajka_agc  VDD   0.152 % (1.82 mV)   0.190 %                0.8 %
+   ajka_agc  VSS   0.167 % (2.00 mV)   0.209 %                0.8 %
+   Sum       VDD   0.301 % (3.61 mV)   0.376 %                2.0 %
+   Sum       VSS   0.316 % (3.79 mV)   0.395 %                2.0 %
    ========  ====  ==================  =====================  ================
 
-Each sum adds the worst figures of the two levels, wherever they lie. The
-sums stay within 2 %, and the partition uses about a fifth of its share. The top-level figures miss the top's limit of 0.64 % at virus power
-in run R10, so the block is not within its IR limits. Run R10 was made on an
-earlier outline (4,732.80 x 1,625.40 um) with the taps at the same fractions
-of its width, and the figures must be taken again on the final layout.
+Each sum adds the worst figures of the two levels, wherever they lie, and
+scales them linearly to 1.25 times the power. Both levels are within their
+shares. R14a is not a signed-off layout, and ``make ir-maps`` has not been
+run on it, so no IR map of the top is committed for it.
 
 9 Hand-off views
 ================
@@ -340,15 +342,13 @@ derates and assume at most 0.25, 0.35 and 0.45 ns of slew at its clock pin
 at the fast, typical and slow corners, and check-quad-clock-slew holds the
 top's tree to that slew. The partition's abstract view gives its TopMetal1
 supply straps at their exact shapes, so the slots between them are free for
-the top's straps. The top was rebuilt on the frozen die with the new scan
-order, the port buffers and the clk_core register of CAP_SEL; since run R12
-it passes its clock tree stage, but it has not been routed to the end, so it
-has no routed layout and no sign-off run on the frozen outline. Its last whole
-run is R10, on the earlier outline, with slack, electrical, IR, equivalence
-and the RTL comparison open. The insertion delays of Table 5 and the top's
-IR figures of Table 10 are R10's and are to be replaced with those of the
-routed top. The redesigned top grid reads 0.35 % on each rail in the flow's
-own analysis of the R12 placement (``make ir-estimate-top``, fixed powers
-near the virus load), worst at the east end of the strip; no routed top has
-been judged on it.
+the top's straps. The top was routed on the frozen die, repaired in both ECO rounds and
+streamed in attempt R14a, and its whole sign-off run is SIGNOFF FAIL: setup
+-0.418 ns at the slow corner on 9 endpoints, 13 pins over their
+capacitance limit, and lvs, levels and record, which need the run beside
+the partition's and a recorded run. drc, routing, IR, power, gate-level
+simulation pass in it, and equivalence and the RTL comparison find no
+difference (each failed only on a pending row that no longer applied). The figures of
+Tables 5 and 10 for the top are that attempt's and are to be replaced with
+those of the signed-off layout.
 What is not signed off is listed in signoff/pending and in the README.

@@ -202,6 +202,29 @@ registers). The specification's 0.3 ns for a partition's spread is 0.36 ns
 in the frozen partition, and the top's registers spread by 0.34 ns once
 extracted against 0.22 ns at the tree stage's estimate.
 
+IR maps and hot spots
+---------------------
+
+``make ir-maps IR_RUNS=build/signoff_r14a``, with that folder holding links
+to R14a's top run and R11's partition run, drew runs/ir/*.png:
+
+::
+
+   ajka_agc   VDD        1.82    0.152     0.64  wire10024
+   ajka_agc   VSS        2.00    0.167     0.64  hold12541
+   agc_quad   VDD        1.79    0.149     0.96  clkbuf_4_12__f_g_track[2].u_track/clk_q2
+   agc_quad   VSS        1.79    0.149     0.96  g_track[1].u_window/sram_input_12712520
+   VDD       0.149 (0.187)     0.152 (0.190)     0.301 (0.377)
+   VSS       0.149 (0.186)     0.167 (0.209)     0.316 (0.395)
+   limit     0.960 (1.200)     0.640 (0.800)     1.600 (2.000)
+
+The top's worst drop lies in the west margin, 200 to 300 um above the south
+edge, among the pass-through stages' hold buffers and leaf delay buffers
+(R13 put 254 hold and 192 leaf delay buffers there), farthest from the taps
+at x 781.72 and 831.72 um. Nothing was added there in R14: at 0.167 % the
+margin is within the top's 0.64 %. The partition's worst points are a clock
+buffer of track 2 and an SRAM input buffer of track 1, at 0.149 % (R11).
+
 Attempt R14c
 ------------
 

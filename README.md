@@ -95,12 +95,12 @@ old outline.
 | Flat setup / hold across both levels (`check-flat-timing`, sign-off's corner scaling) | met | -0.533 ns (slow) / -0.052 ns (fast) | R14a final netlist |
 | Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.940 (slow; 0.708 without the lockup latches), 0.599 (typical), 0.372 ns (fast) | R14a final netlist |
 | Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | under 0.05 ns at every corner (0.024 ns fast) | R14a final netlist |
-| ajka_agc static IR drop at virus power | at most 0.64% | 0.167% (2.0 mV), the partitions counted by their Liberty power only | R14a sign-off |
+| ajka_agc static IR drop at virus power | at most 0.64% | 0.152% VDD (1.82 mV), 0.167% VSS (2.00 mV), the partitions counted by their Liberty power only | R14a sign-off (`runs/ir/ajka_agc_*.png`) |
 | ajka_agc global routing overflow | none before detailed routing | 0 | R14a |
 | ajka_agc detailed routing | no router violation | 0 violations, 0 antenna nets after both ECO rounds | R14a |
 | MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro, 8,735 in the run | R14a final netlists |
 | Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 53.0 / 23.1 mW | R14a final netlists |
-| IR sum of both levels at virus power | at most 1.6% | 1.333% VDD, 1.060% VSS | R10 (`make ir-maps`) |
+| IR sum of both levels at virus power | at most 1.6% | 0.301% VDD, 0.316% VSS | R11 partition and R14a top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
 | ajka_agc DRC / LVS | clean | clean (0) / not judged (the partition's run was not beside the top's) | R14a sign-off |
 | Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 1,607 to 1,620 flops, 5,116 shift cycles | R14a final netlists |
 
