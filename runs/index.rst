@@ -177,3 +177,12 @@ stage does not produce.
      - 0
      - 0 (KLayout deck)
      - 373,614 (sign-off's cell area)
+   * - R14c
+     - ajka_agc
+     - ECO rounds on the extraction scaled per corner, X1 and partition drivers of long wires buffered; functional round's detailed route stopped at 14 violations
+     - -0.238 (functional round's repair, scaled extraction)
+     - -
+     - met (shift round)
+     - -
+     - 14 router violations, stopped
+     - -

@@ -236,5 +236,26 @@ this round; R14a's round had upsized the same path's wire buffers), added
 181 of the new buffers (173 on X1 drivers, 8 on partition outputs of
 u_quad3, det_data and cap_raw) and 430 cells in all, and its setup repair
 stopped at -0.238 ns on u_regfile/axi_rdata[1] (RSZ-0062). Its detailed
-route of 634 nets went from 17,180 violations to 20 in 25 iterations and
-was still running when this record was written.
+route of 634 nets went from 17,180 violations to 20 in 25 iterations, to
+14 after 39, and stood at 14 for six more iterations (40 minutes); it was
+stopped there, as not converging, after 2 h 20 min. The places of the 14
+violations were not read: the router writes its report only at its end.
+R14c therefore has no final database and no sign-off run, and R14a's
+database and GDS remain in the build.
+
+The round's setup repair already stopped at -0.238 ns on the scaled
+extraction with the kit's Liberty, on the same readback path, so the
+buffers alone do not close it. What the next attempt needs, from these
+figures:
+
+- the remaining readback miss: its capture register, u_regfile/axi_rdata,
+  has only the AXI read-data ports downstream (7.3 ns of a 14.54 ns
+  period), so a later clock leaf for those 32 registers alone would move
+  the slack without taking it from another path; or a second pipeline
+  stage in the readback, which is an RTL change and needs a reason from a
+  report, as this one would be;
+- the detailed route of the round: the 14 violations must be located
+  (a scratch session on the round's database with check_drc) before the
+  round's buffers are placed again;
+- a final scripted ECO stage on the routed database, reading sign-off's
+  parasitics, for the last misses.

@@ -44,8 +44,10 @@ that the record names).
   partition's and a `--record` run. The flow's ECO rounds had read its
   extraction at nominal capacitance, 12% under sign-off's slow corner; they
   now read it scaled per corner and buffer weak drivers of long wires. That
-  attempt (R14c) had not finished its functional round when this status
-  was written.
+  attempt (R14c) stopped in its functional round: its setup repair ended
+  at -0.238 ns on the same readback path, and its detailed route stood at
+  14 violations for 40 minutes and was stopped, so it has no final
+  database and no sign-off run.
 - Own checks on R14a's final netlists: `check-quad-clock-slew` (worst
   0.024 ns, fast), `check-scan-top` (8 chains, 5,116 shift cycles),
   `check-final-floorplan` (both levels), `check-mbist-gates` (18 SRAMs,
