@@ -131,12 +131,14 @@ their Liberty only, as the run notes).
 Sign-off against the flow's extraction
 --------------------------------------
 
-The functional round had read that path at -0.036 ns on its own
-extraction. The two extractions use the same rules, and sign-off's SPEF
+check-flat-timing had read that path at -0.036 ns on the flow's own
+extraction of the final database. The two extractions use the same rules, and sign-off's SPEF
 carries ``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF`` at the fast
 one. Timed in one scratch session on sign-off's slow SPEF, the path reads
 -0.418 ns with the platform's Liberty (which sign-off reads) and -0.533 ns
-with the kit's (which the flow reads). The weak drivers make the path
+with the kit's (which the flow reads; the two standard-cell files are
+revisions 0.1.3 and 0.1.4 and differ in about 1,800 table rows, which was
+not looked into further). The weak drivers make the path
 sensitive to load:
 
 ::
@@ -188,13 +190,14 @@ Own checks on R14a
    * - check-virus-power
      - PASS: agc_quad 83.920 mW (virus) against 79.203 mW (sustained),
        ajka_agc 53.014 against 23.080 mW, cycles 1,000 to 3,000 of each run
-   * - check-skew
+   * - check-skew (nominal SPEF)
      - FAIL at slow: spread 0.940 ns (0.599 typical, 0.372 fast, limit
        0.7); without the lockup latches 0.708 ns
    * - check-flat-timing (nominal SPEF)
      - FAIL: setup -0.036 ns (slow), hold -0.013 ns (fast, pt_in_data)
 
-check-skew counts the seven scan lockup latches (sg13g2_dllrq_1), whose
+Both rows marked nominal ran before the checks read the SPEF scaled per
+corner. check-skew counts the seven scan lockup latches (sg13g2_dllrq_1), whose
 GATE_N edge arrives at 6.47 to 6.63 ns (slow); the tree stage leaves them
 out of its balance, because they pass data only in shift mode. Without
 them the spread runs from 5.691 ns (u_quad2) to 6.399 ns (u_capture's word
