@@ -131,21 +131,20 @@ inside the block is built to the insertion delay of the top's clk_core sinks
 pins adds directly to the paths between the two clocks, which are timed as
 synchronous.
 
-Table 5 gives the clk_core arrival from the pin in attempt R14a of the top,
-as the project's skew check measured it on the extracted layout (flow's
-extraction at nominal capacitance). The top's range includes its seven scan
-lockup latches, at 6.47 to 6.63 ns (slow); without them it ends at
-6.399 ns. R14a is not a signed-off layout.
+Table 5 gives the clk_core arrival from the pin in attempt R15b of the top,
+as the project's skew check measured it on the extracted layout of its
+repair round (the extraction scaled per corner as sign-off scales it).
+R15b is not a signed-off layout.
 
-.. table:: Table 5. clk_core insertion delay, attempt R14a
+.. table:: Table 5. clk_core insertion delay, attempt R15b (repair round)
 
    ======================  ===================  ========================  ==========
    Corner                  Top's own registers  Partition registers and   Spread of
                                                 SRAM clock pins           all sinks
    ======================  ===================  ========================  ==========
-   slow (1.08 V, 125 C)    6.058 to 6.631 ns    5.691 to 6.167 ns         0.940 ns
-   typical (1.20 V, 25 C)  3.857 to 4.259 ns    3.660 to 4.014 ns         0.599 ns
-   fast (1.32 V, -40 C)    2.658 to 2.892 ns    2.520 to 2.813 ns         0.372 ns
+   slow (1.08 V, 125 C)    6.192 to 6.694 ns    6.086 to 6.504 ns         0.608 ns
+   typical (1.20 V, 25 C)  3.867 to 4.237 ns    3.776 to 4.101 ns         0.461 ns
+   fast (1.32 V, -40 C)    2.608 to 2.819 ns    2.506 to 2.769 ns         0.313 ns
    ======================  ===================  ========================  ==========
 
 5 Scan
@@ -312,10 +311,14 @@ into build/views/agc_quad and build/views/ajka_agc. Table 11 lists them.
    =======  =====================================================  ===================
 
 The flow extracts once, with the single RC model of the platform's
-extraction rules, which names no corner. The SPEF of every corner is that
-one extraction, as in sign-off. The top's Liberty is written one corner at a
-time from its func constraints, with the partitions timed by their own
-Liberty of the same corner, and its clock pins carry no driving cell. Table
+extraction rules, which names no corner. The SPEF of each corner is that
+one extraction with its capacitance unit scaled as sign-off scales it:
+1.12 pF at the slow corner, 1 pF at the typical and 0.88 pF at the fast
+corner. The top's Liberty is written one corner at a time from its func
+constraints and the SPEF of that corner, with the partitions timed by
+their own Liberty of the same corner, and its clock pins carry no driving
+cell. The partition's own Liberty views were written from its nominal
+extraction. Table
 12 lists the make targets that an integrator uses.
 
 .. table:: Table 12. Make targets
@@ -336,19 +339,18 @@ Liberty of the same corner, and its clock pins carry no driving cell. Table
 =========
 
 agc_quad was rebuilt on the frozen outline in run R11 and passed a whole
-sign-off run with 29 checks (setup +0.095 ns, hold +0.014 ns, static IR
+sign-off run with 29 checks, and again with 30 on its current GDS (R15q) (setup +0.095 ns, hold +0.014 ns, static IR
 drop 0.149 % on both rails at 80.9 mW). Its timing views carry the 5 %
 derates and assume at most 0.25, 0.35 and 0.45 ns of slew at its clock pin
 at the fast, typical and slow corners, and check-quad-clock-slew holds the
 top's tree to that slew. The partition's abstract view gives its TopMetal1
 supply straps at their exact shapes, so the slots between them are free for
-the top's straps. The top was routed on the frozen die, repaired in both ECO rounds and
-streamed in attempt R14a, and its whole sign-off run is SIGNOFF FAIL: setup
--0.418 ns at the slow corner on 9 endpoints, 13 pins over their
-capacitance limit, and lvs, levels and record, which need the run beside
-the partition's and a recorded run. drc, routing, IR, power, gate-level
-simulation pass in it, and equivalence and the RTL comparison find no
-difference (each failed only on a pending row that no longer applied). The figures of
-Tables 5 and 10 for the top are that attempt's and are to be replaced with
-those of the signed-off layout.
+the top's straps. The top was routed on the frozen die, repaired in three ECO rounds and a
+fix stage and streamed in attempt R15b. Setup and hold are met in every mode
+at every corner at sign-off, and slew, capacitance and clock slew after the
+fix stage; one router short (VDD to a tie net under a TopMetal1 strap of the
+strip) stays open, and no whole sign-off run of the fix stage's database
+had ended when this was written. The figures of Tables 5 and 10 for the top
+are from attempts that are not signed off and are to be replaced with those
+of the signed-off layout.
 What is not signed off is listed in signoff/pending and in the README.

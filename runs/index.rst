@@ -186,3 +186,21 @@ stage does not produce.
      - -
      - 14 router violations, stopped
      - -
+   * - R15b
+     - ajka_agc
+     - ECO rounds split (shift, long-wire buffers, repair with partition clock alignment), fix stage for slew, capacitance and lockup clock misses; sign-off of the repair-round database (stopped in drc) and partial sign-off of the fix stage's
+     - met (sign-off, every mode and corner)
+     - 0
+     - met (+0.027, fix stage)
+     - 0 (R14 routing stage)
+     - 1 router short (VDD, net1517)
+     - -
+   * - R15q
+     - agc_quad
+     - whole sign-off run on the partition's current GDS (SIGNOFF PASS, 30 checks)
+     - +0.095
+     - 0
+     - +0.014
+     - -
+     - clean
+     - 521,916 (sign-off's cell area)

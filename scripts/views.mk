@@ -150,10 +150,24 @@ $(VIEWS_QUAD_OUT)/agc_quad.v: $(VIEWS_QUAD)/6_final.v | $(VIEWS_QUAD_OUT)
 	$(views_copy)
 
 # The flow extracts once, with the single RC model of the platform's OpenRCX
-# rules, which names no corner. Every corner's SPEF is that one extraction,
-# as in sign-off.
+# rules, which names no corner. Sign-off scales that one extraction per
+# corner by its capacitance unit (1.12 pF slow, 1 typical, 0.88 fast), and
+# each corner's SPEF here is scaled the same way. A file without the
+# unit line '*C_UNIT 1 PF' fails.
+VIEWS_C_UNIT_slow := 1.12
+VIEWS_C_UNIT_typ  := 1
+VIEWS_C_UNIT_fast := 0.88
+
+define views_scaled_spef
+	@test -s $< || { echo "views: $< is missing or empty" >&2; exit 1; }
+	@grep -q '^\*C_UNIT 1 PF$$' $< || { echo "views: $< has no '*C_UNIT 1 PF' line" >&2; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEWS_C_UNIT_$*) PF/' $< > $@.new
+	@grep -q '^\*C_UNIT $(VIEWS_C_UNIT_$*) PF$$' $@.new || { rm -f $@.new; echo "views: $@ not scaled" >&2; exit 1; }
+	mv $@.new $@
+endef
+
 $(VIEWS_QUAD_OUT)/agc_quad_%.spef: $(VIEWS_QUAD)/6_final.spef | $(VIEWS_QUAD_OUT)
-	$(views_copy)
+	$(views_scaled_spef)
 
 .PRECIOUS: $(VIEWS_DIR)/stamps/agc_quad_%.sdc.stamp
 
@@ -184,20 +198,20 @@ $(VIEWS_TOP_OUT)/ajka_agc.gds: $(VIEWS_TOP)/final.gds | $(VIEWS_TOP_OUT)
 $(VIEWS_TOP_OUT)/ajka_agc.v: $(VIEWS_TOP)/6_final.v | $(VIEWS_TOP_OUT)
 	$(views_copy)
 
-# One extraction for every corner, as for the partition
+# One extraction, scaled per corner as for the partition
 $(VIEWS_TOP_OUT)/ajka_agc_%.spef: $(VIEWS_TOP)/6_final.spef | $(VIEWS_TOP_OUT)
-	$(views_copy)
+	$(views_scaled_spef)
 
 # One corner a session: with several corners loaded, the fast model takes
 # the slow clock-to-output. The partitions are timed by their own view of
 # the same corner.
-$(VIEWS_DIR)/stamps/ajka_agc_%.lib.stamp: $(VIEWS_TOP)/6_final.odb $(VIEWS_TOP)/6_final.spef \
+$(VIEWS_DIR)/stamps/ajka_agc_%.lib.stamp: $(VIEWS_TOP)/6_final.odb $(VIEWS_TOP_OUT)/ajka_agc_%.spef \
                                        $(VIEWS_QUAD)/views/agc_quad_%.lib $(VIEWS_DIR)/views.tcl FORCE
-	$(call stamp,$(VIEWS_TOP)/6_final.odb $(VIEWS_TOP)/6_final.spef $(VIEWS_QUAD)/views/agc_quad_$*.lib \
+	$(call stamp,$(VIEWS_TOP)/6_final.odb $(VIEWS_TOP_OUT)/ajka_agc_$*.spef $(VIEWS_QUAD)/views/agc_quad_$*.lib \
 	    $(wildcard constraints/ajka_agc_*.sdc) $(VIEWS_LIBS_$*) $(VIEWS_DIR)/views.tcl,$(OPENROAD) $(VIEWS_TOP_CLOCKS))
 
 $(VIEWS_TOP_OUT)/ajka_agc_%.lib: $(VIEWS_DIR)/stamps/ajka_agc_%.lib.stamp | $(VIEWS_DIR)/logs $(VIEWS_TOP_OUT)
-	$(call views_session,lib,$(VIEWS_TOP)/6_final.odb,$(VIEWS_TOP)/6_final.spef,$*,$(VIEWS_LIBS_$*) $(VIEWS_QUAD)/views/agc_quad_$*.lib,constraints/ajka_agc_func.sdc,$(if $(filter slow,$*),$(VIEWS_TOP_OUT)/ajka_agc.lef),ajka_agc_$*_lib)
+	$(call views_session,lib,$(VIEWS_TOP)/6_final.odb,$(VIEWS_TOP_OUT)/ajka_agc_$*.spef,$*,$(VIEWS_LIBS_$*) $(VIEWS_QUAD)/views/agc_quad_$*.lib,constraints/ajka_agc_func.sdc,$(if $(filter slow,$*),$(VIEWS_TOP_OUT)/ajka_agc.lef),ajka_agc_$*_lib)
 
 $(VIEWS_TOP_OUT)/ajka_agc.lef: $(VIEWS_TOP_OUT)/ajka_agc_slow.lib
 	@test -s $@ || { echo "views: $@ missing, remove $< to write both again" >&2; exit 1; }

@@ -4,8 +4,10 @@
 
 # The stage runs as rounds, each in a session of its own with the SDC of one
 # mode. The makefile chains them: shift first, which only mends hold, then
-# a functional round.
+# a functional round that only buffers long wires, then a functional round
+# that repairs design rules, setup and hold on the extraction of the second.
 set mode   $::env(ECO_MODE)
+set step   $::env(ECO_STEP)
 set start  $::env(ECO_FROM).odb
 set result $::env(ECO_TO)
 set corners {slow fast}
@@ -112,7 +114,15 @@ foreach net [$block getNets] {
 # outside the partition's edge at the pin. Given to every partition output
 # over 500 um, 199 of them, these buffers crowded the row above the
 # partitions, and the round's detailed route still stood at 4,216
-# violations after six iterations (R14 attempt).
+# violations after six iterations (R14 attempt); 12 um off the edge, they
+# leave the partition's pin escapes free.
+#
+# These buffers go in a round of their own, which is routed and extracted
+# before any timing repair. insert_buffer leaves the old net's extracted
+# wire on the driver and none on the buffer's new net, so that a repair in
+# the same session read the scan flop of the readback path still driving
+# 0.25 pF through 1.45 ns beside a buffer that drove no wire at all, and
+# stopped at -0.238 ns (R14c) on a path whose wires it could no longer see.
 
 # Half the perimeter of the box around a net's pins, in um
 proc net_span {net} {
@@ -169,7 +179,7 @@ proc strong_drivers_on_long_wires {} {
             # Straight outside the partition's edge at the pin
             lassign [$driver getAvgXY] found x y
             set box [[$driver getInst] getBBox]
-            set y [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? [$box yMax] + [dbu 2.0] : [$box yMin] - [dbu 6.0]}]
+            set y [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? [$box yMax] + [dbu 12.0] : [$box yMin] - [dbu 16.0]}]
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
                 -location [list [um $x] [um $y]] \
                 -buffer_name long_wire_$count -net_name long_wire_net_$count
@@ -188,6 +198,124 @@ proc strong_drivers_on_long_wires {} {
     puts "eco: $::result: $count long wires from X1 cells (over $long_wire_um um) and partition pins (over $quad_wire_um um, under $quad_slack ns of slack) get a sg13g2_buf_8"
 }
 
+# ----------------------------------------------------------------------------
+# clk_core spread across the levels
+# ----------------------------------------------------------------------------
+
+# The specification allows 0.7 ns of clk_core skew across the hierarchy.
+# On R14a's final layout, read with sign-off's scaled extraction, the flat
+# spread was 0.805 ns at the slow corner: u_quad2's registers 5.909 ns at
+# the earliest, u_quad0's 0.123 ns later behind the same internal tree,
+# and two scan lockup latches at 6.713 ns, 0.08 ns after the top's latest
+# register (check-skew). The functional repair round therefore first
+# brings the four partition clock pins together and the late lockup
+# latches forward, so that its setup and hold repair sees the new clock.
+
+# The slow clk_core arrival at a pin, midway between early and late, in s
+proc slow_arrival {pin {edge rise}} {
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] $edge]
+    if {![dict exists $found clk_core slow]} {
+        return ""
+    }
+    return [dict get $found clk_core slow]
+}
+
+# The top's clk_core registers, lockup latches apart, and the partitions'
+# clock pins, at the slow corner
+proc core_spread_line {stage} {
+    set top {}
+    set lockups {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst isBlock]} continue
+        if {[string match scan_lockup_* [$inst getName]]} {
+            lappend lockups [dict get $corners slow]
+        } else {
+            lappend top [dict get $corners slow]
+        }
+    }
+    set pins [lmap quad $::quad_names {slow_arrival [get_pins $quad/clk_core]}]
+    puts [format "eco: %s: %s: clk_core slow: top registers %.3f to %.3f ns, lockup latches %.3f to %.3f ns, partition pins %s ns" \
+        $::result $stage [expr {[tcl::mathfunc::min {*}$top] * 1e9}] [expr {[tcl::mathfunc::max {*}$top] * 1e9}] \
+        [expr {[tcl::mathfunc::min {*}$lockups] * 1e9}] [expr {[tcl::mathfunc::max {*}$lockups] * 1e9}] \
+        [join [lmap time $pins {format %.3f [expr {$time * 1e9}]}] {, }]]
+    return [tcl::mathfunc::max {*}$top]
+}
+
+set quad_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "agc_quad"} {
+        lappend quad_names [$inst getName]
+    }
+}
+set quad_names [lsort $quad_names]
+
+proc align_core_clock {} {
+    global block quad_names
+    set top_latest [core_spread_line "before alignment"]
+
+    # The four partitions share one internal tree, so their registers
+    # spread alike behind their pins. Each pin is brought to the latest of
+    # the four by sg13g2_buf_8 stages in front of its driver, while its lag
+    # exceeds half a stage (about 0.1 ns at the slow corner).
+    set pins [dict create]
+    foreach quad $quad_names {
+        dict set pins $quad [slow_arrival [get_pins $quad/clk_core]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+    set added 0
+    foreach quad $quad_names {
+        set net [[$block findInst $quad] findITerm clk_core]
+        set driver ""
+        foreach iterm [[$net getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input "[$driver getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        set location [lmap value [$driver getLocation] {um $value}]
+        for {set stage 0} {$stage < 4 && $latest - [slow_arrival [get_pins $quad/clk_core]] > 0.05e-9} {incr stage} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $input] -location $location \
+                -buffer_name clock_align_$added -net_name clock_align_net_$added
+            incr added
+        }
+    }
+
+    # A lockup latch passes data only in shift mode, and the tree stage
+    # leaves it out of its balance, so that seven of them ended 0.07 to
+    # 0.23 ns after the top's latest register (R14a). Each one later than
+    # that register takes its clock one buffer nearer the root, up to two
+    # levels.
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+        for {set level 0} {$level < 2} {incr level} {
+            set time [slow_arrival [get_pins "[$inst getName]/GATE_N"] fall]
+            if {$time eq "" || $time <= $top_latest} break
+            set iterm [$inst findITerm GATE_N]
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+            set upper [[$driver findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $upper
+            incr moved
+        }
+    }
+    puts "eco: $::result: clk_core: $added buffers in front of partition clock pins, $moved lockup latch moves one level up"
+    core_spread_line "after alignment"
+}
+
 no_signals_over_partitions
 global_route -start_incremental
 
@@ -198,14 +326,16 @@ global_route -start_incremental
 # registers are mended at the functional clocks as well.
 if {$mode eq "shift"} {
     repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+} elseif {$step eq "buffers"} {
+    strong_drivers_on_long_wires
 } else {
+    align_core_clock
     # Sign-off's extraction reads about 11% above this flow's, which the
     # margins of 25% cover. A load limit of 0.25 pF on every pin, as in the
     # partition, held the top's long wires on sg13g2_buf_8 and larger to
     # 0.19 pF, whose own limits are 2.4 pF and up; with it, this round
     # added 842 buffers on 2,191 nets where the extraction read 112 misses,
     # and its detailed route did not converge (run R13).
-    strong_drivers_on_long_wires
     repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -289,13 +419,59 @@ puts "eco: $result: [llength $changed] cells added or resized, $diodes boundary 
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $report_dir/${result}_drc.rpt -verbose 1
+# The router runs at most 30 iterations. In R14c it stood at 14
+# violations from its fourth iteration on for 40 minutes. Nets that the
+# report names in a violation left after that lose their wires and are
+# routed again from their guides, once.
+proc route_eco {} {
+    set report $::report_dir/${::result}_drc.rpt
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+    set left [drt::detailed_route_num_drvs]
+    if {$left == 0} {
+        return
+    }
+    # Each violation's sources follow 'srcs:', with or without a type
+    # prefix such as 'net:'; names that are no net are passed over.
+    set names {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources]] {
+                regsub {^[a-z]+:} $source {} source
+                if {$source ne ""} {
+                    lappend names $source [string map {\\ {}} $source]
+                }
+            }
+        }
+    }
+    close $handle
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+            && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    puts "eco: $::result: $left router violations left on [llength $nets] signal nets, which are routed again"
+    if {![llength $nets]} {
+        return
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+}
+
+route_eco
 check_antennas -report_file $report_dir/${result}_antenna.rpt
 for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     check_placement -verbose
     global_connect
-    detailed_route -output_drc $report_dir/${result}_drc.rpt -verbose 1
+    route_eco
     check_antennas -report_file $report_dir/${result}_antenna.rpt
 }
 puts "eco: $result: router violations [drt::detailed_route_num_drvs], antenna nets [ant::antenna_violation_count]"

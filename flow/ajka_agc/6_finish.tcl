@@ -2,7 +2,7 @@
 # 6_finish.tcl  Fill, netlist and parasitics of ajka_agc
 # ============================================================================
 
-set start 6_eco.odb
+set start 6_fix.odb
 source [file join [file dirname [info script]] load.tcl]
 
 # ----------------------------------------------------------------------------

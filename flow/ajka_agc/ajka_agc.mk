@@ -208,13 +208,15 @@ detail-top: $(TOP_BUILD)/6_route.odb
 # ----------------------------------------------------------------------------
 
 # Each round reads the extraction of the database before it. Shift goes
-# first, so that the functional round repairs setup over its hold buffers.
+# first, so that the functional rounds repair setup over its hold buffers.
+# The first functional round only buffers long wires (6_eco.tcl), so that
+# the second repairs on an extraction that holds those buffers' wires.
 # A second functional round on the extraction of the first mended the slew
 # and capacitance that the first round's new wires left (6 slew and 13
 # capacitance pins on a trial top), but costs another detailed route.
 # The rounds time the partitions by their routed views, as sign-off does.
 
-TOP_ROUTED_SPEF := $(addprefix $(TOP_BUILD)/,6_route.spef 6_1_eco.spef 6_eco.spef)
+TOP_ROUTED_SPEF := $(addprefix $(TOP_BUILD)/,6_route.spef 6_1_eco.spef 6_2_eco.spef 6_eco.spef)
 
 $(TOP_ROUTED_SPEF): $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_SCRIPTS)/extract.tcl
 	EXTRACT_FROM=$* \
@@ -228,24 +230,47 @@ TOP_ECO   := $(TOP_LOAD) $(TOP_SCRIPTS)/6_eco.tcl $(QUAD_ROUTED_VIEWS)
 
 TOP_INPUTS_eco_1 := $(TOP_ECO) $(TOP_SHIFT) $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef
 TOP_INPUTS_eco_2 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_1_eco.spef
+TOP_INPUTS_eco_3 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_2_eco.odb $(TOP_BUILD)/6_2_eco.spef
 
-$(foreach stage,eco_1 eco_2,$(eval \
+$(foreach stage,eco_1 eco_2 eco_3,$(eval \
 $(TOP_BUILD)/stamps/$(stage).sum: $(TOP_INPUTS_$(stage)) top-force ; $$(call top_stamp,$(TOP_INPUTS_$(stage)))))
 
 $(TOP_BUILD)/6_1_eco.odb: export ECO_MODE = shift
+$(TOP_BUILD)/6_1_eco.odb: export ECO_STEP = hold
 $(TOP_BUILD)/6_1_eco.odb: export ECO_FROM = 6_route
 $(TOP_BUILD)/6_1_eco.odb: export ECO_TO   = 6_1_eco
 $(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/stamps/eco_1.sum
 	$(call top_openroad,6_eco.tcl,6_1_eco)
 
-$(TOP_BUILD)/6_eco.odb: export ECO_MODE = func
-$(TOP_BUILD)/6_eco.odb: export ECO_FROM = 6_1_eco
-$(TOP_BUILD)/6_eco.odb: export ECO_TO   = 6_eco
-$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco_2.sum
+$(TOP_BUILD)/6_2_eco.odb: export ECO_MODE = func
+$(TOP_BUILD)/6_2_eco.odb: export ECO_STEP = buffers
+$(TOP_BUILD)/6_2_eco.odb: export ECO_FROM = 6_1_eco
+$(TOP_BUILD)/6_2_eco.odb: export ECO_TO   = 6_2_eco
+$(TOP_BUILD)/6_2_eco.odb: $(TOP_BUILD)/stamps/eco_2.sum
 	$(call top_openroad,6_eco.tcl,6_2_eco)
 
+$(TOP_BUILD)/6_eco.odb: export ECO_MODE = func
+$(TOP_BUILD)/6_eco.odb: export ECO_STEP = repair
+$(TOP_BUILD)/6_eco.odb: export ECO_FROM = 6_2_eco
+$(TOP_BUILD)/6_eco.odb: export ECO_TO   = 6_eco
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco_3.sum
+	$(call top_openroad,6_eco.tcl,6_3_eco)
+
+# What the repair round cannot mend on extracted wires (weak drivers of
+# long wires, lockup latches on a clock trunk, the last router shorts) is
+# mended on its routed database (6_fix.tcl).
+TOP_INPUTS_fix := $(TOP_LOAD) $(TOP_SCRIPTS)/6_fix.tcl $(TOP_SDC) $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef
+
+$(TOP_BUILD)/stamps/fix.sum: $(TOP_INPUTS_fix) top-force
+	$(call top_stamp,$(TOP_INPUTS_fix))
+
+$(TOP_BUILD)/6_fix.odb: export FIX_FROM = 6_eco
+$(TOP_BUILD)/6_fix.odb: export FIX_TO   = 6_fix
+$(TOP_BUILD)/6_fix.odb: $(TOP_BUILD)/stamps/fix.sum
+	$(call top_openroad,6_fix.tcl,6_fix)
+
 .PHONY: eco-top
-eco-top: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef
+eco-top: $(TOP_BUILD)/6_fix.odb
 
 # ----------------------------------------------------------------------------
 # Fill, netlist, parasitics and GDS
@@ -258,7 +283,7 @@ space := $(empty) $(empty)
 comma := ,
 TOP_STREAM_LEFS := $(subst $(space),$(comma),$(strip $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(QUAD_ROUTED_LEF))))
 
-TOP_INPUTS_finish := $(TOP_LOAD) $(TOP_SCRIPTS)/6_finish.tcl $(TOP_BUILD)/6_eco.odb
+TOP_INPUTS_finish := $(TOP_LOAD) $(TOP_SCRIPTS)/6_finish.tcl $(TOP_BUILD)/6_fix.odb
 
 $(TOP_BUILD)/stamps/finish.sum: $(TOP_INPUTS_finish) top-force
 	$(call top_stamp,$(TOP_INPUTS_finish))

@@ -1,0 +1,232 @@
+# ============================================================================
+# 6_fix.tcl  Last fixes of ajka_agc on its routed and extracted database
+# ============================================================================
+
+# The functional repair round leaves three kinds of miss that its own
+# repair cannot mend, each seen on attempt R15b:
+#   - slew and capacitance on weak drivers of long wires: repair_design
+#     cannot buffer a net whose parasitics come from the extraction
+#     (RSZ-0075), so X1 scan flops such as u_track_regs3/cfg_ta[36] still
+#     drove 0.34 pF against their 0.3 pF limit at sign-off's slow corner;
+#   - the clock slew at two scan lockup latches, whose clock pins the round
+#     takes one buffer nearer the root (6_eco.tcl): 0.160 ns against the
+#     0.150 ns that sign-off allows a clock pin at the typical corner;
+# This stage mends them on the routed database and routes the touched
+# nets. It adds no timing repair: each new cell is a buffer beside its
+# driver. A third kind, a router short under a TopMetal1 strap of the strip
+# (VDD to a tie net in R15b), is not mended here: the grid's via stacks
+# cover Metal2 to Metal5 across the strap's width on every rail there, and
+# rounds of rerouting the nets around it, with the tie cell moved into its
+# load's row, left one to six violations where they began with one
+# (runs/r15_top_closure.rst).
+
+set start  $::env(FIX_FROM).odb
+set result $::env(FIX_TO)
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use sg13g2_buf_1
+set ::clock_tree_built 1
+read_sdc constraints/ajka_agc_func.sdc
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Electrical misses, with a margin
+# ----------------------------------------------------------------------------
+
+# The round's extraction is read with its wires 25% heavier than sign-off
+# reads them at the slow corner (a capacitance unit of 1.12 x 1.25), the
+# margin that the repair rounds keep on slew and capacitance, so that a
+# driver near its limit is mended too.
+set margin_spef $build_dir/${result}_margin_slow.spef
+set in  [open $build_dir/$::env(FIX_FROM)_slow.spef]
+set out [open $margin_spef w]
+set scaled 0
+while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT 1.12 PF$} $line]} {
+        set line "*C_UNIT 1.4 PF"
+        set scaled 1
+    }
+    puts $out $line
+}
+close $in
+close $out
+if {!$scaled} {
+    error "fix: no *C_UNIT 1.12 PF line in $::env(FIX_FROM)_slow.spef"
+}
+read_spef -corner slow $margin_spef
+read_spef -corner fast $build_dir/$::env(FIX_FROM)_fast.spef
+
+set check_report $report_dir/${result}_check_types.rpt
+report_check_types -max_slew -max_capacitance -violators > $check_report
+
+# Drivers of the nets that a violating pin lies on. Clock nets, the
+# partitions and the SRAMs are left out: the tree stage owns the first,
+# and the others are hardened.
+proc violating_drivers {report} {
+    global block
+    set drivers [dict create]
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        # A port has no instance, and the flow buffers every port.
+        set slash [string last / $pin_name]
+        if {$slash < 0} continue
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
+        }
+        if {$inst eq "NULL"} {
+            error "fix: no instance for pin $pin_name in $report"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[[$driver getMaster] isBlock] || [is_clock_net $net]} continue
+            dict set drivers [$driver getName] $iterm
+        }
+    }
+    close $handle
+    return $drivers
+}
+
+# A net is a clock net when it reaches a register's or a clock gate's
+# clock pin.
+proc is_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin is_register_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Each driver gets sg13g2_buf_8 beside it for each group of up to eight of
+# its loads, taken in order of x, so that no buffer breaks the fanout
+# limit of 8.
+set added 0
+proc buffer_driver {iterm} {
+    global added
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        lappend loads [list $x "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    set loads [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
+    set location [lmap value [[$iterm getInst] getLocation] {um $value}]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lrange $loads $first [expr {$first + 7}]]] \
+            -location $location -buffer_name fix_buffer_$added -net_name fix_buffer_net_$added
+        incr added
+    }
+}
+
+set masters [dict create]
+set places  [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places  [$inst getName] [$inst getLocation]
+}
+
+no_signals_over_partitions
+global_route -start_incremental
+
+set drivers [violating_drivers $check_report]
+dict for {name iterm} $drivers {
+    buffer_driver $iterm
+}
+puts "fix: $result: [dict size $drivers] drivers of slew or capacitance misses (wires read 25% heavier) get $added sg13g2_buf_8"
+
+# ----------------------------------------------------------------------------
+# Lockup latch clock pins
+# ----------------------------------------------------------------------------
+
+# A lockup latch whose clock net also drives clock buffers hangs on a trunk
+# with a slow edge. It gets a sg13g2_buf_4 of its own beside it.
+set lockups 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+    set net [[$inst findITerm GATE_N] getNet]
+    set trunk 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 1
+        }
+    }
+    if {!$trunk} continue
+    puts "fix: $result: [$inst getName] hangs on clock trunk [$net getName]"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$inst getName]/GATE_N"] \
+        -location [lmap value [$inst getLocation] {um $value}] \
+        -buffer_name fix_lockup_clock_$lockups -net_name fix_lockup_clock_net_$lockups
+    incr lockups
+}
+puts "fix: $result: $lockups lockup latches on a clock trunk get a sg13g2_buf_4 of their own"
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the new cells
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $masters [[$iterm getInst] getName]]} {
+            set touched 1
+            break
+        }
+    }
+    if {!$touched} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "fix: $result: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+proc route_fix {} {
+    detailed_route -output_drc $::report_dir/${::result}_drc.rpt -verbose 1 -droute_end_iter 30
+    return [drt::detailed_route_num_drvs]
+}
+
+set left [route_fix]
+check_antennas -report_file $report_dir/${result}_antenna.rpt
+for {set round 1} {$round <= 2 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+    set left [route_fix]
+    check_antennas -report_file $report_dir/${result}_antenna.rpt
+}
+puts "fix: $result: router violations $left, antenna nets [ant::antenna_violation_count]"
+write_db $build_dir/$result.odb

@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of attempt R14a on the frozen outline, after both ECO rounds and fill](runs/ajka_agc_route.png)
+![Routed top level of attempt R15b on the frozen outline, after its ECO rounds, the fix stage and fill](runs/ajka_agc_route.png)
 
 ![Routed agc_quad of run R11, on the frozen outline](runs/agc_quad_route.png)
 
@@ -21,44 +21,44 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The outline and the supply taps are now
-frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition 1,147.68 x
-1,285.20 um), and both levels were rebuilt on them in run R11
-(`runs/r11_frozen_outline.rst`, flow of commit `6c88a10` and the stage fixes
-that the record names).
+The design is **not signed off**. The outline and the supply taps are
+frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
+1,147.68 x 1,285.20 um), and both levels were rebuilt on them in run R11
+(`runs/r11_frozen_outline.rst`).
 
-- agc_quad: **SIGNOFF PASS** on the frozen outline (R11, 29 checks; its
-  verdict lines are in `runs/r11_agc_quad_signoff.txt`). Final utilization
-  52.0 %. Its timing views now carry the 5 % derates and a stated clock slew,
-  which the previous views left out and which hid hold misses from the top.
-- ajka_agc: **not signed off**. Attempt R14a (`runs/r14_top_signoff.rst`,
-  flow of commit `eaf028c`) took the top on the frozen die through both
-  ECO rounds, fill and GDS for the first time since R10, and through a
-  whole sign-off run: **SIGNOFF FAIL**, 22 checks passed, drc and routing
-  clean. Open in it: setup -0.418 ns at the slow corner on 9 endpoints
-  (readback from u_capture to u_regfile, and u_quad3's det_data into the
-  capture flags), 13 pins over the 300 fF capacitance limit (X1 flops on
-  long wires), the scan inputs' crossings into u_quad0 (listed since),
-  three pending rows that no longer fail (removed since), and lvs, levels
-  and record, which need the run under `build/signoff` beside the
-  partition's and a `--record` run. The flow's ECO rounds had read its
-  extraction at nominal capacitance, 12% under sign-off's slow corner; they
-  now read it scaled per corner and buffer weak drivers of long wires. That
-  attempt (R14c) stopped in its functional round: its setup repair ended
-  at -0.238 ns on the same readback path, and its detailed route stood at
-  14 violations for 40 minutes and was stopped, so it has no final
-  database and no sign-off run.
-- Own checks on R14a's final netlists: `check-quad-clock-slew` (worst
-  0.024 ns, fast), `check-scan-top` (8 chains, 5,116 shift cycles),
-  `check-final-floorplan` (both levels), `check-mbist-gates` (18 SRAMs,
-  no fail flag) and `check-virus-power` (virus above sustained at both
-  levels) pass. `check-skew` fails at the slow corner (0.940 ns against
-  0.7; 0.708 ns without the seven scan lockup latches) and
-  `check-flat-timing` fails (setup -0.533 ns and hold -0.052 ns with
-  sign-off's corner scaling, which the check now applies; hold misses of
-  up to 0.012 ns inside the frozen partitions at the fast corner). On the
-  R11 partition `check-scan-quad`, `check-xreset`, `test-random-start`
-  (64 of 64), `test-sram-conflict` and `test-mbist-fault` pass.
+- agc_quad: **SIGNOFF PASS**, 30 checks, in a whole run on its current GDS
+  (R15q, `runs/r15_agc_quad_signoff.txt`; same figures as R11). Final
+  utilization 52.0 %.
+- ajka_agc: **not signed off**. Attempt R15b (`runs/r15_top_closure.rst`,
+  flow of the commit that adds that record) meets setup and hold in every
+  mode at every corner at sign-off, for the first time at the top. A
+  sign-off run of its repair-round database (stopped during drc, every
+  other check but levels, goals and record reported) failed on 3
+  capacitance and 2 slew pins (X1 drivers of long wires, which repair
+  cannot buffer on extracted wires), the clock slew at two scan lockup
+  latches (0.160 ns against 0.150 ns, typical corner) and one router
+  short, VDD to a tie net under a TopMetal1 strap of the strip, which
+  routing and LVS both report. The new fix stage (`flow/ajka_agc/6_fix.tcl`)
+  buffers those drivers and latches; a partial sign-off run on its
+  database (timing, routing, antenna, lvs) finds slack, electrical and
+  clocks met and the same one short. A whole sign-off run of the fix
+  stage's database was started with this commit and had not ended; its
+  verdict is not part of this status.
+- The short sits where the top grid's via stacks cover Metal2 to Metal5
+  across a strap on every rail. Rounds of rerouting around it, with its
+  tie cell moved, left one to six violations; the cure is in the grid
+  stage, which means the top's back end again (open).
+- Own checks on R15b's repair-round netlists: `check-skew` passes (0.608
+  / 0.461 / 0.313 ns at slow / typical / fast), as do
+  `check-quad-clock-slew`, `check-final-floorplan`, `check-scan-top`
+  (8 chains, 5,116 shift cycles), `check-mbist-gates` (18 SRAMs) and
+  `check-virus-power`. `check-flat-timing` fails (setup -0.059 ns on a
+  BIST address path into u_quad3, -0.030 ns and hold -0.012 ns inside
+  each partition), reading the kit's Liberty, which is stricter than the
+  one sign-off reads; the partition is frozen. On the fix stage's netlist
+  `check-skew` fails at the slow corner (0.784 ns), because of the
+  buffers it gives the two lockup latches; the repair round's move of
+  those latches causes both that and their slew miss, and goes next.
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -68,12 +68,10 @@ commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 simulation-only port-conflict assertion, which leaves the synthesized
 netlist unchanged.
 
-Rows marked R14a come from `runs/r14_top_signoff.rst` (flow of commit
-`eaf028c`), rows marked R13 from `runs/r13_top_closure.rst` (flow of commit
-`52876d4`), rows marked R12 from `runs/r12_top_route.rst`, rows marked R11 from
-`runs/r11_frozen_outline.rst`; rows marked R10
-from `runs/r10_reset_gates_rebuild.rst` (flow of commit `345826f`) on the
-old outline.
+Rows marked R15b come from `runs/r15_top_closure.rst` (flow of the commit that
+adds that record), rows marked R14a from `runs/r14_top_signoff.rst` (flow of
+commit `eaf028c`), rows marked R11 from `runs/r11_frozen_outline.rst`; R15q is
+the partition's whole run on its current GDS (`runs/r15_agc_quad_signoff.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,18 +91,18 @@ old outline.
 | agc_quad power at test=virus | | 80.9 mW | R11 |
 | agc_quad static IR drop at virus power | at most 0.96% | 0.149% VDD, 0.149% VSS (1.79 mV) | R11 (`runs/ir/agc_quad_*.png`) |
 | agc_quad DRC / LVS | clean | clean / clean | R11 |
-| ajka_agc setup / hold, every mode and corner, extracted | met | -0.418 ns (slow, 9 endpoints) / met | R14a sign-off |
-| Flat setup / hold across both levels (`check-flat-timing`, sign-off's corner scaling) | met | -0.533 ns (slow) / -0.052 ns (fast) | R14a final netlist |
-| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.940 (slow; 0.708 without the lockup latches), 0.599 (typical), 0.372 ns (fast) | R14a final netlist |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | under 0.05 ns at every corner (0.024 ns fast) | R14a final netlist |
+| ajka_agc setup / hold, every mode and corner, extracted | met | met / met (hold +0.039 ns; +0.027 ns after the fix stage) | R15b sign-off |
+| Flat setup / hold across both levels (`check-flat-timing`, sign-off's corner scaling) | met | -0.059 ns (slow; -0.030 ns inside each partition) / -0.012 ns (fast, inside each partition) | R15b repair round's final netlist |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.608 (slow), 0.461 (typical), 0.313 ns (fast); 0.784 ns at slow after the fix stage | R15b final netlists |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | under 0.05 ns at every corner (0.027 ns fast) | R15b repair round's final netlist |
 | ajka_agc static IR drop at virus power | at most 0.64% | 0.152% VDD (1.82 mV), 0.167% VSS (2.00 mV), the partitions counted by their Liberty power only | R14a sign-off (`runs/ir/ajka_agc_*.png`) |
-| ajka_agc global routing overflow | none before detailed routing | 0 | R14a |
-| ajka_agc detailed routing | no router violation | 0 violations, 0 antenna nets after both ECO rounds | R14a |
-| MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro, 8,735 in the run | R14a final netlists |
-| Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 53.0 / 23.1 mW | R14a final netlists |
+| ajka_agc global routing overflow | none before detailed routing | 0 | R14 routing stage (R15 starts from it) |
+| ajka_agc detailed routing | no router violation | 1 short (VDD to net1517 under a TopMetal1 strap), 0 antenna nets | R15b, after the fix stage |
+| MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro, 8,735 in the run | R15b repair round's final netlists |
+| Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 53.2 / 23.2 mW | R15b repair round's final netlists |
 | IR sum of both levels at virus power | at most 1.6% | 0.301% VDD, 0.316% VSS | R11 partition and R14a top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
-| ajka_agc DRC / LVS | clean | clean (0) / not judged (the partition's run was not beside the top's) | R14a sign-off |
-| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 1,607 to 1,620 flops, 5,116 shift cycles | R14a final netlists |
+| ajka_agc DRC / LVS | clean | DRC: R14a clean (0); R15b's whole run in progress / LVS: 1 short (net1517) | R14a and R15b sign-off |
+| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,116 shift cycles | R15b repair round's final netlists |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
 Rows without a colon are the project's own checks, and a reason that begins
@@ -160,7 +158,7 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make signoff-quad` | sign-off layout and timing groups of the routed partition |
 | `make place-top` | floorplan, grid, scan and placement of ajka_agc in `build/ajka_agc/` |
 | `make cts-top`, `make route-top`, `make detail-top` | clock tree, global and detailed routing of ajka_agc |
-| `make eco-top` | two repair rounds of ajka_agc on its extracted routing (shift hold, then functional) |
+| `make eco-top` | three repair rounds of ajka_agc on its extracted routing (shift hold, functional long-wire buffers, functional repair with the partition clock alignment) and the fix stage (buffers for the last slew and capacitance misses, lockup latch clock buffers, reroute around the last router violations) |
 | `make finish-top` | fill, netlist, SPEF and merged GDS of ajka_agc |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make check-final-floorplan` | utilization, SRAM channels, margins and partition channels of both routed levels |
