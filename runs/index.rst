@@ -204,3 +204,12 @@ stage does not produce.
      - -
      - clean
      - 521,916 (sign-off's cell area)
+   * - R15c
+     - ajka_agc
+     - repair round without the lockup latch move, fix stage without lockup buffers; partial sign-off (timing, routing, lvs); check-skew passes
+     - met (sign-off, every mode and corner)
+     - 0
+     - +0.040 (sign-off)
+     - 0 (R14 routing stage)
+     - 1 router short (VSS, u_track_regs1/_0173_)
+     - -

@@ -316,9 +316,64 @@ Open after R15
 - The router short under the strip's straps: via stacks that leave Metal2
   to Metal4 crossings at the rails (every other rail, or arrays narrower
   than the strap), in the top's grid stage.
-- The lockup latch move in the repair round, and the fix stage's buffers
-  for it, go; the partition alignment stays.
+- A whole sign-off run of R15c's database, once the grid leaves the
+  straps' rails crossable.
 - check-flat-timing's library against sign-off's, and the partition's
   views from its scaled extraction.
 - The fix stage repeats code of 6_eco.tcl (placement of new cells, the
   reroute and the antenna loop) and of extract.tcl (the SPEF scaling).
+
+Attempt R15c: the lockup latches left in place
+----------------------------------------------
+
+R15c reruns the repair round from R15b's buffers-round database with the
+lockup latch move taken out of the clock alignment, and the fix stage
+without its lockup latch buffers (the flow of the commit after the one
+that added this record; both changes are removals). The partition pins
+got the same three buffers (3.401 to 3.471 ns). The repair round added 180
+cells and left 6 router violations, the same kind at the same strap
+(u_track_regs1/_0173_ to VSS on Metal3 at 1313.7, 1326.8 um); its
+extraction reads setup -0.052 ns at the slow corner with the kit's
+Liberty and hold +0.056 ns at the fast corner. The fix stage buffered 53
+drivers and left 2 markers, both that short, and 0 antenna nets.
+
+check-skew on R15c's fix-stage netlist: PASS, 0.632 / 0.485 / 0.323 ns
+(slow / typical / fast), earliest u_quad1 at 6.080 ns, latest
+scan_lockup_4 at 6.712 ns (slow).
+
+A partial sign-off run on R15c's fix-stage database (``--only
+timing,routing,lvs``, runs/r15c_fix_ajka_agc_signoff.txt) passes slack
+(hold +0.040 ns), electrical, clocks, corners, parasitics, sdc,
+constrained and exceptions; routing and lvs report the one short, VSS to
+u_track_regs1/_0173_ at 1313.76, 1326.78 um. No whole run has judged
+R15c's database: drc, levels, the bench and gate-level checks, IR and
+power are R15b's (a whole run of R15b's fix-stage database was still in
+drc when this was written).
+
+.. list-table:: Table 6. The three R15 databases at sign-off
+   :header-rows: 1
+
+   * - Check
+     - R15b repair round (run stopped in drc)
+     - R15b fix stage (partial)
+     - R15c fix stage (partial)
+   * - slack
+     - met
+     - met
+     - met
+   * - electrical
+     - 3 capacitance, 2 slew pins
+     - pass
+     - pass
+   * - clocks
+     - lockup latch slew 0.160 ns
+     - pass
+     - pass
+   * - routing, lvs
+     - 1 short
+     - 1 short
+     - 1 short
+   * - check-skew (slow)
+     - 0.608 ns, pass
+     - 0.784 ns, fail
+     - 0.632 ns, pass

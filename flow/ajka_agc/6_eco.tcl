@@ -208,8 +208,13 @@ proc strong_drivers_on_long_wires {} {
 # the earliest, u_quad0's 0.123 ns later behind the same internal tree,
 # and two scan lockup latches at 6.713 ns, 0.08 ns after the top's latest
 # register (check-skew). The functional repair round therefore first
-# brings the four partition clock pins together and the late lockup
-# latches forward, so that its setup and hold repair sees the new clock.
+# brings the four partition clock pins together, so that its setup and
+# hold repair sees the new clock. The lockup latches stay where the tree
+# stage hung them: moved one buffer nearer the root (R15b), two of them
+# broke sign-off's clock slew limit at the typical corner (0.160 ns
+# against 0.150 ns), and a buffer of their own then put them at 6.861 ns,
+# later than before; left in place they fall inside the 0.7 ns window
+# once the partitions are aligned.
 
 # The slow clk_core arrival at a pin, midway between early and late, in s
 proc slow_arrival {pin {edge rise}} {
@@ -253,7 +258,7 @@ set quad_names [lsort $quad_names]
 
 proc align_core_clock {} {
     global block quad_names
-    set top_latest [core_spread_line "before alignment"]
+    core_spread_line "before alignment"
 
     # The four partitions share one internal tree, so their registers
     # spread alike behind their pins. Each pin is brought to the latest of
@@ -287,32 +292,7 @@ proc align_core_clock {} {
         }
     }
 
-    # A lockup latch passes data only in shift mode, and the tree stage
-    # leaves it out of its balance, so that seven of them ended 0.07 to
-    # 0.23 ns after the top's latest register (R14a). Each one later than
-    # that register takes its clock one buffer nearer the root, up to two
-    # levels.
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
-        for {set level 0} {$level < 2} {incr level} {
-            set time [slow_arrival [get_pins "[$inst getName]/GATE_N"] fall]
-            if {$time eq "" || $time <= $top_latest} break
-            set iterm [$inst findITerm GATE_N]
-            set driver ""
-            foreach other [[$iterm getNet] getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                }
-            }
-            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-            set upper [[$driver findITerm A] getNet]
-            $iterm disconnect
-            $iterm connect $upper
-            incr moved
-        }
-    }
-    puts "eco: $::result: clk_core: $added buffers in front of partition clock pins, $moved lockup latch moves one level up"
+    puts "eco: $::result: clk_core: $added buffers in front of partition clock pins"
     core_spread_line "after alignment"
 }
 

@@ -2,23 +2,19 @@
 # 6_fix.tcl  Last fixes of ajka_agc on its routed and extracted database
 # ============================================================================
 
-# The functional repair round leaves three kinds of miss that its own
-# repair cannot mend, each seen on attempt R15b:
-#   - slew and capacitance on weak drivers of long wires: repair_design
-#     cannot buffer a net whose parasitics come from the extraction
-#     (RSZ-0075), so X1 scan flops such as u_track_regs3/cfg_ta[36] still
-#     drove 0.34 pF against their 0.3 pF limit at sign-off's slow corner;
-#   - the clock slew at two scan lockup latches, whose clock pins the round
-#     takes one buffer nearer the root (6_eco.tcl): 0.160 ns against the
-#     0.150 ns that sign-off allows a clock pin at the typical corner;
-# This stage mends them on the routed database and routes the touched
-# nets. It adds no timing repair: each new cell is a buffer beside its
-# driver. A third kind, a router short under a TopMetal1 strap of the strip
-# (VDD to a tie net in R15b), is not mended here: the grid's via stacks
-# cover Metal2 to Metal5 across the strap's width on every rail there, and
-# rounds of rerouting the nets around it, with the tie cell moved into its
-# load's row, left one to six violations where they began with one
-# (runs/r15_top_closure.rst).
+# The functional repair round leaves slew and capacitance misses on weak
+# drivers of long wires, which its repair cannot mend: repair_design cannot
+# buffer a net whose parasitics come from the extraction (RSZ-0075), so
+# X1 scan flops such as u_track_regs3/cfg_ta[36] still drove 0.34 pF
+# against their 0.3 pF limit at sign-off's slow corner (R15b). This stage
+# buffers them on the routed database and routes the touched nets. It adds
+# no timing repair: each new cell is a buffer beside its driver.
+#
+# A router short under a TopMetal1 strap of the strip (VDD to a tie net in
+# R15b) is not mended here: the grid's via stacks cover Metal2 to Metal5
+# across the strap's width on every rail there, and rounds of rerouting the
+# nets around it, with the tie cell moved into its load's row, left one to
+# six violations where they began with one (runs/r15_top_closure.rst).
 
 set start  $::env(FIX_FROM).odb
 set result $::env(FIX_TO)
@@ -147,31 +143,6 @@ dict for {name iterm} $drivers {
     buffer_driver $iterm
 }
 puts "fix: $result: [dict size $drivers] drivers of slew or capacitance misses (wires read 25% heavier) get $added sg13g2_buf_8"
-
-# ----------------------------------------------------------------------------
-# Lockup latch clock pins
-# ----------------------------------------------------------------------------
-
-# A lockup latch whose clock net also drives clock buffers hangs on a trunk
-# with a slow edge. It gets a sg13g2_buf_4 of its own beside it.
-set lockups 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
-    set net [[$inst findITerm GATE_N] getNet]
-    set trunk 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set trunk 1
-        }
-    }
-    if {!$trunk} continue
-    puts "fix: $result: [$inst getName] hangs on clock trunk [$net getName]"
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$inst getName]/GATE_N"] \
-        -location [lmap value [$inst getLocation] {um $value}] \
-        -buffer_name fix_lockup_clock_$lockups -net_name fix_lockup_clock_net_$lockups
-    incr lockups
-}
-puts "fix: $result: $lockups lockup latches on a clock trunk get a sg13g2_buf_4 of their own"
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the new cells

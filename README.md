@@ -30,7 +30,7 @@ frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
   (R15q, `runs/r15_agc_quad_signoff.txt`; same figures as R11). Final
   utilization 52.0 %.
 - ajka_agc: **not signed off**. Attempt R15b (`runs/r15_top_closure.rst`,
-  flow of the commit that adds that record) meets setup and hold in every
+  flow of commit `e508288`) meets setup and hold in every
   mode at every corner at sign-off, for the first time at the top. A
   sign-off run of its repair-round database (stopped during drc, every
   other check but levels, goals and record reported) failed on 3
@@ -41,9 +41,14 @@ frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
   routing and LVS both report. The new fix stage (`flow/ajka_agc/6_fix.tcl`)
   buffers those drivers and latches; a partial sign-off run on its
   database (timing, routing, antenna, lvs) finds slack, electrical and
-  clocks met and the same one short. A whole sign-off run of the fix
-  stage's database was started with this commit and had not ended; its
-  verdict is not part of this status.
+  clocks met and the same one short. Attempt R15c reruns the repair
+  round without the lockup latch move that caused the clock-slew miss,
+  and the fix stage without buffers for those latches (current flow): a
+  partial sign-off run on its database passes slack, electrical, clocks,
+  sdc, constraints and exceptions, and reports one short of the same kind
+  (VSS to u_track_regs1/_0173_). No whole sign-off run has judged R15c's
+  database; one of R15b's fix-stage database had not ended at this
+  commit, and its verdict is not part of this status.
 - The short sits where the top grid's via stacks cover Metal2 to Metal5
   across a strap on every rail. Rounds of rerouting around it, with its
   tie cell moved, left one to six violations; the cure is in the grid
@@ -55,10 +60,10 @@ frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
   `check-virus-power`. `check-flat-timing` fails (setup -0.059 ns on a
   BIST address path into u_quad3, -0.030 ns and hold -0.012 ns inside
   each partition), reading the kit's Liberty, which is stricter than the
-  one sign-off reads; the partition is frozen. On the fix stage's netlist
-  `check-skew` fails at the slow corner (0.784 ns), because of the
-  buffers it gives the two lockup latches; the repair round's move of
-  those latches causes both that and their slew miss, and goes next.
+  one sign-off reads; the partition is frozen. On R15b's fix-stage
+  netlist `check-skew` failed at the slow corner (0.784 ns) because of
+  the buffers it gave the two lockup latches; on R15c's, without the
+  move and the buffers, it passes (0.632 / 0.485 / 0.323 ns).
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -68,8 +73,8 @@ commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 simulation-only port-conflict assertion, which leaves the synthesized
 netlist unchanged.
 
-Rows marked R15b come from `runs/r15_top_closure.rst` (flow of the commit that
-adds that record), rows marked R14a from `runs/r14_top_signoff.rst` (flow of
+Rows marked R15b and R15c come from `runs/r15_top_closure.rst` (R15b: flow of
+commit `e508288`; R15c: flow of the commit after it), rows marked R14a from `runs/r14_top_signoff.rst` (flow of
 commit `eaf028c`), rows marked R11 from `runs/r11_frozen_outline.rst`; R15q is
 the partition's whole run on its current GDS (`runs/r15_agc_quad_signoff.txt`).
 
@@ -91,13 +96,13 @@ the partition's whole run on its current GDS (`runs/r15_agc_quad_signoff.txt`).
 | agc_quad power at test=virus | | 80.9 mW | R11 |
 | agc_quad static IR drop at virus power | at most 0.96% | 0.149% VDD, 0.149% VSS (1.79 mV) | R11 (`runs/ir/agc_quad_*.png`) |
 | agc_quad DRC / LVS | clean | clean / clean | R11 |
-| ajka_agc setup / hold, every mode and corner, extracted | met | met / met (hold +0.039 ns; +0.027 ns after the fix stage) | R15b sign-off |
+| ajka_agc setup / hold, every mode and corner, extracted | met | met / met (hold +0.040 ns) | R15c partial sign-off (R15b whole run: met, +0.039 ns) |
 | Flat setup / hold across both levels (`check-flat-timing`, sign-off's corner scaling) | met | -0.059 ns (slow; -0.030 ns inside each partition) / -0.012 ns (fast, inside each partition) | R15b repair round's final netlist |
-| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.608 (slow), 0.461 (typical), 0.313 ns (fast); 0.784 ns at slow after the fix stage | R15b final netlists |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.632 (slow), 0.485 (typical), 0.323 ns (fast) | R15c fix-stage final netlist |
 | Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | under 0.05 ns at every corner (0.027 ns fast) | R15b repair round's final netlist |
 | ajka_agc static IR drop at virus power | at most 0.64% | 0.152% VDD (1.82 mV), 0.167% VSS (2.00 mV), the partitions counted by their Liberty power only | R14a sign-off (`runs/ir/ajka_agc_*.png`) |
 | ajka_agc global routing overflow | none before detailed routing | 0 | R14 routing stage (R15 starts from it) |
-| ajka_agc detailed routing | no router violation | 1 short (VDD to net1517 under a TopMetal1 strap), 0 antenna nets | R15b, after the fix stage |
+| ajka_agc detailed routing | no router violation | 1 short under a TopMetal1 strap of the strip, 0 antenna nets | R15b and R15c, after the fix stage |
 | MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro, 8,735 in the run | R15b repair round's final netlists |
 | Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 53.2 / 23.2 mW | R15b repair round's final netlists |
 | IR sum of both levels at virus power | at most 1.6% | 0.301% VDD, 0.316% VSS | R11 partition and R14a top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
