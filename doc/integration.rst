@@ -268,27 +268,27 @@ release (Ajka-AGC Specification, section 4.2).
 The specification allows 2 % static drop per rail at 1.25 times the
 power-virus power, shared 1.2 % to the partition and 0.8 % to the top
 (Ajka-AGC Specification, section 7.2). Table 10 gives the worst static drop
-of each rail at the virus power: the partition's from its sign-off run of
-R11 (80.9 mW), the top's from the sign-off run of attempt R14a (46.9 mW,
-with the partitions counted by their Liberty power only, as that run notes).
+of each rail at the virus power: the partition's from its sign-off run R15q
+(80.9 mW), the top's from the whole sign-off run of attempt R15b's
+fix-stage database (which states 371.0 mW).
 
-.. table:: Table 10. Static IR drop, R11 (agc_quad) and R14a (ajka_agc)
+.. table:: Table 10. Static IR drop, R15q (agc_quad) and R15b (ajka_agc)
 
    ========  ====  ==================  =====================  ================
    Level     Rail  At virus power      At 1.25 x virus power  Share at 1.25 x
    ========  ====  ==================  =====================  ================
-   agc_quad  VDD   0.149 % (1.79 mV)   0.186 %                1.2 %
+   agc_quad  VDD   0.149 % (1.79 mV)   0.187 %                1.2 %
    agc_quad  VSS   0.149 % (1.79 mV)   0.186 %                1.2 %
-   ajka_agc  VDD   0.152 % (1.82 mV)   0.190 %                0.8 %
-   ajka_agc  VSS   0.167 % (2.00 mV)   0.209 %                0.8 %
-   Sum       VDD   0.301 % (3.61 mV)   0.376 %                2.0 %
-   Sum       VSS   0.316 % (3.79 mV)   0.395 %                2.0 %
+   ajka_agc  VDD   0.419 % (5.03 mV)   0.524 %                0.8 %
+   ajka_agc  VSS   0.406 % (4.87 mV)   0.507 %                0.8 %
+   Sum       VDD   0.569 %             0.711 %                2.0 %
+   Sum       VSS   0.555 %             0.694 %                2.0 %
    ========  ====  ==================  =====================  ================
 
 Each sum adds the worst figures of the two levels, wherever they lie, and
 scales them linearly to 1.25 times the power. Both levels are within their
-shares. R14a is not a signed-off layout, and ``make ir-maps`` has not been
-run on it, so no IR map of the top is committed for it.
+shares. R15b is not a signed-off layout; ``make ir-maps`` drew the maps of
+both levels from these runs.
 
 9 Hand-off views
 ================

@@ -377,3 +377,32 @@ drc when this was written).
      - 0.608 ns, pass
      - 0.784 ns, fail
      - 0.632 ns, pass
+
+Whole sign-off run of R15b's fix-stage database
+-----------------------------------------------
+
+``signoff run signoff/ajka_agc.toml -j 8 --record`` under
+build/signoff/ajka_agc, beside the partition's run R15q, took 30 minutes
+of drc and gave SIGNOFF FAIL with 26 checks passed
+(runs/r15b_fix_ajka_agc_signoff_whole.txt): slack, drc (0), levels, goals,
+ir, power, gatesim, equiv, rtl, bench, coverage, mutants, crossings and
+the rest. electrical and clocks failed only on their pending rows, under
+which nothing failed any more (the rows were removed while the run was
+going, and the run had read the file at its start); routing and lvs are
+open on the one short. It wrote runs/signoff.csv.
+
+``make ir-maps`` drew runs/ir/*.png from this run and R15q:
+
+::
+
+   ajka_agc   VDD        5.03    0.419     0.64  wire10024
+   ajka_agc   VSS        4.87    0.406     0.64  input9192
+   agc_quad   VDD        1.79    0.149     0.96  clkbuf_4_12__f_g_track[2].u_track/clk_q2
+   agc_quad   VSS        1.79    0.149     0.96  g_track[1].u_window/sram_input_12712520
+   VDD       0.149 (0.187)     0.419 (0.524)     0.569 (0.711)
+   VSS       0.149 (0.186)     0.406 (0.507)     0.555 (0.694)
+   limit     0.960 (1.200)     0.640 (0.800)     1.600 (2.000)
+
+The top's drop is within its 0.64 % but larger than R14a's 0.152 % and
+0.167 %, at the same worst instance on VDD (wire10024); the run states a
+power of 371.0 mW. Why the two runs differ was not looked into.

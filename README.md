@@ -29,26 +29,20 @@ frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
 - agc_quad: **SIGNOFF PASS**, 30 checks, in a whole run on its current GDS
   (R15q, `runs/r15_agc_quad_signoff.txt`; same figures as R11). Final
   utilization 52.0 %.
-- ajka_agc: **not signed off**. Attempt R15b (`runs/r15_top_closure.rst`,
-  flow of commit `e508288`) meets setup and hold in every
-  mode at every corner at sign-off, for the first time at the top. A
-  sign-off run of its repair-round database (stopped during drc, every
-  other check but levels, goals and record reported) failed on 3
-  capacitance and 2 slew pins (X1 drivers of long wires, which repair
-  cannot buffer on extracted wires), the clock slew at two scan lockup
-  latches (0.160 ns against 0.150 ns, typical corner) and one router
-  short, VDD to a tie net under a TopMetal1 strap of the strip, which
-  routing and LVS both report. The new fix stage (`flow/ajka_agc/6_fix.tcl`)
-  buffers those drivers and latches; a partial sign-off run on its
-  database (timing, routing, antenna, lvs) finds slack, electrical and
-  clocks met and the same one short. Attempt R15c reruns the repair
-  round without the lockup latch move that caused the clock-slew miss,
-  and the fix stage without buffers for those latches (current flow): a
-  partial sign-off run on its database passes slack, electrical, clocks,
-  sdc, constraints and exceptions, and reports one short of the same kind
-  (VSS to u_track_regs1/_0173_). No whole sign-off run has judged R15c's
-  database; one of R15b's fix-stage database had not ended at this
-  commit, and its verdict is not part of this status.
+- ajka_agc: **not signed off**. The whole sign-off run of attempt R15b's
+  fix-stage database (`runs/r15_top_closure.rst`, flow of commit
+  `e508288`; verdict lines in `runs/r15b_fix_ajka_agc_signoff_whole.txt`)
+  gives **SIGNOFF FAIL** with 26 checks passed, among them slack (setup
+  and hold met in every mode at every corner, for the first time at the
+  top), drc, levels, ir, gatesim, equiv, rtl and mutants. electrical and
+  clocks failed only because their pending rows no longer had anything
+  under them (the rows were removed while the run was going). routing
+  and lvs stay open on one router short, VDD to a tie net under a
+  TopMetal1 strap of the strip. Attempt R15c (current flow: the repair
+  round no longer moves two lockup latches, whose move had broken the
+  clock slew limit) passes slack, electrical and clocks in a partial
+  sign-off run and has one short of the same kind; no whole run has
+  judged it.
 - The short sits where the top grid's via stacks cover Metal2 to Metal5
   across a strap on every rail. Rounds of rerouting around it, with its
   tie cell moved, left one to six violations; the cure is in the grid
@@ -100,13 +94,13 @@ the partition's whole run on its current GDS (`runs/r15_agc_quad_signoff.txt`).
 | Flat setup / hold across both levels (`check-flat-timing`, sign-off's corner scaling) | met | -0.059 ns (slow; -0.030 ns inside each partition) / -0.012 ns (fast, inside each partition) | R15b repair round's final netlist |
 | Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.632 (slow), 0.485 (typical), 0.323 ns (fast) | R15c fix-stage final netlist |
 | Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | under 0.05 ns at every corner (0.027 ns fast) | R15b repair round's final netlist |
-| ajka_agc static IR drop at virus power | at most 0.64% | 0.152% VDD (1.82 mV), 0.167% VSS (2.00 mV), the partitions counted by their Liberty power only | R14a sign-off (`runs/ir/ajka_agc_*.png`) |
+| ajka_agc static IR drop at virus power | at most 0.64% | 0.419% VDD (5.03 mV), 0.406% VSS (4.87 mV) | R15b fix-stage whole sign-off (`runs/ir/ajka_agc_*.png`) |
 | ajka_agc global routing overflow | none before detailed routing | 0 | R14 routing stage (R15 starts from it) |
 | ajka_agc detailed routing | no router violation | 1 short under a TopMetal1 strap of the strip, 0 antenna nets | R15b and R15c, after the fix stage |
 | MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro, 8,735 in the run | R15b repair round's final netlists |
 | Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 53.2 / 23.2 mW | R15b repair round's final netlists |
-| IR sum of both levels at virus power | at most 1.6% | 0.301% VDD, 0.316% VSS | R11 partition and R14a top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
-| ajka_agc DRC / LVS | clean | DRC: R14a clean (0); R15b's whole run in progress / LVS: 1 short (net1517) | R14a and R15b sign-off |
+| IR sum of both levels at virus power | at most 1.6% | 0.569% VDD, 0.555% VSS | R15q partition and R15b top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
+| ajka_agc DRC / LVS | clean | clean (0) / 1 short (VDD to net1517) | R15b fix-stage whole sign-off |
 | Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,116 shift cycles | R15b repair round's final netlists |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
