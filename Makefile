@@ -12,6 +12,7 @@ include flow/settings.mk
 -include flow/agc_quad/backend.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include scripts/tm1_cover.mk
 -include scripts/floorplan.mk
 -include scripts/views.mk
 -include scripts/handoff.mk

@@ -237,7 +237,7 @@ routing room over the partitions (sections 6.3 and 7.1 of the Ajka-AGC
 Specification). The review read the run record, the placed top's DEF, the
 routing stage's guides, the partition's view and the kit's rule decks, and
 ran no tool. Table 4 lists its findings. Findings U1 to U4 and U6 stay
-open until the top is routed.
+open.
 
 .. list-table:: Table 4. Fourth review
    :header-rows: 1
@@ -275,9 +275,12 @@ open until the top is routed.
        partition's extraction and timing views do not include it, while its
        own margins are thin (+0.095 ns setup, +0.014 ns hold in R11).
      - medium
-     - Open
-     - An extraction of agc_quad with the top's straps above it, timed at
-       the slow and fast corners, or a flat extraction of the top
+     - Open. Measured: with the straps (56.9 % of the partition) in its
+       extraction, setup at the slow corner falls from +0.095 ns to
+       -0.004 ns on u_bist_collar/expect_data into bist_fail[0], whose X1
+       buffers drive 0.16 and 0.26 pF; hold stays met. The partition's
+       repair must read an extraction with the straps.
+     - ``make check-quad-tm1-cover`` (fails, run R16)
    * - U4
      - TopMetal1 covers about 63.7 % of the die against the kit's 70 %
        limit (TM1.d), and the sign-off deck reports density as not

@@ -8,7 +8,7 @@ ifndef KIT_DIR
 include flow/settings.mk
 endif
 
-.PHONY: check-flat-timing check-skew check-flat-selftest
+.PHONY: check-flat-timing check-flat-timing-kit check-skew check-flat-selftest
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -21,6 +21,13 @@ FLAT_QUAD_V    ?= build/agc_quad/6_final.v
 FLAT_QUAD_SPEF ?= build/agc_quad/6_final.spef
 FLAT_SDC_DIR   ?= constraints
 FLAT_SRAMS     ?= $(WINDOW_SRAM) $(CAPTURE_SRAM)
+
+# Standard-cell Liberty: the platform's, which the sign-off command reads
+# (its timing sessions name it first), so that flat timing and sign-off
+# judge the same cells by the same tables. The flow itself maps and repairs
+# on the kit's newer revision; check-flat-timing-kit times the flat design
+# with that one as well.
+FLAT_CELL_LIB_DIR ?= $(PLATFORM_DIR)/lib
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -37,7 +44,7 @@ FLAT_PATHS           ?= 5
 FLAT_THREADS         ?= 4
 FLAT_TIMEOUT         ?= 1200
 
-FLAT_RUN = STA="$(STA)" KIT_CELLS="$(KIT_CELLS)" KIT_SRAM="$(KIT_SRAM)" \
+FLAT_RUN = STA="$(STA)" FLAT_CELL_LIB_DIR="$(FLAT_CELL_LIB_DIR)" KIT_SRAM="$(KIT_SRAM)" \
            FLAT_DIR="$(FLAT_DIR)" FLAT_TOP_V="$(FLAT_TOP_V)" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
            FLAT_QUAD_V="$(FLAT_QUAD_V)" FLAT_QUAD_SPEF="$(FLAT_QUAD_SPEF)" \
            FLAT_SDC_DIR="$(FLAT_SDC_DIR)" FLAT_SRAMS="$(FLAT_SRAMS)" \
@@ -53,6 +60,13 @@ FLAT_RUN = STA="$(STA)" KIT_CELLS="$(KIT_CELLS)" KIT_SRAM="$(KIT_SRAM)" \
 
 check-flat-timing:
 	@$(FLAT_RUN) timing
+
+# The same sessions on the kit's standard-cell Liberty (revision 0.1.4),
+# which the flow maps and repairs on and which is slower on some cells than
+# the platform's (0.1.3) that sign-off reads.
+check-flat-timing-kit:
+	@$(MAKE) --no-print-directory -f scripts/flat.mk check-flat-timing \
+	    FLAT_CELL_LIB_DIR=$(KIT_CELLS)/lib FLAT_DIR=$(FLAT_DIR)/kit
 
 check-skew:
 	@$(FLAT_RUN) skew
@@ -79,7 +93,7 @@ check-quad-clock-slew:
 # ----------------------------------------------------------------------------
 
 # Each check must fail on a bad input, and for the reason given: a missing
-# netlist or SPEF, a partition SPEF cut after its header, a partition SPEF
+# netlist, standard-cell Liberty or SPEF, a partition SPEF cut after its header, a partition SPEF
 # without its clock nets, a top SPEF whose capacitance unit is not the
 # nominal one (so that it cannot be scaled per corner), a core period of
 # 3 ns, a spread limit of 50 ps, a partition netlist without its first leaf
@@ -97,6 +111,10 @@ check-flat-selftest:
 	! $(call flat_again,missing_netlist) check-flat-timing FLAT_TOP_V=$(FLAT_SELFTEST)/absent.v \
 	    > $(FLAT_SELFTEST)/missing_netlist.log 2>&1
 	grep -q '^check-flat-timing: FAIL: missing ' $(FLAT_SELFTEST)/missing_netlist.log
+
+	! $(call flat_again,missing_liberty) check-flat-timing FLAT_CELL_LIB_DIR=$(FLAT_SELFTEST) \
+	    > $(FLAT_SELFTEST)/missing_liberty.log 2>&1
+	grep -q '^check-flat-timing: FAIL: missing .*sg13g2_stdcell_slow_1p08V_125C.lib' $(FLAT_SELFTEST)/missing_liberty.log
 
 	! $(call flat_again,missing_spef) check-skew FLAT_QUAD_SPEF=$(FLAT_SELFTEST)/absent.spef \
 	    > $(FLAT_SELFTEST)/missing_spef.log 2>&1

@@ -9,12 +9,6 @@
 # against their 0.3 pF limit at sign-off's slow corner (R15b). This stage
 # buffers them on the routed database and routes the touched nets. It adds
 # no timing repair: each new cell is a buffer beside its driver.
-#
-# A router short under a TopMetal1 strap of the strip (VDD to a tie net in
-# R15b) is not mended here: the grid's via stacks cover Metal2 to Metal5
-# across the strap's width on every rail there, and rounds of rerouting the
-# nets around it, with the tie cell moved into its load's row, left one to
-# six violations where they began with one (runs/r15_top_closure.rst).
 
 set start  $::env(FIX_FROM).odb
 set result $::env(FIX_TO)

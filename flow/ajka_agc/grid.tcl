@@ -244,7 +244,13 @@ foreach quad $quads {
     }
 }
 
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# Each stack from a Metal1 rail up to TopMetal1 takes at most ten cut
+# columns (about 4 um), centred under the strap. Stacks across the whole
+# strap width closed Metal2 to Metal5 under it at every rail of its net, so
+# a net with pins in two rows under a strap had no vertical way across, and
+# the router left one short there in every routed run (R15b, R15c). Ten
+# cuts a level give a stack of about 8 ohm (20 ohm a cut, four levels).
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 10
 
 # ----------------------------------------------------------------------------
 # Capture SRAMs

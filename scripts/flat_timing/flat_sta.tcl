@@ -15,9 +15,7 @@ proc fail {message} {
     puts "flat: $::tag: FAIL $message"
 }
 
-proc ns {seconds} {
-    return [format %.3f [sta::time_sta_ui $seconds]]
-}
+source [file join [file dirname [info script]] sta_procs.tcl]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -34,7 +32,7 @@ if {![dict exists $views $corner]} {
 }
 lassign [dict get $views $corner] cell_view sram_view
 
-set cell_liberty $::env(KIT_CELLS)/lib/sg13g2_stdcell_$cell_view.lib
+set cell_liberty $::env(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_$cell_view.lib
 read_liberty $cell_liberty
 foreach macro $::env(FLAT_SRAMS) {
     read_liberty $::env(KIT_SRAM)/lib/${macro}_$sram_view.lib
@@ -116,58 +114,7 @@ set_propagated_clock [all_clocks]
 # Annotation
 # ----------------------------------------------------------------------------
 
-# The timer lists every driver without parasitics, among them the open
-# outputs of clock load cells and unused input ports. Only a driver whose net
-# reaches another pin or a port counts.
-proc has_load {name} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-        set net [get_nets -quiet -of_objects $pin]
-    } elseif {[llength [get_ports -quiet $name]]} {
-        set net [get_nets -quiet $name]
-    } else {
-        error "unannotated driver $name not found"
-    }
-    if {$net in {"" NULL}} {
-        return 0
-    }
-    return [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
-}
-
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set listing [sta::redirect_string_end]
-
-set section ""
-set listed  [dict create full {} partial {}]
-set counts  [dict create]
-foreach line [split $listing \n] {
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
-        set section [expr {$partial eq "" ? "full" : "partial"}]
-        dict set counts $section $count
-    } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
-        dict lappend listed $section $name
-    } elseif {[string trim $line] ne ""} {
-        error "unparsed annotation line: $line"
-    }
-}
-if {[dict size $counts] != 2 || [llength [dict get $listed full]] != [dict get $counts full]} {
-    error "annotation report not understood"
-}
-
-set loaded {}
-foreach name [dict get $listed full] {
-    if {[has_load $name]} {
-        lappend loaded $name
-    }
-}
-set partial [dict get $counts partial]
-set missing [expr {[llength $loaded] + $partial}]
-puts "flat: $tag: unannotated drivers [dict get $counts full], of them loaded [llength $loaded],\
-      partially annotated $partial (allowed $::env(FLAT_UNANNOTATED_MAX))"
-if {$missing > $::env(FLAT_UNANNOTATED_MAX)} {
-    fail "$missing loaded nets without parasitics, first [join [lrange $loaded 0 4] {, }]"
-}
+check_annotation flat $::env(FLAT_UNANNOTATED_MAX)
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -182,49 +129,16 @@ proc level_of {name} {
     return top
 }
 
-# Rows of a summary report as {slack start end}. Any warning inside the
-# report is passed on to the log.
-proc summary_rows {file} {
-    set rows {}
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9.]+)$} $line -> start end slack]} {
-            lappend rows [list $slack $start $end]
-        } elseif {[regexp {^(Warning|Error)} $line]} {
-            puts $line
-        } elseif {![regexp {^(Startpoint\s+Endpoint\s+Slack|-+|\s*|No paths found\.)$} $line]} {
-            error "unparsed line in $file: $line"
-        }
-    }
-    close $channel
-    return $rows
-}
-
 if {$task eq "timing"} {
     set paths $::env(FLAT_PATHS)
     foreach {check side} {setup max hold min} {
-        set worst [sta::worst_slack_cmd $side]
-        if {$worst > 1e10} {
-            fail "no $check path is timed"
-            continue
-        }
-        set total      [sta::total_negative_slack_cmd $side]
-        set violations [sta::endpoint_violation_count $side]
-        puts [format "flat: %s: %-5s WNS %8s ns  TNS %10s ns  violating endpoints %d" \
-            $tag $check [ns $worst] [ns $total] $violations]
+        set summary [slack_summary flat $check $side]
+        if {![llength $summary]} continue
+        lassign $summary worst total violations
         if {$worst < 0.0} {
             fail "$check slack [ns $worst] ns at $violations endpoints"
         }
-
-        # Worst paths
-        report_checks -path_delay $side -group_path_count $paths -endpoint_path_count 1 \
-            -sort_by_slack -fields {slew cap input_pin} -digits 3 > $out/$check.rpt
-        report_checks -path_delay $side -group_path_count $paths -endpoint_path_count 1 \
-            -sort_by_slack -format summary -no_line_splits -digits 3 > $out/${check}_worst.rpt
-        foreach row [lrange [lsort -real -index 0 [summary_rows $out/${check}_worst.rpt]] 0 $paths-1] {
-            lassign $row slack start end
-            puts [format "flat: %s: %-5s %8s ns  %s -> %s" $tag $check $slack $start $end]
-        }
+        worst_paths flat $check $side $paths $out
 
         # Violating endpoints by the levels their paths start and end in
         report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \

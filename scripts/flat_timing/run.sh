@@ -28,7 +28,7 @@ for tool in "$sta" timeout; do
 done
 for name in FLAT_DIR FLAT_TOP_V FLAT_TOP_SPEF FLAT_QUAD_V FLAT_QUAD_SPEF FLAT_SDC_DIR FLAT_SRAMS \
             FLAT_MODES FLAT_CORNERS FLAT_SKEW_CORNERS FLAT_SKEW_LIMIT FLAT_UNANNOTATED_MAX \
-            FLAT_PATHS FLAT_THREADS FLAT_TIMEOUT KIT_CELLS KIT_SRAM; do
+            FLAT_PATHS FLAT_THREADS FLAT_TIMEOUT FLAT_CELL_LIB_DIR KIT_SRAM; do
   [ -n "${!name:-}" ] || fail "$name not set"
 done
 
@@ -46,6 +46,12 @@ done
 for mode in $modes; do
   [ -s "$FLAT_SDC_DIR/ajka_agc_$mode.sdc" ] || fail "missing $FLAT_SDC_DIR/ajka_agc_$mode.sdc"
 done
+for view in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+  [ -s "$FLAT_CELL_LIB_DIR/sg13g2_stdcell_$view.lib" ] || fail "missing $FLAT_CELL_LIB_DIR/sg13g2_stdcell_$view.lib"
+done
+revision=$(grep -m1 -o 'Revision: [0-9.]*' "$FLAT_CELL_LIB_DIR/sg13g2_stdcell_slow_1p08V_125C.lib") \
+  || fail "no revision line in $FLAT_CELL_LIB_DIR/sg13g2_stdcell_slow_1p08V_125C.lib"
+echo "flat: cells $FLAT_CELL_LIB_DIR, ${revision}"
 echo "flat: top $FLAT_TOP_V, $FLAT_TOP_SPEF"
 echo "flat: partition $FLAT_QUAD_V, $FLAT_QUAD_SPEF"
 
