@@ -408,3 +408,79 @@ findings and what became of each.
      - Text corrected in sections 6.3 and 8. The comment and the budget
        reference are open.
      - None
+
+
+6 Sixth review
+==============
+
+The change of the top grid's via stacks in run R16 was reviewed against
+the requirements and the plan by a reviewer who had no part in it: each
+join of a Metal1 rail to a TopMetal1 strap limited to ten cut columns
+(section 7.1 of the Ajka-AGC Specification). The review read the
+requirements, sections 6.3 and 7 of the specification, the grid stage,
+the IR estimate script, the run records R12 to R15 and the kit's
+technology LEF, and ran no tool. Table 6 lists its findings and what
+became of each.
+
+.. list-table:: Table 6. Sixth review
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The narrower stacks raise the drop at clock buffers and other hot
+       spots, which the placement estimate cannot see, since it spreads
+       the top's power evenly. With 2.65 mV of headroom on VDD, a stack
+       carrying about 0.5 mA near the worst point would break 0.64 %.
+     - medium
+     - None needed. The sign-off IR run of R16 reads 5.16 mV (0.43 %) on
+       VDD and 5.21 mV (0.43 %) on VSS, against 5.03 and 4.87 mV with the
+       full stacks (R15b). The largest current from a Metal1 node into
+       Via1 in its current file is 0.18 mA, in the west margin.
+     - The top's sign-off ``ir`` check at the virus load (R16, PASS)
+   * - W2
+     - The specification did not justify ten columns: no stack current,
+       no limit, and a comparison for one strap width only.
+     - medium
+     - Section 7.1 now gives the stack resistance for each strap width
+       and the largest stack current of a sign-off IR run.
+     - The same IR run
+   * - W3
+     - The text said that Metal2 to Metal5 stay open beside a stack, but
+       TopVia1 also gets ten cuts, whose Metal5 pad is about 8 um wide.
+     - low
+     - Text corrected to Metal2 and Metal4, the vertical layers; Metal5
+       is horizontal.
+     - None
+   * - W4
+     - Older text still describes full-width stacks: Table 14 of the
+       specification, the README, and comments in the grid stage (the end
+       margins' narrow pair), the macro stage (no rows in the channels)
+       and the fix stage.
+     - low
+     - The specification, the README and the fix stage are corrected. The
+       comments in the grid and macro stages stay until the top is next
+       rebuilt from its grid, since an edit there reruns every stage after
+       it.
+     - None
+   * - W5
+     - pdngen drops a stack that it cannot build with only a warning
+       (PDN-0110, PDN-0227), and check_power_grid still passes where the
+       rail is joined at other straps.
+     - low
+     - Open. The grid stage of R16 logged no PDN warning; the stage does
+       not yet fail on one.
+     - The grid stage's log (R16: no warning)
+   * - W6
+     - The unit of the cut layers' current limit (0.4 on Via1 to Via4) is
+       not stated in the LEF. If it is per square micron, a cut of
+       0.19 um carries at most 14 uA and a ten-cut stack 0.14 mA.
+     - low
+     - Open. Sign-off has no electromigration check, and none was run.
+       At 0.18 mA the largest stack current of R16 would be above that
+       reading of the limit and well below a limit of 0.4 mA a cut.
+     - None

@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of attempt R15b on the frozen outline, after its ECO rounds, the fix stage and fill](runs/ajka_agc_route.png)
+![Routed top level of attempt R16 on the frozen outline, after its ECO rounds, the fix stage and fill](runs/ajka_agc_route.png)
 
 ![Routed agc_quad of run R11, on the frozen outline](runs/agc_quad_route.png)
 
@@ -21,7 +21,9 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The outline and the supply taps are
+The design is **not signed off**: both levels pass their sign-off runs, but
+no single `make signoff` from a clean checkout has run yet, and two of the
+project's own checks fail (below). The outline and the supply taps are
 frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
 1,147.68 x 1,285.20 um), and both levels were rebuilt on them in run R11
 (`runs/r11_frozen_outline.rst`).
@@ -29,35 +31,25 @@ frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
 - agc_quad: **SIGNOFF PASS**, 30 checks, in a whole run on its current GDS
   (R15q, `runs/r15_agc_quad_signoff.txt`; same figures as R11). Final
   utilization 52.0 %.
-- ajka_agc: **not signed off**. The whole sign-off run of attempt R15b's
-  fix-stage database (`runs/r15_top_closure.rst`, flow of commit
-  `e508288`; verdict lines in `runs/r15b_fix_ajka_agc_signoff_whole.txt`)
-  gives **SIGNOFF FAIL** with 26 checks passed, among them slack (setup
-  and hold met in every mode at every corner, for the first time at the
-  top), drc, levels, ir, gatesim, equiv, rtl and mutants. electrical and
-  clocks failed only because their pending rows no longer had anything
-  under them (the rows were removed while the run was going). routing
-  and lvs stay open on one router short, VDD to a tie net under a
-  TopMetal1 strap of the strip. Attempt R15c (current flow: the repair
-  round no longer moves two lockup latches, whose move had broken the
-  clock slew limit) passes slack, electrical and clocks in a partial
-  sign-off run and has one short of the same kind; no whole run has
-  judged it.
-- The short sits where the top grid's via stacks cover Metal2 to Metal5
-  across a strap on every rail. Rounds of rerouting around it, with its
-  tie cell moved, left one to six violations; the cure is in the grid
-  stage, which means the top's back end again (open).
-- Own checks on R15b's repair-round netlists: `check-skew` passes (0.608
-  / 0.461 / 0.313 ns at slow / typical / fast), as do
-  `check-quad-clock-slew`, `check-final-floorplan`, `check-scan-top`
-  (8 chains, 5,116 shift cycles), `check-mbist-gates` (18 SRAMs) and
-  `check-virus-power`. `check-flat-timing` fails (setup -0.059 ns on a
-  BIST address path into u_quad3, -0.030 ns and hold -0.012 ns inside
-  each partition), reading the kit's Liberty, which is stricter than the
-  one sign-off reads; the partition is frozen. On R15b's fix-stage
-  netlist `check-skew` failed at the slow corner (0.784 ns) because of
-  the buffers it gave the two lockup latches; on R15c's, without the
-  move and the buffers, it passes (0.632 / 0.485 / 0.323 ns).
+- ajka_agc: **SIGNOFF PASS**, 30 checks, in the whole sign-off run of
+  attempt R16 (`runs/r16_top_grid_stacks.rst`, flow of commit `36dd4a6`;
+  verdict lines in `runs/r16_ajka_agc_signoff.txt`). R16 rebuilt the top
+  from its grid stage with the rail-to-TopMetal1 via stacks limited to ten
+  cut columns. That cured the router short under a strap of the strip
+  that every routed top up to R15 kept, and no stage after the grid left
+  a router violation.
+- Own checks on R16's final netlists: `check-flat-timing` (on the Liberty
+  that sign-off reads), `check-skew` (0.547 / 0.394 / 0.238 ns at slow /
+  typical / fast), `check-quad-clock-slew`, `check-final-floorplan`,
+  `check-scan-top` (8 chains, 5,116 shift cycles), `check-mbist-gates`
+  (18 SRAMs) and `check-virus-power` pass.
+- `check-quad-tm1-cover` fails: with the top's TopMetal1 straps over
+  agc_quad added to its extraction, the partition's setup at the slow
+  corner falls from +0.095 ns to -0.004 ns on a BIST collar path. The
+  partition's repair never saw the straps, so the cure is in its back end
+  and means both levels again (open).
+- `check-flat-timing-kit`, the flat sessions on the kit's newer
+  standard-cell Liberty, fails by up to 0.040 ns (listed).
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -67,10 +59,10 @@ commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 simulation-only port-conflict assertion, which leaves the synthesized
 netlist unchanged.
 
-Rows marked R15b and R15c come from `runs/r15_top_closure.rst` (R15b: flow of
-commit `e508288`; R15c: flow of the commit after it), rows marked R14a from `runs/r14_top_signoff.rst` (flow of
-commit `eaf028c`), rows marked R11 from `runs/r11_frozen_outline.rst`; R15q is
-the partition's whole run on its current GDS (`runs/r15_agc_quad_signoff.txt`).
+Rows marked R16 come from `runs/r16_top_grid_stacks.rst` (flow of commit
+`36dd4a6`, top sign-off run in `runs/r16_ajka_agc_signoff.txt`), rows marked
+R11 from `runs/r11_frozen_outline.rst`; R15q is the partition's whole run on
+its current GDS (`runs/r15_agc_quad_signoff.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,18 +82,20 @@ the partition's whole run on its current GDS (`runs/r15_agc_quad_signoff.txt`).
 | agc_quad power at test=virus | | 80.9 mW | R11 |
 | agc_quad static IR drop at virus power | at most 0.96% | 0.149% VDD, 0.149% VSS (1.79 mV) | R11 (`runs/ir/agc_quad_*.png`) |
 | agc_quad DRC / LVS | clean | clean / clean | R11 |
-| ajka_agc setup / hold, every mode and corner, extracted | met | met / met (hold +0.040 ns) | R15c partial sign-off (R15b whole run: met, +0.039 ns) |
-| Flat setup / hold across both levels (`check-flat-timing`, sign-off's corner scaling) | met | -0.059 ns (slow; -0.030 ns inside each partition) / -0.012 ns (fast, inside each partition) | R15b repair round's final netlist |
-| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.632 (slow), 0.485 (typical), 0.323 ns (fast) | R15c fix-stage final netlist |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | under 0.05 ns at every corner (0.027 ns fast) | R15b repair round's final netlist |
-| ajka_agc static IR drop at virus power | at most 0.64% | 0.419% VDD (5.03 mV), 0.406% VSS (4.87 mV) | R15b fix-stage whole sign-off (`runs/ir/ajka_agc_*.png`) |
-| ajka_agc global routing overflow | none before detailed routing | 0 | R14 routing stage (R15 starts from it) |
-| ajka_agc detailed routing | no router violation | 1 short under a TopMetal1 strap of the strip, 0 antenna nets | R15b and R15c, after the fix stage |
-| MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro, 8,735 in the run | R15b repair round's final netlists |
-| Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 53.2 / 23.2 mW | R15b repair round's final netlists |
-| IR sum of both levels at virus power | at most 1.6% | 0.569% VDD, 0.555% VSS | R15q partition and R15b top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
-| ajka_agc DRC / LVS | clean | clean (0) / 1 short (VDD to net1517) | R15b fix-stage whole sign-off |
-| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,116 shift cycles | R15b repair round's final netlists |
+| ajka_agc setup / hold, every mode and corner, extracted | met | met / met | R16 whole sign-off |
+| Flat setup / hold across both levels (`check-flat-timing`, sign-off's Liberty and corner scaling) | met | met / +0.008 ns (fast) | R16 final netlists |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.547 (slow), 0.394 (typical), 0.238 ns (fast) | R16 final netlists |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | at most 0.025 ns (fast) | R16 final netlist |
+| ajka_agc static IR drop at virus power | at most 0.64% | 0.430% VDD (5.16 mV), 0.434% VSS (5.21 mV) | R16 whole sign-off (`runs/ir/ajka_agc_*.png`) |
+| ajka_agc global routing overflow | none before detailed routing | 0 | R16 routing stage |
+| ajka_agc detailed routing | no router violation | 0 at every stage, 0 antenna nets | R16 |
+| MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro | R16 final netlists |
+| Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 52.4 / 22.5 mW | R16 final netlists |
+| IR sum of both levels at virus power | at most 1.6% | 0.580% VDD, 0.583% VSS | R15q partition and R16 top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
+| ajka_agc DRC / LVS | clean | clean / clean | R16 whole sign-off |
+| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,116 shift cycles | R16 final netlists |
+| agc_quad setup under the top's TopMetal1 straps (`check-quad-tm1-cover`) | met | -0.004 ns (slow, func and bist; +0.095 ns bare) | R16 top over R11 partition |
+| Flat timing on the kit's Liberty (`check-flat-timing-kit`) | met | setup -0.030 ns (slow), hold -0.040 ns (fast) | R16 final netlists |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
 Rows without a colon are the project's own checks, and a reason that begins
@@ -157,14 +151,16 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make signoff-quad` | sign-off layout and timing groups of the routed partition |
 | `make place-top` | floorplan, grid, scan and placement of ajka_agc in `build/ajka_agc/` |
 | `make cts-top`, `make route-top`, `make detail-top` | clock tree, global and detailed routing of ajka_agc |
-| `make eco-top` | three repair rounds of ajka_agc on its extracted routing (shift hold, functional long-wire buffers, functional repair with the partition clock alignment) and the fix stage (buffers for the last slew and capacitance misses, lockup latch clock buffers, reroute around the last router violations) |
+| `make eco-top` | three repair rounds of ajka_agc on its extracted routing (shift hold, functional long-wire buffers, functional repair with the partition clock alignment) and the fix stage (buffers for the last slew and capacitance misses, read on wires 25% heavier) |
 | `make finish-top` | fill, netlist, SPEF and merged GDS of ajka_agc |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make check-final-floorplan` | utilization, SRAM channels, margins and partition channels of both routed levels |
-| `make check-flat-timing`, `make check-skew` | flat timing and clk_core spread across both levels in sta |
+| `make check-flat-timing`, `make check-skew` | flat timing and clk_core spread across both levels in sta, on the Liberty that sign-off reads |
+| `make check-flat-timing-kit` | the flat timing sessions on the kit's newer standard-cell Liberty |
+| `make check-quad-tm1-cover` | agc_quad extracted with and without the top's TopMetal1 straps over it, timed in every mode at both corners |
 | `make check-quad-clock-slew` | clock slew at each partition's clk_core pin on the top's final netlist, against the slew that the partition's views assume |
 | `make check-xreset`, `make check-scan-quad`, `make check-scan-top` | four-state reset simulation, scan shift through every chain |
-| `make check-selftest check-flat-selftest check-floorplan-selftest` | each own check run on broken inputs, where it must fail |
+| `make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest` | each own check run on broken inputs, where it must fail |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
 | `make test-random-start` | top testbench from 32 random starts, sustained and loop tests |
 | `make test-sram-conflict`, `make test-mbist-fault` | the window SRAM's port-conflict assertion on a conflicting input, MBIST through the TAP with stuck read bits |
