@@ -462,7 +462,7 @@ became of each.
        margins' narrow pair), the macro stage (no rows in the channels)
        and the fix stage.
      - low
-     - The specification, the README and the fix stage are corrected. The
+     - Corrected in the specification, the README and the fix stage. The
        comments in the grid and macro stages stay until the top is next
        rebuilt from its grid, since an edit there reruns every stage after
        it.
@@ -484,3 +484,78 @@ became of each.
        At 0.18 mA the largest stack current of R16 would be above that
        reading of the limit and well below a limit of 0.4 mA a cut.
      - None
+
+
+7 Seventh review
+================
+
+The change that put the top's TopMetal1 pairs into the partition's own
+extractions (run R17) was reviewed against the requirements and the plan
+by a reviewer who had no part in it. The review read the changed scripts,
+the shared pair rule, the check check-quad-tm1-cover, the views and the
+run records R11, R15 and R16, and ran no tool. The change was built and
+then not adopted, because the partition repaired under the pairs missed
+further than before (runs/r17_quad_under_top.rst). Table 7 lists the
+findings, which stand for the next attempt, and what R17 did about each.
+
+.. list-table:: Table 7. Seventh review
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Hold is worse bare than under the pairs (+0.014 against +0.019 ns
+       at fast in R16), and the partition's own sign-off extracts bare. A
+       repair that reads hold under the pairs could leave about 5 ps less
+       than sign-off finds.
+     - medium
+     - Built in R17: each extraction of the route and repair stages wrote
+       both SPEF files, the slow corner reading the one under the pairs
+       and the fast corner the bare one. Not adopted with the change.
+     - check-quad-tm1-cover's bare hold column (R17b: +0.043 ns)
+   * - X2
+     - The pairs that the partition extracts under and those that the top
+       draws were compared once, by hand.
+     - medium
+     - Built in R17 (the check compared the top's straps with the shared
+       rule edge for edge, and failed on a rule with another clearance).
+       Not adopted with the change.
+     - None
+   * - X3
+     - The views' stamps did not hold the SPEF that the views read, so a
+       new extraction alone would not rewrite them.
+     - low
+     - Open, not adopted with the change.
+     - None
+   * - X4
+     - Any edit of the shared rule file, a comment too, reruns the
+       partition's detailed routing and everything after it.
+     - low
+     - Open for the next attempt: the route stage's extraction would need
+       a session of its own.
+     - None
+   * - X5
+     - The documents did not say that the partition's SPEF and views hold
+       metal that its GDS lacks, nor what that does to its own sign-off.
+     - low
+     - Not needed while the partition extracts bare; section 7.1 of the
+       specification says so.
+     - None
+   * - X6
+     - Comments in the repair stage and the check still said that the
+       flow extracts as sign-off does.
+     - low
+     - Not needed while the partition extracts bare.
+     - None
+   * - X7
+     - The partition's views read its SPEF unscaled at every corner, where
+       sign-off scales the capacitance by 1.12 and 0.88, a larger effect
+       than the pairs'.
+     - low
+     - Open, as before the change.
+     - check-flat-timing, which scales both levels' SPEF per corner
+

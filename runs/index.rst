@@ -213,3 +213,30 @@ stage does not produce.
      - 0 (R14 routing stage)
      - 1 router short (VSS, u_track_regs1/_0173_)
      - -
+   * - R16
+     - ajka_agc
+     - rebuilt from the grid with rail-to-TopMetal1 via stacks of ten cut columns; ECO rounds, fix stage; whole sign-off run SIGNOFF PASS (30 checks)
+     - met (sign-off, every mode and corner)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - clean
+     - 379,435 (sign-off's cell area)
+   * - R17a
+     - agc_quad
+     - back end from the routing stage with the top's TopMetal1 pairs in the extractions; not adopted
+     - +0.026 bare, -0.023 under the pairs (check-quad-tm1-cover)
+     - -0.023 under the pairs
+     - +0.008
+     - -
+     - not run
+     - -
+   * - R17b
+     - agc_quad
+     - as R17a, with sign-off's capacitance scaling in the repair rounds; not adopted
+     - +0.062 bare, -0.029 under the pairs (check-quad-tm1-cover)
+     - -0.029 under the pairs
+     - +0.043
+     - -
+     - not run
+     - -

@@ -124,3 +124,90 @@ fix belongs in the partition's back end (its repair reading an extraction
 with the straps, or no X1 repair buffer on long wires), which means the
 partition's back end, its sign-off run and the top again. It is listed as
 quad_tm1_cover.
+
+Sign-off
+--------
+
+The whole sign-off run of R16's database, with the partition's run R15q
+beside it, passed every check (verdict lines in r16_ajka_agc_signoff.txt):
+
+::
+
+   PASS  routing      6 of 6 items passed, 313 s
+   PASS  ir           2 of 2 items passed, 322 s
+   PASS  lvs          11 of 11 items passed, 459 s
+   PASS  drc          3 of 3 items passed, 1763 s
+   SIGNOFF PASS ajka_agc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its IR run read 5.16 mV (0.430 %) on VDD and 5.21 mV (0.434 %) on VSS,
+both in the west margin near clock loads (hold12488, clkload9), against
+5.03 and 4.87 mV for R15b with full-width stacks. The largest current from
+a Metal1 node into Via1 in its current file was 0.18 mA, also in the west
+margin. The sign-off command has no electromigration check, and none was
+run.
+
+.. list-table:: Table 2. Top and own checks, R15b against R16
+   :header-rows: 1
+
+   * - Figure
+     - R15b (fix stage)
+     - R16
+   * - Router violations after the last stage
+     - 1 short
+     - 0
+   * - Sign-off verdict of ajka_agc
+     - FAIL (routing, lvs)
+     - PASS, 30 checks
+   * - Setup / hold at sign-off, every mode and corner
+     - met / met
+     - met / met
+   * - Top IR drop, VDD / VSS
+     - 0.419 / 0.406 %
+     - 0.430 / 0.434 %
+   * - check-flat-timing
+     - FAIL on the kit's Liberty
+     - PASS on sign-off's Liberty (hold +0.008 ns at fast)
+   * - check-flat-timing-kit
+     - (as above)
+     - FAIL, setup -0.030 ns, hold -0.040 ns
+   * - check-skew, slow / typical / fast
+     - 0.784 ns at slow (FAIL)
+     - 0.547 / 0.394 / 0.238 ns
+   * - check-quad-clock-slew
+     - PASS
+     - PASS, at most 0.025 ns
+   * - check-scan-top
+     - PASS
+     - PASS, 8 chains, 5,116 shift cycles
+   * - check-mbist-gates
+     - PASS
+     - PASS, 18 SRAMs
+   * - check-virus-power, top virus / sustained
+     - 53.2 / 23.2 mW
+     - 52.4 / 22.5 mW
+   * - check-quad-tm1-cover
+     - not written
+     - FAIL, -0.004 ns
+
+Mutant survivors
+----------------
+
+The run's mutants check passed its draws (26 of 30 and 18 of 20 at the
+top) with six survivors, and the partition's run R15q with three. One of
+them, START accepted in the cycle that writes the last capture word
+(agc_capture, start_seen stuck at 1), was then caught by a new check in
+test=capture (27 of 30 in a mutants run of the top's own). The others
+differ at no port of the top with fault-free memories, so no bench run can
+see them:
+
+- The TAP's fail_held load condition inverted, and the partition's BIST
+  collar gate enable stuck at 0, show only with a failing memory.
+  make test-mbist-fault, which forces stuck read bits, fails on each of
+  them (checked on mutated copies of the RTL); it is not a sign-off bench.
+- scan_en or test_mode stuck at 0 in a clock gate's test enable: every
+  bench run holds both at 0, as the functional and BIST modes do.
+- The window SRAM's port A BIST clock inverted: March C- still reads each
+  word back as written, so no compare fails with good memories.
+- v_m2 of a track without its reset, and the capture SRAM's functional
+  read enable stuck at 1: each changes registers or SRAM reads that no
+  output uses before a new valid sample or a new address reloads them.

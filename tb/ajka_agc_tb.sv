@@ -1407,6 +1407,18 @@ module ajka_agc_tb;
     read_expect(ADDR_CAP_RAW, 32'h0, 32'h0, RESP_SLVERR);
     read_expect(ADDR_CAP_DET + 16'h0100, 32'h0, 32'h0, RESP_SLVERR);
     write_expect(ADDR_CAP_CTRL, 32'h1);
+
+    // START again, answered at the edge that begins the cycle writing word
+    // 255. Busy still reads 1 at that edge, so the START is ignored, although
+    // busy falls one clk_core edge before START does. A write driven after a
+    // clk_cfg rise is answered six clk_core edges later.
+    while (edge_count < start + CAPTURE_WORDS - 7)
+      core_cycles(1);
+    write_expect(ADDR_CAP_CTRL, 32'h1);
+    if (response_edge != start + CAPTURE_WORDS)
+      fail($sformatf("START answered at edge %0d, not at %0d in the last capture cycle", response_edge,
+                     start + CAPTURE_WORDS));
+    read_expect(ADDR_CAP_STATUS, 32'h2, 32'h0000_FF07);
     wait_capture_done();
     read_expect(ADDR_CAP_STATUS, 32'h2, 32'h0000_FF07);
     read_expect(ADDR_STATUS, 32'h8, 32'hC);

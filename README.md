@@ -45,9 +45,10 @@ frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
   (18 SRAMs) and `check-virus-power` pass.
 - `check-quad-tm1-cover` fails: with the top's TopMetal1 straps over
   agc_quad added to its extraction, the partition's setup at the slow
-  corner falls from +0.095 ns to -0.004 ns on a BIST collar path. The
-  partition's repair never saw the straps, so the cure is in its back end
-  and means both levels again (open).
+  corner falls from +0.095 ns to -0.004 ns on a BIST collar path. Two
+  attempts to repair the partition under the straps (R17a and R17b,
+  `runs/r17_quad_under_top.rst`) missed further (-0.023 and -0.029 ns)
+  and were not adopted; the partition stays R11's (open).
 - `check-flat-timing-kit`, the flat sessions on the kit's newer
   standard-cell Liberty, fails by up to 0.040 ns (listed).
 
@@ -82,7 +83,7 @@ its current GDS (`runs/r15_agc_quad_signoff.txt`).
 | agc_quad power at test=virus | | 80.9 mW | R11 |
 | agc_quad static IR drop at virus power | at most 0.96% | 0.149% VDD, 0.149% VSS (1.79 mV) | R11 (`runs/ir/agc_quad_*.png`) |
 | agc_quad DRC / LVS | clean | clean / clean | R11 |
-| ajka_agc setup / hold, every mode and corner, extracted | met | met / met | R16 whole sign-off |
+| ajka_agc setup / hold, every mode and corner, extracted | met | met / met (hold +0.008 ns) | R16 whole sign-off |
 | Flat setup / hold across both levels (`check-flat-timing`, sign-off's Liberty and corner scaling) | met | met / +0.008 ns (fast) | R16 final netlists |
 | Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.547 (slow), 0.394 (typical), 0.238 ns (fast) | R16 final netlists |
 | Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | at most 0.025 ns (fast) | R16 final netlist |
