@@ -240,3 +240,12 @@ stage does not produce.
      - -
      - not run
      - -
+   * - R17c
+     - agc_quad
+     - a third repair round upsizes drivers with slews above 0.9 ns and repairs hold; whole sign-off run SIGNOFF PASS (29 checks); check-quad-tm1-cover passes
+     - +0.137 (+0.076 under the pairs)
+     - 0
+     - +0.005
+     - -
+     - clean
+     - 522,632 (sign-off's cell area)

@@ -8,30 +8,29 @@ R17 agc_quad repaired under the top's TopMetal1 pairs
 check-quad-tm1-cover found in R16 that agc_quad, signed off bare at
 +0.095 ns of setup, misses by 0.004 ns at the slow corner once the top's
 TopMetal1 pairs lie over it (u_bist_collar/expect_data into bist_fail[0]).
-The partition's flow had extracted with nothing above it. R17 puts the
-pairs into the partition's extractions and reruns its back end from the
-routing stage, which is unchanged. Every stage ran at 8 threads.
+The partition's flow extracts with nothing above it. R17 made three
+attempts, each rerunning the partition's back end from its routing stage,
+whose routing stays R11's. The first two put the pairs into the
+partition's extractions and were not adopted; the third, a repair round
+that upsizes slow drivers, was. Every stage ran at 8 threads.
 
-Shared pair rule
-----------------
+Pairs in the partition's extractions (R17a, R17b)
+-------------------------------------------------
 
 The rule that places the top's pairs in the partition's free TopMetal1
-spans moved from the top's grid stage into a file that both levels read
-(top_pair_columns). On R11's partition database it gives the same 62
+spans was moved from the top's grid stage into a file that both levels read
+(top_pair_columns). On R11's partition database it gave the same 62
 columns, edge for edge, as the straps that R16's top drew over each
-partition. check-quad-tm1-cover now compares the two on every run and
-fails on any difference; its self-test gives it a rule with another
-clearance, which fails.
+partition. check-quad-tm1-cover compared the two on every run and failed
+on any difference, and failed on a rule with another clearance. The shared
+rule file and that comparison went out with the change.
 
-Each extraction of the routing and repair stages writes two SPEF files,
+Each extraction of the routing and repair stages wrote two SPEF files,
 one with the pairs added to the block for that extraction alone and one
 bare. Setup is worse under the pairs and hold is worse bare, so the repair
-reads the first at the slow corner and the second at the fast corner. The
-finishing stage extracts under the pairs, so the views and the flat checks
-see the partition as the top places it.
-
-Attempts
---------
+read the first at the slow corner and the second at the fast corner. The
+finishing stage extracted under the pairs, so that the views and the flat
+checks would see the partition as the top places it.
 
 R17a put the pairs into the extractions as above and reran the
 partition's back end from the routing stage, whose routing came out as
@@ -91,14 +90,68 @@ check read:
      - -0.029 ns
      - +0.043 ns
 
-Neither attempt was adopted. Both missed further under the pairs than
-R11's partition, whose sign-off run (R15q) and views the signed-off top
-R16 stand on, so the partition's flow and build went back to R11's. The
-cause that both attempts show is in the repair itself: repair_design
-buffers the collar's long comparator nets with X1 buffers sized before
-the nets are routed, and no later round on extracted wires upsizes them.
-The next attempt is a fix stage on the routed partition, as the top has:
-drivers whose slew at the slow corner, read under the pairs with
-sign-off's scaling, exceeds about 1 ns get a stronger cell in place, and
-only their nets are routed again. quad_tm1_cover stays listed with R11's
-figure.
+Slew round (R17c)
+-----------------
+
+Neither attempt was adopted: both missed further under the pairs than
+R11's partition. The cause that both show is in the repair itself:
+repair_design buffers the collar's long comparator nets with X1 buffers
+sized before the nets are routed, and no later round on extracted wires
+upsizes them.
+
+R17c therefore keeps the partition's extraction as it was (bare) and adds
+a third round after the two repair rounds of R11, on their routed
+database: every driver whose slew exceeds 0.9 ns (either corner, nominal
+extraction) gets a fourfold cell of its kind where one exists, else a
+twofold one, in place; hold is then repaired, and only the touched nets are
+routed again. In a scratch run on R11's repaired database the round
+upsized 131 drivers and routed 99 nets again with no router violation.
+Without the hold repair it left hold at -0.074 ns (slow) and -0.041 ns
+(fast); with it, +0.057 and +0.019 ns. check-quad-tm1-cover on that
+partition:
+
+::
+
+   tm1: func   slow        0.137    0.076   -0.061       0.178    0.176
+   tm1: func   fast        0.725    0.715   -0.010       0.005    0.009
+   tm1: bist   fast        0.725    0.715   -0.010       0.025    0.034
+   check-quad-tm1-cover: PASS, 12 of 12 sessions, no negative slack with the straps
+
+The flow now runs this round as the third of the partition's repair
+rounds (5_eco.tcl, step slew). Rebuilt by make from R11's routing stage,
+the first two rounds gave R11's lines exactly, and the third the scratch
+run's. The whole sign-off run of the result passed (verdict lines in
+r17c_agc_quad_signoff.txt):
+
+::
+
+   PASS  slack        63 of 63 items passed, 236 s
+   PASS  drc          3 of 3 items passed, 734 s
+   SIGNOFF PASS agc_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.13681 hold_slack_ns=0.004644 ...
+
+.. list-table:: Table 2. agc_quad at sign-off and under the top's pairs
+   :header-rows: 1
+
+   * - Partition
+     - Setup, bare (slow)
+     - Setup, under the pairs (slow)
+     - Hold, bare (fast)
+     - Cell area
+   * - R11 (R15q)
+     - +0.095 ns
+     - -0.004 ns
+     - +0.014 ns
+     - 521,916 um2
+   * - R17c
+     - +0.137 ns
+     - +0.076 ns
+     - +0.005 ns
+     - 522,632 um2
+
+Hold at the fast corner fell from +0.014 to +0.005 ns: the hold repair
+after the upsizing works to its 0.02 ns margin on the flow's own timing,
+which reads hold about 0.015 ns better than sign-off does. It is met, with
+less room than before. The partition's views and LEF changed with the
+round, so the top was rebuilt on them from its floorplan (run R18).
+
