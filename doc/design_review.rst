@@ -278,9 +278,11 @@ open.
      - Open. Measured: with the straps (56.9 % of the partition) in its
        extraction, setup at the slow corner falls from +0.095 ns to
        -0.004 ns on u_bist_collar/expect_data into bist_fail[0], whose X1
-       buffers drive 0.16 and 0.26 pF; hold stays met. The partition's
-       repair must read an extraction with the straps.
-     - ``make check-quad-tm1-cover`` (fails, run R16)
+       repair buffers drive 0.19 and 0.30 pF; hold stays met. Of three
+       repairs (run R17), upsizing the slow drivers closed it (+0.076 ns),
+       but the top did not yet close on that partition (run R18).
+     - ``make check-quad-tm1-cover`` (fails, run R16; passes on R17c's
+       partition)
    * - U4
      - TopMetal1 covers about 63.7 % of the die against the kit's 70 %
        limit (TM1.d), and the sign-off deck reports density as not

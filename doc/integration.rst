@@ -131,20 +131,19 @@ inside the block is built to the insertion delay of the top's clk_core sinks
 pins adds directly to the paths between the two clocks, which are timed as
 synchronous.
 
-Table 5 gives the clk_core arrival from the pin in attempt R15b of the top,
-as the project's skew check measured it on the extracted layout of its
-repair round (the extraction scaled per corner as sign-off scales it).
-R15b is not a signed-off layout.
+Table 5 gives the clk_core arrival from the pin in the signed-off top R16,
+as the project's skew check measured it on the final extracted layout (the
+extraction scaled per corner as sign-off scales it).
 
-.. table:: Table 5. clk_core insertion delay, attempt R15b (repair round)
+.. table:: Table 5. clk_core insertion delay, R16
 
    ======================  ===================  ========================  ==========
    Corner                  Top's own registers  Partition registers and   Spread of
                                                 SRAM clock pins           all sinks
    ======================  ===================  ========================  ==========
-   slow (1.08 V, 125 C)    6.192 to 6.694 ns    6.086 to 6.504 ns         0.608 ns
-   typical (1.20 V, 25 C)  3.867 to 4.237 ns    3.776 to 4.101 ns         0.461 ns
-   fast (1.32 V, -40 C)    2.608 to 2.819 ns    2.506 to 2.769 ns         0.313 ns
+   slow (1.08 V, 125 C)    6.239 to 6.735 ns    6.188 to 6.683 ns         0.547 ns
+   typical (1.20 V, 25 C)  3.884 to 4.276 ns    3.882 to 4.197 ns         0.394 ns
+   fast (1.32 V, -40 C)    2.615 to 2.841 ns    2.602 to 2.830 ns         0.238 ns
    ======================  ===================  ========================  ==========
 
 5 Scan
@@ -269,26 +268,24 @@ The specification allows 2 % static drop per rail at 1.25 times the
 power-virus power, shared 1.2 % to the partition and 0.8 % to the top
 (Ajka-AGC Specification, section 7.2). Table 10 gives the worst static drop
 of each rail at the virus power: the partition's from its sign-off run R15q
-(80.9 mW), the top's from the whole sign-off run of attempt R15b's
-fix-stage database (which states 371.0 mW).
+(80.9 mW), the top's from the whole sign-off run of R16.
 
-.. table:: Table 10. Static IR drop, R15q (agc_quad) and R15b (ajka_agc)
+.. table:: Table 10. Static IR drop, R15q (agc_quad) and R16 (ajka_agc)
 
    ========  ====  ==================  =====================  ================
    Level     Rail  At virus power      At 1.25 x virus power  Share at 1.25 x
    ========  ====  ==================  =====================  ================
    agc_quad  VDD   0.149 % (1.79 mV)   0.187 %                1.2 %
    agc_quad  VSS   0.149 % (1.79 mV)   0.186 %                1.2 %
-   ajka_agc  VDD   0.419 % (5.03 mV)   0.524 %                0.8 %
-   ajka_agc  VSS   0.406 % (4.87 mV)   0.507 %                0.8 %
-   Sum       VDD   0.569 %             0.711 %                2.0 %
-   Sum       VSS   0.555 %             0.694 %                2.0 %
+   ajka_agc  VDD   0.430 % (5.16 mV)   0.538 %                0.8 %
+   ajka_agc  VSS   0.434 % (5.21 mV)   0.543 %                0.8 %
+   Sum       VDD   0.580 %             0.724 %                2.0 %
+   Sum       VSS   0.583 %             0.729 %                2.0 %
    ========  ====  ==================  =====================  ================
 
 Each sum adds the worst figures of the two levels, wherever they lie, and
 scales them linearly to 1.25 times the power. Both levels are within their
-shares. R15b is not a signed-off layout; ``make ir-maps`` drew the maps of
-both levels from these runs.
+shares; ``make ir-maps`` drew the maps of both levels from these runs.
 
 9 Hand-off views
 ================
@@ -345,12 +342,11 @@ derates and assume at most 0.25, 0.35 and 0.45 ns of slew at its clock pin
 at the fast, typical and slow corners, and check-quad-clock-slew holds the
 top's tree to that slew. The partition's abstract view gives its TopMetal1
 supply straps at their exact shapes, so the slots between them are free for
-the top's straps. The top was routed on the frozen die, repaired in three ECO rounds and a
-fix stage and streamed in attempt R15b. Setup and hold are met in every mode
-at every corner at sign-off, and slew, capacitance and clock slew after the
-fix stage; one router short (VDD to a tie net under a TopMetal1 strap of the
-strip) stays open, and no whole sign-off run of the fix stage's database
-had ended when this was written. The figures of Tables 5 and 10 for the top
-are from attempts that are not signed off and are to be replaced with those
-of the signed-off layout.
+the top's straps. The top was rebuilt from its grid on the frozen
+die in run R16, repaired in three ECO rounds and a fix stage, and passed a
+whole sign-off run with 30 checks (setup met and hold +0.008 ns in every
+mode and corner, DRC and LVS clean). The partition's timing under the top's
+TopMetal1 straps misses by 0.004 ns at the slow corner on a BIST collar
+path (check-quad-tm1-cover), and no single ``make signoff`` from a clean
+checkout has run yet.
 What is not signed off is listed in signoff/pending and in the README.

@@ -242,10 +242,19 @@ stage does not produce.
      - -
    * - R17c
      - agc_quad
-     - a third repair round upsizes drivers with slews above 0.9 ns and repairs hold; whole sign-off run SIGNOFF PASS (29 checks); check-quad-tm1-cover passes
+     - a third repair round upsizes drivers with slews above 0.9 ns and repairs hold; whole sign-off run SIGNOFF PASS (29 checks); check-quad-tm1-cover passes; not adopted, since the top on it (R18) did not close
      - +0.137 (+0.076 under the pairs)
      - 0
      - +0.005
      - -
      - clean
      - 522,632 (sign-off's cell area)
+   * - R18
+     - ajka_agc
+     - R16's flow on R17c's partition views, from the floorplan; repair round ended open; not signed off
+     - -0.311 (repair round's extraction), -0.382 (check-flat-timing, capture readback into ls_data)
+     - -
+     - -0.061 (fast, repair round's extraction)
+     - 0
+     - 0 router violations
+     - -

@@ -11,8 +11,10 @@ TopMetal1 pairs lie over it (u_bist_collar/expect_data into bist_fail[0]).
 The partition's flow extracts with nothing above it. R17 made three
 attempts, each rerunning the partition's back end from its routing stage,
 whose routing stays R11's. The first two put the pairs into the
-partition's extractions and were not adopted; the third, a repair round
-that upsizes slow drivers, was. Every stage ran at 8 threads.
+partition's extractions and missed further. The third, a repair round
+that upsizes slow drivers, closed the partition, but the top rebuilt on
+it did not close in one pass (R18), so none is adopted yet. Every stage
+ran at 8 threads.
 
 Pairs in the partition's extractions (R17a, R17b)
 -------------------------------------------------
@@ -117,7 +119,7 @@ partition:
    tm1: bist   fast        0.725    0.715   -0.010       0.025    0.034
    check-quad-tm1-cover: PASS, 12 of 12 sessions, no negative slack with the straps
 
-The flow now runs this round as the third of the partition's repair
+Commit 03b476b ran this round as the third of the partition's repair
 rounds (5_eco.tcl, step slew). Rebuilt by make from R11's routing stage,
 the first two rounds gave R11's lines exactly, and the third the scratch
 run's. The whole sign-off run of the result passed (verdict lines in
@@ -154,4 +156,40 @@ after the upsizing works to its 0.02 ns margin on the flow's own timing,
 which reads hold about 0.015 ns better than sign-off does. It is met, with
 less room than before. The partition's views and LEF changed with the
 round, so the top was rebuilt on them from its floorplan (run R18).
+
+The top on R17c's partition (R18)
+---------------------------------
+
+R18 ran the top's flow of R16, unchanged, on R17c's views, LEF and GDS.
+Global routing had no overflow and no stage left a router violation, but
+the repair round did not close timing. Its extraction read:
+
+::
+
+   extract: 6_eco slow setup WNS -0.311
+   extract: 6_eco fast hold WNS -0.061
+
+check-flat-timing on R18's final netlists (func only) named the paths:
+
+::
+
+   flat: func slow: setup   -0.382 ns  u_regfile/cap_read_word[2]$_SDFFE_PN0P_/Q -> u_quad0/ls_data[3]$_DFF_PN0_/D
+   flat: func slow: setup violations by level: top 6, top->u_quad0 4, top->u_quad1 4
+   flat: func fast: hold    -0.013 ns  u_capture/word_det[8]$_DFF_P_/Q -> u_capture/u_sram_det/u_macro/A_DIN[8]
+
+These are the capture readback into the partitions' lane-select registers,
+the path that bound the top in R14, and the capture SRAM's data input. The
+top's clk_core registers also arrived later than in R16 (6.451 to
+7.010 ns at the slow corner before the repair round's alignment, against
+6.224 to 6.708 ns). What in R17c's views moved them was not found before
+the session's end. R18 was not signed off.
+
+Outcome
+-------
+
+The flow and the build went back to R11's partition and R16's top, which
+are signed off together (R15q and R16). R17c's round stays in the history
+of the repository (commit 03b476b), and quad_tm1_cover stays listed with
+R11's -0.004 ns. Closing it needs R17c's partition and a top closed on its
+views, starting from the readback path above.
 

@@ -6,15 +6,9 @@ set build   $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-# A round reads one routed database with its SPEF and writes the next. A
-# repair round repairs design rules, hold and setup; the slew round only
-# upsizes drivers of slow slews and repairs the hold that this costs.
+# A round reads one routed database with its SPEF and writes the next.
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
-set step $::env(ECO_STEP)
-if {$step ni {repair slew}} {
-    error "eco: unknown step $step"
-}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -133,104 +127,67 @@ proc total_capacitance {net_name} {
     return $value
 }
 
-# Upsizes in place the cell of each pin that a check report lists at the
-# given limit, to the first of the given drive strengths above its own.
-# Clock buffers stay, as the tree was balanced with them.
-proc upsize_listed {report limit strengths outputs_only} {
-    set plain_names [dict create]
-    foreach inst [$::block getInsts] {
-        dict set plain_names [string map {\\ {}} [$inst getName]] $inst
+set sram_outputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set net_name [get_full_name [get_nets -of_objects [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]]
+        if {[total_capacitance $net_name] * 1.12 <= 0.040} continue
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net_name] \
+            -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+            -buffer_name sram_output_$sram_outputs -net_name sram_output_net_$sram_outputs
+        incr sram_outputs
     }
-    set pattern "^(\\S+)\\s+[string map {. \\.} $limit]\\s"
-    set upsized 0
-    foreach {- pin_name} [regexp -all -inline -line $pattern $report] {
-        if {$outputs_only && [get_property [get_pins $pin_name] direction] ne "output"} continue
-        set inst_name [file dirname $pin_name]
-        if {[string match clk* $inst_name]} continue
-        if {![dict exists $plain_names $inst_name]} {
-            error "eco: no instance $inst_name"
-        }
-        set inst [dict get $plain_names $inst_name]
-        set cell_name [[$inst getMaster] getName]
-        if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base size]} {
-            error "eco: no drive strength in $cell_name of $inst_name"
-        }
-        foreach stronger $strengths {
-            set master [[ord::get_db] findMaster ${base}_$stronger]
-            if {$stronger > $size && $master ne "NULL"} {
-                $inst swapMaster $master
-                incr upsized
-                break
-            }
-        }
-    }
-    return $upsized
 }
+puts "eco: $sram_outputs SRAM outputs buffered"
+
+# Hold may not spend setup slack, and, as in the tree stage, scan_en and
+# test_mode are released so that the shift paths are repaired too.
+repair_design -slew_margin 25 -cap_margin 25
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
 
 # Sign-off's extraction read one placement buffer's load 11% above this
 # flow's (307.8 against 276.2 fF, limit 300 fF), and repair_design passed
 # over it. Every driver above 240 fF is upsized in place, since a new
-# buffer would cost setup on the paths it joins.
-proc upsize_heavy_drivers {} {
-    set_max_capacitance 0.24 [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators -digits 3
-    set report [sta::redirect_string_end]
-    set upsized [upsize_listed $report 0.240 {2 4 8 16} 0]
-    set_max_capacitance 10 [current_design]
-    puts "eco: $upsized drivers above 240 fF upsized"
+# buffer would cost setup on the paths it joins. Clock buffers stay, as
+# the tree was balanced with them.
+set_max_capacitance 0.24 [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 3
+set report [sta::redirect_string_end]
+set plain_names [dict create]
+foreach inst [$block getInsts] {
+    dict set plain_names [string map {\\ {}} [$inst getName]] $inst
 }
-
-# repair_design buffers long nets before they are routed, and its X1
-# buffers then drove the BIST collar's comparator nets (0.27 pF) with
-# slews up to 1.9 ns at the slow corner, which no repair round upsized.
-# Under the top's TopMetal1 those nets missed setup by up to 0.029 ns
-# (runs R16 and R17). The slew round gives every driver above 0.9 ns a
-# fourfold cell where one exists and then repairs hold, which the faster
-# drivers cost (-0.074 ns at slow without it).
-proc upsize_slow_drivers {} {
-    set_max_transition 0.9 [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 3
-    set report [sta::redirect_string_end]
-    set upsized [upsize_listed $report 0.900 {4 8 16 2} 1]
-    set_max_transition 10 [current_design]
-    puts "eco: $upsized drivers with slews above 0.9 ns upsized"
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
-
-if {$step eq "repair"} {
-    set sram_outputs 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set net_name [get_full_name [get_nets -of_objects [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]]
-            if {[total_capacitance $net_name] * 1.12 <= 0.040} continue
-            lassign [$iterm getAvgXY] found x y
-            insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net_name] \
-                -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-                -buffer_name sram_output_$sram_outputs -net_name sram_output_net_$sram_outputs
-            incr sram_outputs
+set upsized 0
+foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+0\.240\s} $report] {
+    set inst_name [file dirname $pin_name]
+    if {[string match clk* $inst_name]} continue
+    if {![dict exists $plain_names $inst_name]} {
+        error "eco: no instance $inst_name"
+    }
+    set inst [dict get $plain_names $inst_name]
+    set cell_name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base size]} {
+        error "eco: no drive strength in $cell_name of $inst_name"
+    }
+    foreach stronger {2 4 8 16} {
+        set master [[ord::get_db] findMaster ${base}_$stronger]
+        if {$stronger > $size && $master ne "NULL"} {
+            $inst swapMaster $master
+            incr upsized
+            break
         }
     }
-    puts "eco: $sram_outputs SRAM outputs buffered"
-
-    # Hold may not spend setup slack, and, as in the tree stage, scan_en and
-    # test_mode are released so that the shift paths are repaired too.
-    repair_design -slew_margin 25 -cap_margin 25
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
-
-    upsize_heavy_drivers
-} else {
-    upsize_slow_drivers
 }
+set_max_capacitance 10 [current_design]
+puts "eco: $upsized drivers above 240 fF upsized"
 
 # Only new and resized cells move, so that the routing of the rest holds.
 set changed {}

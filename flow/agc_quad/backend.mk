@@ -51,14 +51,12 @@ eco-quad: $(QUAD_BUILD)/5_eco.odb
 $(QUAD_BUILD)/5_eco.stamp: $(QUAD_BUILD)/5_route.odb FORCE
 	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/5_eco.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
 
-# Two repair rounds. Cells that a round adds have no extracted wires while
-# it repairs, and a fanout buffer sized there for a bare net missed setup by
-# 0.227 ns once routed, so the second round repairs on the first's SPEF. The
-# slew round then upsizes the drivers that those rounds left slow.
+# Two rounds. Cells that a round adds have no extracted wires while it
+# repairs, and a fanout buffer sized there for a bare net missed setup by
+# 0.227 ns once routed, so the second round repairs on the first's SPEF.
 $(QUAD_BUILD)/5_eco.odb: $(QUAD_BUILD)/5_eco.stamp
-	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco_1.log,eco,ECO_STEP=repair ECO_FROM=5_route ECO_TO=5_eco_1)
-	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco_2.log,eco,ECO_STEP=repair ECO_FROM=5_eco_1 ECO_TO=5_eco_2)
-	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco.log,eco,ECO_STEP=slew ECO_FROM=5_eco_2 ECO_TO=5_eco)
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco_1.log,eco,ECO_FROM=5_route ECO_TO=5_eco_1)
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco.log,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco)
 
 # ----------------------------------------------------------------------------
 # Fill, GDS, netlist and views

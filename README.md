@@ -23,8 +23,9 @@ and the review record in `doc/design_review.rst`.
 
 The design is **not signed off**: both levels pass their sign-off runs, but
 no single `make signoff` from a clean checkout has run yet, and two of the
-project's own checks fail (below). The outline and the supply taps are
-frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
+project's own checks fail (below). The figures below come from the flow of
+commit `36dd4a6` (top R16, partition R11), which the current flow rebuilds.
+The outline and the supply taps are frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
 1,147.68 x 1,285.20 um), and both levels were rebuilt on them in run R11
 (`runs/r11_frozen_outline.rst`).
 
@@ -45,10 +46,12 @@ frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
   (18 SRAMs) and `check-virus-power` pass.
 - `check-quad-tm1-cover` fails: with the top's TopMetal1 straps over
   agc_quad added to its extraction, the partition's setup at the slow
-  corner falls from +0.095 ns to -0.004 ns on a BIST collar path. Two
-  attempts to repair the partition under the straps (R17a and R17b,
-  `runs/r17_quad_under_top.rst`) missed further (-0.023 and -0.029 ns)
-  and were not adopted; the partition stays R11's (open).
+  corner falls from +0.095 ns to -0.004 ns on a BIST collar path (open).
+  Of three attempts (`runs/r17_quad_under_top.rst`), a repair round that
+  upsizes slow drivers closed it (R17c: +0.076 ns under the straps,
+  partition SIGNOFF PASS), but the top rebuilt on that partition (R18)
+  missed setup by 0.382 ns on the capture readback into the partitions,
+  so the flow and the build stay on R11's partition and R16's top.
 - `check-flat-timing-kit`, the flat sessions on the kit's newer
   standard-cell Liberty, fails by up to 0.040 ns (listed).
 
