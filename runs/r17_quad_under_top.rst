@@ -181,8 +181,17 @@ These are the capture readback into the partitions' lane-select registers,
 the path that bound the top in R14, and the capture SRAM's data input. The
 top's clk_core registers also arrived later than in R16 (6.451 to
 7.010 ns at the slow corner before the repair round's alignment, against
-6.224 to 6.708 ns). What in R17c's views moved them was not found before
-the session's end. R18 was not signed off.
+6.224 to 6.708 ns). A comparison of the two partitions' slow views
+afterwards found the largest change at adc_valid: R17c's round upsized
+the partition's adc_valid fanout, so its view asks the top for 0.69 ns
+more hold there (2.176 against 1.489 ns in the first table entry) and
+0.79 ns less setup (-0.499 against +0.289 ns). Every other timing arc
+moved by under 0.05 ns in its first table entry. The top's adc_valid tree feeds all four
+partitions, and the repair round's hold buffers on it and the moved
+clock arrivals are the likely link to the readback misses, which was not
+traced further. R18 was not signed off, and the next attempt should keep
+the slew round off the nets of the partition's ports.
+
 
 Outcome
 -------
