@@ -111,6 +111,7 @@ $(QUAD_DIR)/2_grid.odb: $(QUAD_DIR)/2_grid.stamp
 	BUILD_DIR=$(QUAD_DIR) $(OPENROAD_RUN) flow/agc_quad/2_grid.tcl > $(QUAD_DIR)/2_grid.log 2>&1 \
 	    || { tail -20 $(QUAD_DIR)/2_grid.log; exit 1; }
 	@grep '^floorplan:\|PSM-0040' $(QUAD_DIR)/2_grid.log
+	@scripts/pdn_warnings.sh $(QUAD_DIR)/2_grid.log || { rm -f $@; exit 1; }
 
 $(QUAD_DIR)/3_place.stamp: $(QUAD_DIR)/2_grid.odb FORCE
 	$(call stamp,$(QUAD_DIR)/2_grid.odb flow/agc_quad/3_place.tcl $(QUAD_SDC),$(FLOW_SETTINGS))

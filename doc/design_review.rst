@@ -464,19 +464,19 @@ became of each.
        margins' narrow pair), the macro stage (no rows in the channels)
        and the fix stage.
      - low
-     - Corrected in the specification, the README and the fix stage. The
-       comments in the grid and macro stages stay until the top is next
-       rebuilt from its grid, since an edit there reruns every stage after
-       it.
+     - Corrected in the specification, the README, the fix stage, and the
+       comments of the grid and macro stages.
      - None
    * - W5
      - pdngen drops a stack that it cannot build with only a warning
        (PDN-0110, PDN-0227), and check_power_grid still passes where the
        rail is joined at other straps.
      - low
-     - Open. The grid stage of R16 logged no PDN warning; the stage does
-       not yet fail on one.
-     - The grid stage's log (R16: no warning)
+     - The grid stages of both levels now fail on any pdngen warning in
+       their logs (scripts/pdn_warnings.sh); neither R11's partition nor
+       R16's top logged one.
+     - make check-pdn-selftest (a log with a PDN-0110 warning and a missing
+       log fail, a clean log passes)
    * - W6
      - The unit of the cut layers' current limit (0.4 on Via1 to Via4) is
        not stated in the LEF. If it is per square micron, a cut of

@@ -85,3 +85,24 @@ check-selftest:
 	    TOP_RTL="$(addprefix $(SELFTEST_DIR)/rtl_gates/,$(notdir $(TOP_RTL)))" > $(SELFTEST_DIR)/random_broken.log 2>&1
 	grep -q '^test-random-start: FAIL' $(SELFTEST_DIR)/random_broken.log
 	@echo "check-selftest: PASS, every check fails on its broken copy"
+
+# The grid stages' warning gate passes on a log with only pdngen's notes, and
+# fails on one with a PDN-0110 warning and on a missing log.
+PDN_SELFTEST := $(SELFTEST_DIR)/pdn
+
+.PHONY: check-pdn-selftest
+check-pdn-selftest:
+	rm -rf $(PDN_SELFTEST)
+	mkdir -p $(PDN_SELFTEST)
+	printf '%s\n' '[INFO PDN-0001] Inserting grid: core' '[INFO PSM-0040] All shapes on net VDD are connected.' \
+	    > $(PDN_SELFTEST)/clean.log
+	scripts/pdn_warnings.sh $(PDN_SELFTEST)/clean.log > $(PDN_SELFTEST)/clean.out
+	grep -q '^pdn_warnings: PASS' $(PDN_SELFTEST)/clean.out
+	printf '%s\n' '[INFO PDN-0001] Inserting grid: top' \
+	    '[WARNING PDN-0110] No via inserted between Metal1 and TopMetal1 at (10.000, 20.000) (12.000, 22.000) on VDD' \
+	    > $(PDN_SELFTEST)/dropped.log
+	! scripts/pdn_warnings.sh $(PDN_SELFTEST)/dropped.log > $(PDN_SELFTEST)/dropped.out
+	grep -q '^pdn_warnings: FAIL 1 pdngen warning' $(PDN_SELFTEST)/dropped.out
+	! scripts/pdn_warnings.sh $(PDN_SELFTEST)/absent.log > $(PDN_SELFTEST)/absent.out
+	grep -q '^pdn_warnings: FAIL cannot read' $(PDN_SELFTEST)/absent.out
+	@echo "check-pdn-selftest: PASS"

@@ -100,6 +100,7 @@ $(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/stamps/macros.sum
 
 $(TOP_BUILD)/2_3_grid.odb: $(TOP_BUILD)/stamps/grid.sum
 	$(call top_openroad,grid.tcl,2_3_grid)
+	@scripts/pdn_warnings.sh $(TOP_BUILD)/logs/2_3_grid.log || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/2_4_pins.odb: $(TOP_BUILD)/stamps/pins.sum
 	$(call top_openroad,pins.tcl,2_4_pins)

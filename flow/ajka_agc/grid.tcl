@@ -186,11 +186,13 @@ foreach quad $quads {
     set left [um [[$quad getBBox] xMax]]
 }
 lappend gaps [list $left $die_width]
-# The end margins take one narrow pair. Under each strap the via stacks down
-# to the rails close Metal2 to Metal5, and with two pairs of 11.74 um the
-# 80 um west margin kept 33 um for the vertical routes between the
-# pass-through pins and flops; the global route of the placement
-# overflowed there (run R12). Their cells draw little current.
+# The end margins take one narrow pair. With two pairs of 11.74 um, whose
+# via stacks then spanned each strap's whole width and closed Metal2 to
+# Metal5 under it, the 80 um west margin kept 33 um for the vertical routes
+# between the pass-through pins and flops, and the global route of the
+# placement overflowed there (run R12). The stacks are now ten cut columns
+# wide (below), but the margin keeps one pair: its cells draw little
+# current.
 set end_width 5.86
 foreach gap $gaps {
     lassign $gap gap_left gap_right

@@ -90,8 +90,9 @@ foreach left [lrange $quads 0 end-1] right [lrange $quads 1 end] {
 
 # No row stays in a channel either. pdngen joins every row's Metal1 rail to
 # the TopMetal1 pair above it with a via stack, and each stack's Metal2 to
-# Metal5 pads close the vertical tracks under the pair, in a channel that
-# carries the only vertical routes between the strip and the south margin.
+# Metal5 pads close the vertical tracks under its ten cut columns, in a
+# channel that carries the only vertical routes between the strip and the
+# south margin.
 set channel_rows 0
 foreach left [lrange $quads 0 end-1] right [lrange $quads 1 end] {
     set x0 [[$left getBBox] xMax]
