@@ -56,10 +56,11 @@ step quad_clock_slew make check-quad-clock-slew
 step quad_tm1_cover make check-quad-tm1-cover
 step sram_conflict make test-sram-conflict
 step mbist_fault make test-mbist-fault
-step selftest make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest
+step selftest make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest check-hot-spots-selftest
 step mbist_gates make check-mbist-gates
 step virus_power make check-virus-power
 step ir_maps make ir-maps
+step hot_spots make hot-spots
 step views make views
 
 # ----------------------------------------------------------------------------

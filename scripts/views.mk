@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk  Hand-off views of both levels and IR-drop maps
+# views.mk  Hand-off views, IR-drop maps and hot spots
 # ============================================================================
 
 VIEWS_DIR      ?= build/views
@@ -14,7 +14,7 @@ VIEWS_TOP      ?= build/ajka_agc
 
 VIEWS_RUN       = $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit $(VIEWS_DIR)/views.tcl
 
-.PHONY: views views-quad-handoff views-top-handoff ir-maps
+.PHONY: views views-quad-handoff views-top-handoff ir-maps hot-spots check-hot-spots-selftest
 
 # ----------------------------------------------------------------------------
 # Liberty per corner
@@ -239,3 +239,92 @@ IR_OUT    ?= runs/ir
 ir-maps:
 	python3 scripts/ir_map.py --out $(IR_OUT) --limits-dir $(IR_LIMITS) --openroad $(OPENROAD) \
 	    $(IR_RUNS)/ajka_agc $(IR_RUNS)/agc_quad
+
+# ----------------------------------------------------------------------------
+# Hot spots
+# ----------------------------------------------------------------------------
+
+# Power, clock-tree and IR-drop hot spots of the last sign-off run of each
+# level, for the run records. Each database must be the layout that its run
+# read, and the report fails where the run's files do not match it.
+HOT_RUNS     ?= build/signoff
+HOT_OUT      ?= build/hot_spots
+HOT_TOP_ODB  ?= build/ajka_agc/6_final.odb
+HOT_QUAD_ODB ?= build/agc_quad/6_final.odb
+HOT_THREADS  ?= 2
+
+HOT_REPORT   := python3 scripts/hot_spots/report.py
+
+# $(1) level, $(2) database, $(3) run folder, $(4) output folder
+define hot_spots_level
+	@mkdir -p $(4)
+	@rm -f $(4)/$(1).cells.tsv
+	HOT_ODB=$(2) HOT_CELLS=$(4)/$(1).cells.tsv $(OPENROAD) -no_init -exit -threads $(HOT_THREADS) \
+	    scripts/hot_spots/cells.tcl > $(4)/$(1).cells.log 2>&1 || { tail -20 $(4)/$(1).cells.log; exit 1; }
+	$(HOT_REPORT) --cells $(4)/$(1).cells.tsv $(3) > $(4)/$(1).txt.new || { rm -f $(4)/$(1).txt.new; exit 1; }
+	mv $(4)/$(1).txt.new $(4)/$(1).txt
+endef
+
+hot-spots:
+	$(call hot_spots_level,ajka_agc,$(HOT_TOP_ODB),$(HOT_RUNS)/ajka_agc,$(HOT_OUT))
+	$(call hot_spots_level,agc_quad,$(HOT_QUAD_ODB),$(HOT_RUNS)/agc_quad,$(HOT_OUT))
+	@echo "hot-spots: $(HOT_OUT)/ajka_agc.txt and $(HOT_OUT)/agc_quad.txt written"
+
+# The report must pass on the partition's run, and fail on a power file
+# without its leakage column, on a power-carrying instance that the layout
+# does not hold, on an unparsable voltage, on a missing voltage file and on
+# a cells file cut short; cells.tcl must fail on a missing database. Each
+# broken copy links the run's other files.
+HOT_SELFTEST := $(HOT_OUT)/selftest
+HOT_FILES    := power/instances.tsv ir/VDD.voltage.csv ir/VSS.voltage.csv ir/VDD.log ir/VSS.log
+
+# $(1) case; leaves the case's copy of the run in $(HOT_SELFTEST)/$(1)/agc_quad
+define hot_copy
+	mkdir -p $(HOT_SELFTEST)/$(1)/agc_quad/power $(HOT_SELFTEST)/$(1)/agc_quad/ir
+	for file in $(HOT_FILES); do \
+	    ln -s $(abspath $(HOT_RUNS)/agc_quad)/$$file $(HOT_SELFTEST)/$(1)/agc_quad/$$file; \
+	done
+endef
+
+hot_broken = ! $(HOT_REPORT) --cells $(2) $(HOT_SELFTEST)/$(1)/agc_quad > $(HOT_SELFTEST)/$(1).log 2>&1
+
+check-hot-spots-selftest:
+	rm -rf $(HOT_SELFTEST)
+	$(call hot_spots_level,agc_quad,$(HOT_QUAD_ODB),$(HOT_RUNS)/agc_quad,$(HOT_SELFTEST))
+	grep -q '^Hot spots of agc_quad at the power-virus load$$' $(HOT_SELFTEST)/agc_quad.txt
+
+	$(call hot_copy,no_column)
+	rm $(HOT_SELFTEST)/no_column/agc_quad/power/instances.tsv
+	cut -f1-4,6 $(HOT_RUNS)/agc_quad/power/instances.tsv > $(HOT_SELFTEST)/no_column/agc_quad/power/instances.tsv
+	$(call hot_broken,no_column,$(HOT_SELFTEST)/agc_quad.cells.tsv)
+	grep -q '^hot_spots: FAIL .*/power/instances.tsv: header .* is not ' $(HOT_SELFTEST)/no_column.log
+
+	$(call hot_copy,no_place)
+	rm $(HOT_SELFTEST)/no_place/agc_quad/power/instances.tsv
+	{ cat $(HOT_RUNS)/agc_quad/power/instances.tsv; printf 'ghost\tsg13g2_buf_1\t1e-6\t1e-6\t1e-9\t2.001e-6\n'; } \
+	    > $(HOT_SELFTEST)/no_place/agc_quad/power/instances.tsv
+	$(call hot_broken,no_place,$(HOT_SELFTEST)/agc_quad.cells.tsv)
+	grep -q '^hot_spots: FAIL .*: 1 instances with power have no place in .*: ghost$$' $(HOT_SELFTEST)/no_place.log
+
+	$(call hot_copy,bad_voltage)
+	rm $(HOT_SELFTEST)/bad_voltage/agc_quad/ir/VDD.voltage.csv
+	sed '100s/,[^,]*$$/,n\/a/' $(HOT_RUNS)/agc_quad/ir/VDD.voltage.csv > $(HOT_SELFTEST)/bad_voltage/agc_quad/ir/VDD.voltage.csv
+	$(call hot_broken,bad_voltage,$(HOT_SELFTEST)/agc_quad.cells.tsv)
+	grep -q "^hot_spots: FAIL .*/ir/VDD.voltage.csv:100: 'n/a' is not a number$$" $(HOT_SELFTEST)/bad_voltage.log
+
+	$(call hot_copy,no_voltage)
+	rm $(HOT_SELFTEST)/no_voltage/agc_quad/ir/VSS.voltage.csv
+	$(call hot_broken,no_voltage,$(HOT_SELFTEST)/agc_quad.cells.tsv)
+	grep -q '^hot_spots: FAIL .*/ir/VSS.voltage.csv: missing$$' $(HOT_SELFTEST)/no_voltage.log
+
+	$(call hot_copy,cut_short)
+	head -n 1000 $(HOT_SELFTEST)/agc_quad.cells.tsv > $(HOT_SELFTEST)/cut_short/agc_quad.cells.tsv
+	$(call hot_broken,cut_short,$(HOT_SELFTEST)/cut_short/agc_quad.cells.tsv)
+	grep -q '^hot_spots: FAIL .*: no end record, the file is cut short$$' $(HOT_SELFTEST)/cut_short.log
+
+	! HOT_ODB=$(HOT_SELFTEST)/absent.odb HOT_CELLS=$(HOT_SELFTEST)/absent.cells.tsv \
+	    $(OPENROAD) -no_init -exit -threads $(HOT_THREADS) scripts/hot_spots/cells.tcl > $(HOT_SELFTEST)/absent.log 2>&1
+	grep -q 'cells: cannot read $(HOT_SELFTEST)/absent.odb' $(HOT_SELFTEST)/absent.log
+	test ! -e $(HOT_SELFTEST)/absent.cells.tsv
+
+	@echo "check-hot-spots-selftest: PASS, the report passes on the run and fails on every broken copy"

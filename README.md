@@ -164,12 +164,13 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make check-quad-tm1-cover` | agc_quad extracted with and without the top's TopMetal1 straps over it, timed in every mode at both corners |
 | `make check-quad-clock-slew` | clock slew at each partition's clk_core pin on the top's final netlist, against the slew that the partition's views assume |
 | `make check-xreset`, `make check-scan-quad`, `make check-scan-top` | four-state reset simulation, scan shift through every chain |
-| `make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest` | each own check run on broken inputs, where it must fail |
+| `make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest check-hot-spots-selftest` | each own check run on broken inputs, where it must fail |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
 | `make test-random-start` | top testbench from 32 random starts, sustained and loop tests |
 | `make test-sram-conflict`, `make test-mbist-fault` | the window SRAM's port-conflict assertion on a conflicting input, MBIST through the TAP with stuck read bits |
 | `make check-mbist-gates`, `make check-virus-power` | MBIST through the TAP on the final netlists of both levels, virus against sustained power on the final netlists |
 | `make ir-maps`, `make views` | IR maps of the last sign-off runs in `runs/ir/`, hand-off views of both levels in `build/views/` |
+| `make hot-spots` | power, clock-tree and IR-drop hot spots of the last sign-off runs in `build/hot_spots/` |
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks (hours, outside CI) |
 
 ## Layout of the repository
