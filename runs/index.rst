@@ -258,3 +258,21 @@ stage does not produce.
      - 0
      - 0 router violations
      - -
+   * - R19
+     - agc_quad
+     - R17c's slew round with the cells on port paths kept at their size (branch r19-slew-round); whole sign-off run SIGNOFF PASS (30 checks); check-quad-tm1-cover passes; not adopted, since the top on it did not close
+     - +0.140 (+0.079 under the pairs)
+     - 0
+     - +0.004
+     - -
+     - clean
+     - 522,450 (sign-off's cell area)
+   * - R19
+     - ajka_agc
+     - R16's flow on R19's partition views, from the floorplan; whole sign-off run failed on slack (drc stopped unfinished, every other check passed); not adopted
+     - -0.059 (sign-off, pt_in_data into the pass-through's first stage)
+     - -0.185
+     - -0.131 (sign-off, fix-stage buffer on the capture SRAM's data input)
+     - 0
+     - drc not finished; routing and lvs clean
+     - -

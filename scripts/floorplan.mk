@@ -83,6 +83,8 @@ SELFTEST_TOP_DB     ?= $(firstword $(wildcard $(TOP_FINAL_DB)) build/ajka_agc/3_
 
 # Each case runs the check and compares its exit code and the expected line
 # of its log. 0 is a pass, 1 a failed target and 2 an unreadable database.
+# The frozen outline leaves 79 um above the upper SRAM pair, so moving the
+# top SRAM up by 10 um breaks only its halo, and by 25 um the pin channel.
 floorplan_case = \
 	echo "selftest: $(1)"; \
 	code=0; CHECK_DB=$(2) CHECK_STAGE=$(SELFTEST_QUAD_STAGE) $(FLOORPLAN_RUN) scripts/$(3) \
@@ -106,12 +108,14 @@ check-floorplan-selftest:
 	@printf '%s\n' "$$FLOORPLAN_BREAK_TCL" > $(SELFTEST_FLOORPLAN_DIR)/break.tcl
 
 	@$(call floorplan_break,$(SELFTEST_QUAD_DB),quad_sram_moved,*track*3*.u_window/u_macro,0,10)
+	@$(call floorplan_break,$(SELFTEST_QUAD_DB),quad_channel_closed,*track*3*.u_window/u_macro,0,25)
 	@$(call floorplan_break,$(SELFTEST_TOP_DB),top_quad_moved,u_quad1,10,0)
 	@$(call floorplan_break,$(SELFTEST_TOP_DB),top_sram_moved,*u_sram_raw/u_macro,0,-10)
 	@$(call floorplan_break,$(SELFTEST_TOP_DB),no_design,,0,0)
 
 	@$(call floorplan_case,quad_good,$(SELFTEST_QUAD_DB),check_floorplan.tcl,0,^check_floorplan: .* passes$$)
-	@$(call floorplan_case,quad_sram_moved,$(SELFTEST_FLOORPLAN_DIR)/quad_sram_moved.odb,check_floorplan.tcl,1,^FAIL  pin channel above the upper pair)
+	@$(call floorplan_case,quad_sram_moved,$(SELFTEST_FLOORPLAN_DIR)/quad_sram_moved.odb,check_floorplan.tcl,1,^FAIL  .* lies within 20.0 um of g_track.*3.*u_window/u_macro)
+	@$(call floorplan_case,quad_channel_closed,$(SELFTEST_FLOORPLAN_DIR)/quad_channel_closed.odb,check_floorplan.tcl,1,^FAIL  pin channel above the upper pair)
 	@$(call floorplan_case,quad_missing,$(SELFTEST_FLOORPLAN_DIR)/missing.odb,check_floorplan.tcl,2,cannot read)
 	@$(call floorplan_case,quad_no_design,$(SELFTEST_FLOORPLAN_DIR)/no_design.odb,check_floorplan.tcl,2,holds no design)
 	@$(call floorplan_case,top_good,$(SELFTEST_TOP_DB),check_top_floorplan.tcl,0,^check_top_floorplan: .* passes$$)
