@@ -131,11 +131,11 @@ inside the block is built to the insertion delay of the top's clk_core sinks
 pins adds directly to the paths between the two clocks, which are timed as
 synchronous.
 
-Table 5 gives the clk_core arrival from the pin in the signed-off top R16,
+Table 5 gives the clk_core arrival from the pin in release 1.0 (run R20),
 as the project's skew check measured it on the final extracted layout (the
 extraction scaled per corner as sign-off scales it).
 
-.. table:: Table 5. clk_core insertion delay, R16
+.. table:: Table 5. clk_core insertion delay, release 1.0 (run R20)
 
    ======================  ===================  ========================  ==========
    Corner                  Top's own registers  Partition registers and   Spread of
@@ -267,10 +267,11 @@ release (Ajka-AGC Specification, section 4.2).
 The specification allows 2 % static drop per rail at 1.25 times the
 power-virus power, shared 1.2 % to the partition and 0.8 % to the top
 (Ajka-AGC Specification, section 7.2). Table 10 gives the worst static drop
-of each rail at the virus power: the partition's from its sign-off run R15q
-(80.9 mW), the top's from the whole sign-off run of R16.
+of each rail at the virus power, from the sign-off runs of release 1.0
+(run R20): the partition at its own 80.9 mW, the top with the four
+partitions drawing theirs at their supply pins (370.2 mW in all).
 
-.. table:: Table 10. Static IR drop, R15q (agc_quad) and R16 (ajka_agc)
+.. table:: Table 10. Static IR drop, release 1.0 (run R20)
 
    ========  ====  ==================  =====================  ================
    Level     Rail  At virus power      At 1.25 x virus power  Share at 1.25 x
@@ -285,7 +286,11 @@ of each rail at the virus power: the partition's from its sign-off run R15q
 
 Each sum adds the worst figures of the two levels, wherever they lie, and
 scales them linearly to 1.25 times the power. Both levels are within their
-shares; ``make ir-maps`` drew the maps of both levels from these runs.
+shares; ``make ir-maps`` drew the maps of both levels from these runs. The
+partition's worst drop lies in the spans that it leaves free of its own
+TopMetal1 for the top's pairs, which its own run does not hold, so its
+figure is conservative. The top's lies at its west end, about 750 um from
+the nearest tap.
 
 9 Hand-off views
 ================
@@ -335,18 +340,23 @@ extraction. Table
 10 Status
 =========
 
-agc_quad was rebuilt on the frozen outline in run R11 and passed a whole
-sign-off run with 29 checks, and again with 30 on its current GDS (R15q) (setup +0.095 ns, hold +0.014 ns, static IR
-drop 0.149 % on both rails at 80.9 mW). Its timing views carry the 5 %
-derates and assume at most 0.25, 0.35 and 0.45 ns of slew at its clock pin
-at the fast, typical and slow corners, and check-quad-clock-slew holds the
-top's tree to that slew. The partition's abstract view gives its TopMetal1
-supply straps at their exact shapes, so the slots between them are free for
-the top's straps. The top was rebuilt from its grid on the frozen
-die in run R16, repaired in three ECO rounds and a fix stage, and passed a
-whole sign-off run with 30 checks (setup met and hold +0.008 ns in every
-mode and corner, DRC and LVS clean). The partition's timing under the top's
-TopMetal1 straps misses by 0.004 ns at the slow corner on a BIST collar
-path (check-quad-tm1-cover), and no single ``make signoff`` from a clean
-checkout has run yet.
-What is not signed off is listed in signoff/pending and in the README.
+Release 1.0 was built by one ``make signoff`` from a clean checkout and
+judged by the release runs of the sign-off command (run R20). Both levels
+give SIGNOFF PASS in both kinds of run: agc_quad with 30 checks (setup
++0.095 ns, hold +0.014 ns), ajka_agc with 31 (setup +0.189 ns on its
+registers, hold +0.008 ns, DRC and LVS clean). The release runs leave out
+the kit's extra DRC rules, as the command does above 10,000 cells, and no
+run checks metal density, since the blocks carry no metal fill.
+
+The partition's timing views carry the 5 % derates and assume at most
+0.25, 0.35 and 0.45 ns of slew at its clock pin at the fast, typical and
+slow corners, and check-quad-clock-slew holds the top's tree to that slew.
+The partition's abstract view gives its TopMetal1 supply straps at their
+exact shapes, so the slots between them are free for the top's straps.
+
+Two of the project's checks fail, so the design is not signed off. Under
+the top's TopMetal1 straps the partition's setup misses by 0.004 ns at the
+slow corner on a BIST collar path (check-quad-tm1-cover), and flat timing
+on the kit's newer standard-cell Liberty, which sign-off does not read,
+misses by up to 0.040 ns (check-flat-timing-kit). What is not signed off
+is listed in signoff/pending and in the README.

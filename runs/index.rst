@@ -276,3 +276,12 @@ stage does not produce.
      - 0
      - drc not finished; routing and lvs clean
      - -
+   * - R20
+     - both
+     - release 1.0: make signoff from a clean checkout of da6d79f (both levels rebuilt byte for byte as R11 and R16), both sign-off runs and both release runs SIGNOFF PASS; own checks 16 passed, 3 failed (flat_timing_kit, quad_tm1_cover, a floorplan selftest case)
+     - +0.095 (agc_quad), +0.189 (ajka_agc registers)
+     - 0
+     - +0.014 (agc_quad), +0.008 (ajka_agc)
+     - 0
+     - clean (extra rules only in the ordinary runs)
+     - 521,920 / 379,430 (sign-off's cell area)

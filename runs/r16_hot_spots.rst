@@ -11,6 +11,8 @@ each layout into 50 x 50 um squares and reads the power of every instance
 from the sign-off run's power check (test=virus), the clock-tree cells from
 the layout, and the rail voltages from the run's static IR analysis. The
 figures below are the tool's own lines from ``build/hot_spots/*.txt``.
+The same report on the sign-off runs of release 1.0 (run R20), which
+rebuilt both layouts byte for byte, gave the same output.
 
 agc_quad
 --------

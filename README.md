@@ -11,9 +11,9 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of attempt R16 on the frozen outline, after its ECO rounds, the fix stage and fill](runs/ajka_agc_route.png)
+![Routed top level of release 1.0 (run R20, which rebuilt R16's layout), after its ECO rounds, the fix stage and fill](runs/ajka_agc_route.png)
 
-![Routed agc_quad of run R11, on the frozen outline](runs/agc_quad_route.png)
+![Routed agc_quad of release 1.0 (run R20, which rebuilt R11's layout)](runs/agc_quad_route.png)
 
 The specification is in `doc/spec.rst`, the port and register view in
 `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`
@@ -21,39 +21,58 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**: both levels pass their sign-off runs, but
-no single `make signoff` from a clean checkout has run yet, and two of the
-project's own checks fail (below). The figures below come from the flow of
-commit `36dd4a6` (top R16, partition R11), which the current flow rebuilds.
-The outline and the supply taps are frozen in the top's limits (die 4,840.32 x 1,655.64 um, partition
-1,147.68 x 1,285.20 um), and both levels were rebuilt on them in run R11
-(`runs/r11_frozen_outline.rst`).
+Release 1.0 is described under Release below. Both levels give **SIGNOFF
+PASS**, in one `make signoff` from a clean checkout and in the release
+runs, but the design is **not signed off**: two of the project's own
+checks fail on the same layouts and stand in `signoff/pending`.
 
-- agc_quad: **SIGNOFF PASS**, 30 checks, in a whole run on its current GDS
-  (R15q, `runs/r15_agc_quad_signoff.txt`; same figures as R11). Final
-  utilization 52.0 %.
-- ajka_agc: **SIGNOFF PASS**, 30 checks, in the whole sign-off run of
-  attempt R16 (`runs/r16_top_grid_stacks.rst`, flow of commit `36dd4a6`;
-  verdict lines in `runs/r16_ajka_agc_signoff.txt`). R16 rebuilt the top
-  from its grid stage with the rail-to-TopMetal1 via stacks limited to ten
-  cut columns. That cured the router short under a strap of the strip
-  that every routed top up to R15 kept, and no stage after the grid left
-  a router violation.
-- Own checks on R16's final netlists: `check-flat-timing` (on the Liberty
-  that sign-off reads), `check-skew` (0.547 / 0.394 / 0.238 ns at slow /
-  typical / fast), `check-quad-clock-slew`, `check-final-floorplan`,
-  `check-scan-top` (8 chains, 5,116 shift cycles), `check-mbist-gates`
-  (18 SRAMs) and `check-virus-power` pass.
+Every figure in this section comes from run R20 (`runs/r20_release.rst`):
+`make signoff` from a fresh clone of commit `da6d79f` into an empty build
+folder, then `signoff run signoff/NAME.toml --release` at each level on its
+results. R20 rebuilt the layouts of R11 (agc_quad) and R16 (ajka_agc)
+byte for byte. The outline and the supply taps are frozen in the top's
+limits (die 4,840.32 x 1,655.64 um, partition 1,147.68 x 1,285.20 um).
+
+- agc_quad: **SIGNOFF PASS**, 30 checks, in both runs (verdict lines in
+  `runs/r20_agc_quad_signoff.txt`).
+- ajka_agc: **SIGNOFF PASS**, 31 checks, in both runs, its levels check
+  reading the partition's run (`runs/r20_ajka_agc_signoff.txt`).
+- Own checks pass: `check-xreset`, `test-random-start`, `check-scan-quad`,
+  `check-scan-top`, `check-final-floorplan`, `check-flat-timing`,
+  `check-skew`, `check-quad-clock-slew`, `test-sram-conflict`,
+  `test-mbist-fault`, `check-mbist-gates` and `check-virus-power`
+  (`make signoff` ended with 16 steps passed and 3 failed).
+- In R20's selftest step, `check-selftest` and `check-flat-selftest`
+  passed and `check-floorplan-selftest` failed: its case that moves the
+  upper window SRAM by 10 um expected the pin-channel failure, which the
+  frozen outline's 79 um channel no longer gives (the check failed on the
+  SRAM's halo instead), and `check-tm1-cover-selftest` was not reached.
+  The case was split in two after the release runs, and the corrected
+  selftests then passed on R20's build (`runs/r20_release.rst`).
 - `check-quad-tm1-cover` fails: with the top's TopMetal1 straps over
   agc_quad added to its extraction, the partition's setup at the slow
-  corner falls from +0.095 ns to -0.004 ns on a BIST collar path (open).
-  Of three attempts (`runs/r17_quad_under_top.rst`), a repair round that
-  upsizes slow drivers closed it (R17c: +0.076 ns under the straps,
-  partition SIGNOFF PASS), but the top rebuilt on that partition (R18)
-  missed setup by 0.382 ns on the capture readback into the partitions,
-  so the flow and the build stay on R11's partition and R16's top.
+  corner falls from +0.095 ns to -0.004 ns on a BIST collar path. Four
+  attempts are recorded (`runs/r17_quad_under_top.rst`,
+  `runs/r19_quad_port_paths.rst`). The last, a slew round kept off the
+  port paths (R19), closes the partition at +0.079 ns with its views
+  unchanged within 0.031 ns, but the top rebuilt on it missed 0.059 ns of
+  setup and 0.131 ns of hold on two of its own paths, so it is not in this
+  release.
 - `check-flat-timing-kit`, the flat sessions on the kit's newer
-  standard-cell Liberty, fails by up to 0.040 ns (listed).
+  standard-cell Liberty (0.1.4; sign-off reads the platform's 0.1.3),
+  fails by up to 0.040 ns of hold and 0.030 ns of setup.
+
+Checks that were not run or that leave something out:
+
+- The release runs leave out the kit's extra DRC rules, as the command
+  does for a release of over 10,000 cells. The ordinary runs of
+  `make signoff` ran them and passed.
+- No run checks the metal density rules: the blocks carry no metal fill,
+  which is left to the chip.
+- The top's fix stage buffers slew and capacitance misses on the routed
+  database and does not time hold afterwards. In R16 and R20 it broke no
+  hold (flat hold +0.008 ns), but in R19 one of its buffers caused a
+  0.131 ns hold miss.
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -63,47 +82,55 @@ commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 simulation-only port-conflict assertion, which leaves the synthesized
 netlist unchanged.
 
-Rows marked R16 come from `runs/r16_top_grid_stacks.rst` (flow of commit
-`36dd4a6`, top sign-off run in `runs/r16_ajka_agc_signoff.txt`), rows marked
-R11 from `runs/r11_frozen_outline.rst`; R15q is the partition's whole run on
-its current GDS (`runs/r15_agc_quad_signoff.txt`).
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 samples per cycle | 16 | bench `test=sustained` (`bench_samples_per_cycle`), R11 |
-| Gain loop latency | at most 8 cycles | 7 | bench `test=loops`, R11 |
-| Baseline loop latency | at most 8 cycles | 3 | bench `test=loops`, R11 |
-| Pass-through latency | exactly 3 cycles | 3 | bench `test=passthrough`, R11 |
-| Bench runs | all pass, under 40 s | 10 of 10, about 8 s | `signoff run --only bench`, both levels, R11 |
-| Bench from random starts | | 64 of 64 runs | `make test-random-start`, R11 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 26 / 18 (top), pass (partition) | R11 |
-| Partition cells | planned 17,000 (limit 34,000) | 26,703 synthesized cells | R11 |
-| Die outline | about 3:1, frozen | 4,840.32 x 1,655.64 um (2.92:1) | limits, R11 placement |
-| Partition outline | frozen | 1,147.68 x 1,285.20 um | limits, R11 |
-| Partition utilization | 52 +/- 2% at final placement | 52.0% | R11 |
-| Partition local density | no region above 60% | peak bin 68% at placement (open) | R11 |
-| agc_quad setup / hold, every mode and corner, extracted | met | +0.095 / +0.014 ns | R11 |
-| agc_quad power at test=virus | | 80.9 mW | R11 |
-| agc_quad static IR drop at virus power | at most 0.96% | 0.149% VDD, 0.149% VSS (1.79 mV) | R11 (`runs/ir/agc_quad_*.png`) |
-| agc_quad DRC / LVS | clean | clean / clean | R11 |
-| ajka_agc setup / hold, every mode and corner, extracted | met | met / met (hold +0.008 ns) | R16 whole sign-off |
-| Flat setup / hold across both levels (`check-flat-timing`, sign-off's Liberty and corner scaling) | met | met / +0.008 ns (fast) | R16 final netlists |
-| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.547 (slow), 0.394 (typical), 0.238 ns (fast) | R16 final netlists |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | at most 0.025 ns (fast) | R16 final netlist |
-| ajka_agc static IR drop at virus power | at most 0.64% | 0.430% VDD (5.16 mV), 0.434% VSS (5.21 mV) | R16 whole sign-off (`runs/ir/ajka_agc_*.png`) |
-| ajka_agc global routing overflow | none before detailed routing | 0 | R16 routing stage |
-| ajka_agc detailed routing | no router violation | 0 at every stage, 0 antenna nets | R16 |
-| MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, 5,120 cycles on each two-port macro | R16 final netlists |
-| Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 52.4 / 22.5 mW | R16 final netlists |
-| IR sum of both levels at virus power | at most 1.6% | 0.580% VDD, 0.583% VSS | R15q partition and R16 top sign-off runs (`make ir-maps`, `runs/ir/*.png`) |
-| ajka_agc DRC / LVS | clean | clean / clean | R16 whole sign-off |
-| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,116 shift cycles | R16 final netlists |
-| agc_quad setup under the top's TopMetal1 straps (`check-quad-tm1-cover`) | met | -0.004 ns (slow, func and bist; +0.095 ns bare) | R16 top over R11 partition |
-| Flat timing on the kit's Liberty (`check-flat-timing-kit`) | met | setup -0.030 ns (slow), hold -0.040 ns (fast) | R16 final netlists |
+| Throughput | 16 samples per cycle | 16 | R20, bench `test=sustained` (`bench_samples_per_cycle`) |
+| Gain loop latency | at most 8 cycles | 7 | R20, bench `test=loops` |
+| Baseline loop latency | at most 8 cycles | 3 | R20, bench `test=loops` |
+| Pass-through latency | exactly 3 cycles | 3 | R20, bench `test=passthrough` |
+| Bench runs | all pass, under 40 s | 10 of 10 at each level, 6.1 s (top) and 7.0 s (partition) of simulation | R20, bench of both sign-off runs |
+| Bench from random starts | | 64 of 64 runs | R20, `make test-random-start` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 18 (top), 28 / 19 (partition) | R20 sign-off runs |
+| Partition cells | planned 17,000 (limit 34,000) | 26,703 synthesized cells | R20 |
+| Die outline | about 3:1, frozen | 4,840.32 x 1,655.64 um (2.92:1) | limits, R20 |
+| Partition outline | frozen | 1,147.68 x 1,285.20 um | limits, R20 |
+| Partition utilization | 52 +/- 2% at final placement | 52.0% | R20, `check-final-floorplan` |
+| Partition local density | no region above 60% | peak bin 68% at placement (open) | R20 placement |
+| agc_quad setup / hold, every mode and corner, extracted | met | +0.095 / +0.014 ns | R20 sign-off runs |
+| agc_quad power at test=virus | | 80.9 mW | R20 |
+| agc_quad static IR drop at virus power | at most 0.96% (its 1.2% at 1.25 times the virus power) | 0.149% VDD, 0.149% VSS (1.79 mV) | R20 (`runs/ir/agc_quad_*.png`) |
+| agc_quad DRC / LVS | clean | clean / clean | R20 sign-off runs |
+| ajka_agc setup / hold, every mode and corner, extracted | met | +0.189 / +0.008 ns (lockup latches borrow time and report 0.000 ns of setup) | R20 sign-off runs |
+| Flat setup / hold across both levels (`check-flat-timing`, sign-off's Liberty and corner scaling) | met | met / +0.008 ns (fast) | R20 final netlists |
+| Core skew across the hierarchy (`check-skew`) | at most 0.7 ns | 0.547 (slow), 0.394 (typical), 0.238 ns (fast) | R20 final netlists |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | at most 0.45 / 0.35 / 0.25 ns (slow / typical / fast), as the partition's views assume | at most 0.025 ns (fast) | R20 final netlist |
+| ajka_agc static IR drop at virus power | at most 0.64% (its 0.8% at 1.25 times the virus power) | 0.430% VDD (5.16 mV), 0.434% VSS (5.21 mV) | R20 (`runs/ir/ajka_agc_*.png`) |
+| IR sum of both levels at virus power | at most 1.6% (2% at 1.25 times the virus power) | 0.580% VDD, 0.583% VSS | R20 sign-off runs (`make ir-maps`) |
+| ajka_agc global routing overflow | none before detailed routing | 0 | R20 routing stage |
+| ajka_agc detailed routing | no router violation | 0 at every stage, 0 antenna nets after the fix stage | R20 |
+| ajka_agc DRC / LVS | clean | clean / clean | R20 sign-off runs |
+| MBIST through the TAP on the final netlists (`check-mbist-gates`) | all 18 SRAMs pass | pass, March C- at 7.27 ns, 5,120 cycles on each two-port macro | R20 final netlists |
+| Virus against sustained power (`check-virus-power`) | virus higher at each level | agc_quad 83.9 / 79.2 mW, ajka_agc 52.4 / 22.5 mW (cycles 1,000 to 3,000) | R20 final netlists |
+| Scan chains through both levels (`check-scan-top`) | 8 chains | 8 pass, 5,116 shift cycles | R20 final netlists |
+| agc_quad setup under the top's TopMetal1 straps (`check-quad-tm1-cover`) | met | -0.004 ns (slow, func and bist; +0.095 ns bare) | R20 final layouts |
+| Flat timing on the kit's Liberty (`check-flat-timing-kit`) | met | setup -0.030 ns (slow), hold -0.040 ns (fast) | R20 final netlists |
 
 Open items stand in `signoff/pending`, one row each with its figure and cause.
 Rows without a colon are the project's own checks, and a reason that begins
-with 'tool:' is a limit of the sign-off command.
+with 'tool:' is a limit of the sign-off command. There is no 'tool:' row.
+
+- `quad_tm1_cover`: agc_quad misses setup by 0.004 ns at the slow corner
+  once the top's TopMetal1 straps are in its extraction; four attempts are
+  recorded, and the best that also closes the top is R11's layout.
+- `flat_timing_kit`: flat timing on the kit's standard-cell Liberty 0.1.4
+  misses setup by 0.030 ns and hold by 0.040 ns, where the platform's
+  0.1.3, which sign-off reads, passes.
+- `quad_local_density`: the partition's peak 40 um bin density at
+  placement is 68 %, against the 60 % that its floorplan plans.
+- `review_r12`: four findings of the fourth design review (U1, U2, U4, U6)
+  have no check yet.
+- `review_r13`: seven findings of the fifth design review (V2, V4, V5, V7,
+  V8, V9 and part of V10) stand open.
 
 ### Supply taps
 
@@ -116,6 +143,18 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 | VSS | south | 831.72, 2,445.16, 4,058.60 | 32.50 |
 | VDD | north | 781.72, 2,395.16, 4,008.60 | 1,628.13 |
 | VSS | north | 831.72, 2,445.16, 4,058.60 | 1,640.63 |
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, flow and
+sign-off configurations (`signoff/*.toml`) are those of commit `da6d79f`,
+from which run R20 built both levels in a clean checkout and passed both
+release runs (`runs/r20_release.rst`). The commits between add run
+records, documents, the hot-spot report and corrected selftests, and update
+the pending list; they change no input of the layout. The release is **not
+signed off**: check-quad-tm1-cover and check-flat-timing-kit fail, as
+listed above. `make views` builds its hand-off views into `build/views/`,
+and `doc/integration.rst` describes what chip integration needs.
 
 ## Tools
 
