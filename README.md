@@ -146,7 +146,7 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, flow and
+Release 1.0 is commit `ce11eaa`, tagged `v1.0`. Its RTL, constraints, flow and
 sign-off configurations (`signoff/*.toml`) are those of commit `da6d79f`,
 from which run R20 built both levels in a clean checkout and passed both
 release runs (`runs/r20_release.rst`). The commits between add run
