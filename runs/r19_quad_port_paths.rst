@@ -104,6 +104,22 @@ read the same hold miss (-0.131 ns) and no setup miss. check-skew
 (0.645 / 0.449 / 0.262 ns), check-quad-clock-slew and check-quad-tm1-cover
 passed on the new top.
 
+A fourth functional repair round, run by hand on the fix stage's
+extraction (6_eco.tcl with the repair step, from 6_fix to 6_4_eco), read
+the fix buffer's hold miss there too and then missed further:
+
+::
+
+   extract: 6_fix fast hold WNS -0.178
+   eco: 6_4_eco: routed: slow setup WNS -0.051 TNS -0.05, slow hold WNS -0.214 TNS -0.21, fast setup WNS 0.000 TNS 0.00, fast hold WNS -0.178 TNS -0.21
+   eco: 6_4_eco: clk_core: 3 buffers in front of partition clock pins
+   extract: 6_4_eco slow setup WNS -0.137
+   extract: 6_4_eco fast hold WNS -0.009
+
+The round's clock alignment added three buffers in front of the partition
+clock pins, and setup fell to -0.137 ns, so the round was not finished to
+GDS.
+
 Result
 ------
 

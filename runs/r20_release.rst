@@ -111,7 +111,9 @@ the results in Table 3.
    * - check-xreset, test-random-start, check-scan-quad
      - pass
    * - check-scan-top
-     - pass, 8 chains
+     - pass, 8 chains on the final netlists of both levels (the top's
+       6_final.v with the partition's 6_final.v in each of its four
+       places), 5,116 shift cycles
    * - check-final-floorplan
      - pass
    * - check-flat-timing
@@ -139,6 +141,16 @@ the results in Table 3.
        52.4 / 22.5 mW (ajka_agc), cycles 1,000 to 3,000
    * - make ir-maps, make views
      - pass; the IR maps came out equal to the committed ones
+
+Each scan chain runs from its scan_in pin through the four partitions
+(328 flops in each, 326 in chain 7) and then the top's own segment. Chains
+0 to 6 hold 1,620 flops and chain 7 holds 1,607, with a lockup latch
+wherever the clock changes (two in chain 2, one in chains 3 to 7):
+
+::
+
+   scan: chain 2 path u_quad0 x328, u_quad1 x328, u_quad2 x328, u_quad3 x328, clk_core rise x86, latch scan_lockup_0 (clk_core), jtag_tck rise x54, jtag_tck fall x1, latch scan_lockup_1 (jtag_tck), clk_cfg rise x167
+   SCAN PASS: 8 chains, 5116 shift cycles
 
 Two failures are the rows flat_timing_kit and quad_tm1_cover of the
 pending list, with the same figures as on R16. The third is a check of a
