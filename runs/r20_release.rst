@@ -177,6 +177,16 @@ selftests added since ``da6d79f`` were run on R20's build:
    check-pdn-selftest: PASS
    check-hot-spots-selftest: PASS, the report passes on the run and fails on every broken copy
 
+check-virus-power was also run once with the two workloads swapped
+(``make check-virus-power POWER_SWAP=1``, on the same netlists, which the
+build folder of the working copy holds byte for byte), and failed at both
+levels as it should:
+
+::
+
+   check-virus-power: FAIL: agc_quad virus 79.203 mW not above sustained 83.920 mW
+   check-virus-power: FAIL: ajka_agc virus 22.499 mW not above sustained 52.379 mW
+
 ``make signoff`` itself ended with the two listed failures and this one:
 
 ::
