@@ -4,18 +4,18 @@ agc_quad,bench_cycles,4351
 agc_quad,bench_gain_loop_cycles,7
 agc_quad,bench_passthrough_cycles,3
 agc_quad,bench_samples_per_cycle,16
-agc_quad,cell_area_um2,545009
+agc_quad,cell_area_um2,545998
 agc_quad,core_area_um2,1.44545e+06
 agc_quad,die_area_um2,1.475e+06
 agc_quad,excepted_endpoints,0
 agc_quad,exceptions,9
-agc_quad,hold_slack_ns,0.012932
+agc_quad,hold_slack_ns,0.044141
 agc_quad,period_ns,7.27
-agc_quad,power_mw,88.8429
-agc_quad,setup_slack_ns,0.129568
+agc_quad,power_mw,88.8581
+agc_quad,setup_slack_ns,0.116174
 agc_quad,synth_cells,26703
 agc_quad,timed_endpoints,21255
-agc_quad,wire_length_um,2.05981e+06
+agc_quad,wire_length_um,2.06164e+06
 agc_quad_eco,bench_baseline_loop_cycles,3
 agc_quad_eco,bench_cycles,4351
 agc_quad_eco,bench_gain_loop_cycles,7

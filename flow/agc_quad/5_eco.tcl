@@ -10,6 +10,10 @@ file mkdir $reports
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 
+# A sizing round adds no buffer for setup or design rules, so that every
+# net that it times has its extracted wires (see the repair below).
+set sizing [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -54,33 +58,31 @@ proc electrical_line {stage} {
     puts "eco: $stage: $misses slew, capacitance and fanout misses"
 }
 
-proc extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
+set ::quad_extract_sourced 1
+source [file join [file dirname [info script]] extract.tcl]
 
 # ----------------------------------------------------------------------------
 # Extracted timing of the routed block
 # ----------------------------------------------------------------------------
 
 # Post-route repair ran on global-route estimates, which read the SRAM data
-# pins' wires and the long comparator nets of the BIST collar low. The route
-# stage extracted its result as sign-off extracts it. Extraction in this
-# session would rewrite the wires in a form that the detailed router then
-# refuses (DRT-1010, non-orthogonal wire), so its SPEF is read instead.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$from.spef
-}
+# pins' wires and the long comparator nets of the BIST collar low. The
+# previous stage's result was extracted bare and under the top's straps
+# (extract.tcl) in a session of its own or after its database was written.
+# Extraction in this session would rewrite the wires in a form that the
+# detailed router then refuses (DRT-1010, non-orthogonal wire), so those
+# SPEFs are read instead.
+read_spef -corner slow $build/${from}_slow.spef
+read_spef -corner fast $build/${from}_fast.spef
 
-# Sign-off times with 5% on-chip variation and reads the slow corner's wires
-# with 12% more capacitance. set_timing_derate changed no slack in this
-# session, and the first repair left the LMS coefficient path into u_asym 0.151 ns short at
-# sign-off while it read +0.061 ns here, so setup is repaired to a margin of
-# 0.25 ns and electrical repair keeps 25%.
+# Sign-off times with 5% on-chip variation, and the SPEFs read here are
+# scaled as it scales its wires (extract.tcl). Read unscaled, the first
+# repair left the LMS coefficient path into u_asym 0.151 ns short at
+# sign-off while it read +0.061 ns here, and a margin of 0.25 ns then left
+# the BIST comparator path at +0.240 ns here, +0.130 ns at sign-off and
+# -0.057 ns under the top's straps (run R25). On the scaled extraction
+# under the straps, setup is repaired to a margin of 0.10 ns, and electrical
+# repair keeps 25%.
 slack_line "routed"
 electrical_line "routed"
 
@@ -134,7 +136,8 @@ global_route -start_incremental
 
 # repair_design leaves an SRAM's own output unbuffered, and one read-data
 # wire loaded B_DOUT with 83 fF against 64. Each SRAM output whose wire
-# exceeds 40 fF at the slow corner gets a buffer at the pin.
+# exceeds 40 fF at the slow corner (as read here, scaled and under the
+# straps) gets a buffer at the pin.
 proc total_capacitance {net_name} {
     sta::redirect_string_begin
     report_net -scene slow -digits 4 $net_name
@@ -147,12 +150,12 @@ proc total_capacitance {net_name} {
 
 set sram_outputs 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {$sizing || ![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set net_name [get_full_name [get_nets -of_objects [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]]
-        if {[total_capacitance $net_name] * 1.12 <= 0.040} continue
+        if {[total_capacitance $net_name] <= 0.040} continue
         lassign [$iterm getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net_name] \
             -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
@@ -162,13 +165,64 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_outputs SRAM outputs buffered"
 
+# Buffers that a round adds have bare nets until the next round's
+# extraction. On the extraction under the straps, the first round's design
+# rule repair split the select net of ls_sel[1] behind a new sg13g2_buf_1
+# that drove 241 fF, and the second round's split it again behind another;
+# each read fast on its bare nets, and the second round ended 0.413 ns
+# short of setup on ls_data (release 2.0, first run on this extraction).
+# The last round therefore only sizes cells for setup and design rules,
+# on nets that are all extracted; hold repair, whose cells only add delay,
+# still buffers.
 # Hold may not spend setup slack, and, as in the tree stage, scan_en and
 # test_mode are released so that the shift paths are repaired too.
-repair_design -slew_margin 25 -cap_margin 25
+if {!$sizing} {
+    repair_design -slew_margin 25 -cap_margin 25
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+
+# The flow maps and repairs on the kit's standard-cell Liberty (0.1.4);
+# sign-off reads the platform's (0.1.3), and in the flat design the
+# partition's registers hang on the top's tree. Release 2.0's flat timing
+# on the kit's Liberty missed hold by 0.007 ns at a window SRAM's A_ADDR[3]
+# and by 0.005 ns at A_DIN[2], where the partition alone kept 0.013 ns
+# (run R25). The SRAMs' inputs have over 5 ns of setup to spare, so each
+# SRAM input pin below sram_hold_margin of hold gets one delay cell in
+# front of it.
+set sram_hold_margin 0.08
+set sram_hold_cells  0
+set sram_hold_worst  1.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin  [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set hold [get_property $pin slack_min]
+        if {$hold >= $sram_hold_margin} continue
+        set sram_hold_worst [expr {min($sram_hold_worst, $hold)}]
+        if {[get_property $pin slack_max] < 1.0} {
+            puts "eco: [get_full_name $pin] has [format %.3f $hold] ns of hold but under 1 ns of setup, no delay cell"
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set unit [expr {double([$block getDbUnitsPerMicron])}]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+            -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
+            -buffer_name sram_hold_$sram_hold_cells -net_name sram_hold_net_$sram_hold_cells
+        incr sram_hold_cells
+    }
+}
+puts [format "eco: %d SRAM input pins below %.2f ns of hold get a delay cell (worst %.3f ns)" \
+    $sram_hold_cells $sram_hold_margin $sram_hold_worst]
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
+if {$sizing} {
+    repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+} else {
+    repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal
+}
 
 # Sign-off's extraction read one placement buffer's load 11% above this
 # flow's (307.8 against 276.2 fF, limit 300 fF), and repair_design passed
@@ -306,7 +360,7 @@ write_db $build/$to.odb
 # Timing after repair
 # ----------------------------------------------------------------------------
 
-extract $build/$to.spef
+quad_extract $build/$to
 slack_line "repaired"
 electrical_line "repaired"
 

@@ -49,14 +49,19 @@ $(QUAD_BUILD)/5_route.odb: $(QUAD_BUILD)/5_route.stamp
 eco-quad: $(QUAD_BUILD)/5_eco.odb
 
 $(QUAD_BUILD)/5_eco.stamp: $(QUAD_BUILD)/5_route.odb FORCE
-	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/5_eco.tcl flow/stage_checks.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
+	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/5_eco.tcl $(QUAD_SCRIPTS)/extract.tcl $(QUAD_SCRIPTS)/tm1_straps.txt flow/stage_checks.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
 
-# Two rounds. Cells that a round adds have no extracted wires while it
+# Three rounds. Cells that a round adds have no extracted wires while it
 # repairs, and a fanout buffer sized there for a bare net missed setup by
-# 0.227 ns once routed, so the second round repairs on the first's SPEF.
+# 0.227 ns once routed, so each later round repairs on the one before's
+# SPEF, and the last only sizes cells for setup and design rules.
+# The routed database is first extracted bare and under the top's straps
+# (extract.tcl); each round does so with its own result.
 $(QUAD_BUILD)/5_eco.odb: $(QUAD_BUILD)/5_eco.stamp
+	$(call quad_stage,$(QUAD_SCRIPTS)/extract.tcl,$(QUAD_BUILD)/5_extract.log,extract,EXTRACT_FROM=5_route)
 	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco_1.log,eco,ECO_FROM=5_route ECO_TO=5_eco_1)
-	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco.log,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco)
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco_2.log,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco_2)
+	$(call quad_stage,$(QUAD_SCRIPTS)/5_eco.tcl,$(QUAD_BUILD)/5_eco.log,eco,ECO_FROM=5_eco_2 ECO_TO=5_eco ECO_SIZING=1)
 
 # The check that stops a stage on a new timing miss must stop on the
 # repaired partition once the net of its worst setup endpoint carries 1 pF.

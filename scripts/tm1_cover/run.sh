@@ -24,7 +24,7 @@ for tool in "$openroad" "$sta" timeout awk sed; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 for name in TM1_DIR TM1_TOP_ODB TM1_QUAD_ODB TM1_RULES TM1_SDC_DIR TM1_CELL_LIB_DIR TM1_SRAM_LIB_DIR \
-            TM1_SRAMS TM1_MODES TM1_CORNERS TM1_PATHS TM1_THREADS TM1_TIMEOUT TM1_UNANNOTATED_MAX; do
+            TM1_SRAMS TM1_MODES TM1_CORNERS TM1_PATHS TM1_THREADS TM1_TIMEOUT TM1_UNANNOTATED_MAX TM1_PATTERN; do
   [ -n "${!name:-}" ] || fail "$name not set"
 done
 
@@ -32,7 +32,7 @@ declare -A scale=([slow]=1.12 [typ]=1 [fast]=0.88)
 declare -A cell_view=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 declare -A sram_view=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m55C)
 
-for file in "$TM1_TOP_ODB" "$TM1_QUAD_ODB" "$TM1_RULES"; do
+for file in "$TM1_TOP_ODB" "$TM1_QUAD_ODB" "$TM1_RULES" "$TM1_PATTERN"; do
   [ -s "$file" ] || fail "missing $file"
 done
 for mode in $TM1_MODES; do
@@ -84,6 +84,15 @@ for case in $cases; do
     || fail "no '*C_UNIT 1 PF' line in $out/agc_quad.spef, so its wires cannot be scaled per corner"
   echo "tm1: $case: extraction $(( $(date +%s) - begin )) s"
 done
+
+# The partition's repair stages extract under the committed pattern, which
+# must be what the top's layout puts over the partition.
+[ -s "$TM1_DIR/straps/straps.txt" ] || fail "the straps extraction listed no shapes in $TM1_DIR/straps/straps.txt"
+if ! diff <(grep -v '^#' "$TM1_PATTERN" | awk '{$1=$1; print}' | sort) \
+          <(awk '{$1=$1; print}' "$TM1_DIR/straps/straps.txt" | sort) > "$TM1_DIR/pattern.diff"; then
+  fail "the top's straps differ from $TM1_PATTERN, which the partition's repair stages extract under ($(grep -c '^[<>]' "$TM1_DIR/pattern.diff") lines, $TM1_DIR/pattern.diff)"
+fi
+echo "tm1: the top's straps match $TM1_PATTERN ($(grep -vc '^#' "$TM1_PATTERN") shapes)"
 
 # Total wire capacitance of each net, joined by name
 awk '
