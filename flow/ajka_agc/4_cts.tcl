@@ -1014,12 +1014,30 @@ foreach driver $quad_drivers {
 set target_slow [quads_latest slow]
 set target_fast [quads_latest fast]
 foreach driver $top_drivers {
-    if {![dict exists $driver_sinks $driver]} {
-        puts "cts: $driver clocks lockup latches only and is not delayed"
-        continue
-    }
+    if {![dict exists $driver_sinks $driver]} continue
     set added [delay_driver $driver $target_slow branch_latest]
     delay_line $driver $added branch_latest $target_slow $target_fast
+}
+
+# The scan lockup latches pass data in shift mode only, but they are
+# clk_core sinks all the same, and left at their tap (1.45 ns, slow) they
+# put the flat spread at 2.4 ns (run R25). A driver that clocks only
+# lockup latches is delayed to the middle of the leaf window below the
+# target.
+proc lockup_latest {driver {corner slow}} {
+    global block
+    set latest 0.0
+    dict for {pin corners} [dict get [tree_latencies] clk_core] {
+        if {![lockup_pin $pin]} continue
+        if {[driver_of [sta::sta_to_db_pin $pin]] ne $driver} continue
+        set latest [expr {max($latest, [dict get $corners $corner])}]
+    }
+    return $latest
+}
+foreach driver $top_drivers {
+    if {[dict exists $driver_sinks $driver]} continue
+    set added [delay_driver $driver [expr {$target_slow - $leaf_window / 2}] lockup_latest]
+    delay_line $driver $added lockup_latest $target_slow $target_fast
 }
 puts "cts: $chain_count delay buffers at the trunk's drivers"
 
@@ -1170,6 +1188,107 @@ set cfg_times [lmap {name times} [top_leaf_arrivals clk_cfg] {mean $times}]
 puts [format "cts: clk_cfg delayed by %d buffers, mean %.3f ns against clk_core's %.3f ns; leaves %.3f to %.3f ns (slow)" \
     $added [expr {[register_mean clk_cfg slow] * 1e9}] [expr {$core_mean * 1e9}] \
     [expr {[tcl::mathfunc::min {*}$cfg_times] * 1e9}] [expr {[tcl::mathfunc::max {*}$cfg_times] * 1e9}]]
+
+# Sign-off holds the registers on port paths within 0.5 ns of their clock's
+# mean arrival at every corner, where the port budgets count from a register
+# at that mean (constraints/ajka_agc_budgets.sdc). The clk_cfg ports are the
+# AXI4-Lite interface. Its registers in u_regfile hung on early leaves of
+# the clk_cfg tree, up to 0.657 ns before the mean of all clk_cfg registers,
+# which the 1,600 registers of the gated settings banks set (3.131 against
+# 3.788 ns, slow, run R25), and an output's hold against the register at
+# the mean then rested on repair alone. Each leaf that clocks an AXI
+# register is delayed until its earliest AXI register lies within
+# cfg_port_window of the mean; a port register that ends more than
+# cfg_port_limit from it stops the stage.
+set cfg_port_window 0.20e-9
+set cfg_port_limit  0.45e-9
+
+# Registers reached from the AXI inputs or reaching the AXI outputs through
+# logic alone, as a dict of plain instance names
+proc cfg_port_registers {} {
+    global block
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![string match axi_* [$bterm getName]]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set todo [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $todo]} {
+            set net  [lindex $todo 0]
+            set todo [lrange $todo 1 end]
+            if {$net eq "NULL" || [dict exists $seen $net] || [$net getSigType] in {POWER GROUND}} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+                    dict set found [string map {\\ {}} [$inst getName]] 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend todo [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Slow arrivals of the AXI registers' clock pins, as a dict of leaf driver
+# to times
+proc cfg_port_leaves {registers} {
+    set leaves [dict create]
+    dict for {pin corners} [dict get [tree_latencies] clk_cfg] {
+        if {![dict exists $registers [string map {\\ {}} [get_full_name [$pin instance]]]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                dict lappend leaves [[$other getInst] getName] [dict get $corners slow]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc cfg_port_line {stage registers} {
+    set times [concat {*}[dict values [cfg_port_leaves $registers]]]
+    set target [register_mean clk_cfg slow]
+    puts [format "cts: %s: clk_cfg port registers %d, %.3f to %.3f ns against the mean %.3f ns (slow)" $stage \
+        [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e9}] \
+        [expr {[tcl::mathfunc::max {*}$times] * 1e9}] [expr {$target * 1e9}]]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+}
+
+set cfg_registers [cfg_port_registers]
+if {![dict size $cfg_registers]} {
+    error "cts: no register on an AXI port path"
+}
+cfg_port_line "clk_cfg ports before" $cfg_registers
+for {set round 1} {$round <= 12} {incr round} {
+    set target [register_mean clk_cfg slow]
+    set early {}
+    dict for {name times} [cfg_port_leaves $cfg_registers] {
+        if {[tcl::mathfunc::min {*}$times] < $target - $cfg_port_window} {
+            lappend early $name
+        }
+    }
+    if {![llength $early]} break
+    foreach name $early {
+        delay_leaf $name 1
+    }
+    move_off_blocks
+    detailed_placement -max_displacement 300
+    estimate_parasitics -placement
+    puts [format "cts: clk_cfg port round %d delays %d leaves" $round [llength $early]]
+}
+lassign [cfg_port_line "clk_cfg ports after" $cfg_registers] earliest latest target
+if {$target - $earliest > $cfg_port_limit || $latest - $target > $cfg_port_limit} {
+    error [format "cts: clk_cfg port registers %.3f to %.3f ns lie over %.2f ns from the mean %.3f ns" \
+        [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$cfg_port_limit * 1e9}] [expr {$target * 1e9}]]
+}
 
 move_off_blocks
 set_placement_padding -global -left 1 -right 1
