@@ -1316,28 +1316,41 @@ slack_line "balanced"
 set misses [stage_misses {func shift}]
 
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 
 # Shift paths only fail on hold, so scan_en and test_mode are released for
 # hold repair and held again afterwards. Hold repair may not spend setup
 # slack.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+proc repair_round {} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -skip_buffer_removal
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    global_connect
+    move_off_blocks
+    detailed_placement -max_displacement 300
+}
+repair_round
 
-global_connect
-move_off_blocks
-detailed_placement -max_displacement 300
+# The legalization after the repair moved cells up to 110 um among the
+# delay buffers of the balance, and u_regfile/axi_rdata[3], met when the
+# repair ended, then missed setup by 0.216 ns on the core reset's readback
+# path (release 2.0, first run with the clk_cfg port balance). The repair
+# therefore runs once more on the legal placement, where only its own new
+# cells move.
+estimate_parasitics -placement
+slack_line "legalized"
+repair_round
 optimize_mirroring
 check_placement -verbose
 
+# The database is written ahead of the check, which renames it on a new
+# miss, so that a stopped stage leaves it to be read.
 estimate_parasitics -placement
-stage_no_new_misses "cts repair" $misses [stage_misses {func shift}] [list $build_dir/4_cts.odb]
-
 write_db $build_dir/4_cts.odb
+stage_no_new_misses "cts repair" $misses [stage_misses {func shift}] [list $build_dir/4_cts.odb]
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -80,14 +80,14 @@ set misses_before [stage_misses $cases]
 # functional repair round mends. The functional rounds therefore start
 # from the functional set of the routed database before the shift round
 # (ECO_FUNC_BEFORE), so that the shift round's effect on them is judged
-# with them, at the end of the repair round. make passes a target's
+# with them, at the end of the sizing round. make passes a target's
 # variables on to its prerequisites, so only a functional round reads it.
 if {$mode eq "func" && [info exists ::env(ECO_FUNC_BEFORE)]} {
     set handle [open $report_dir/$::env(ECO_FUNC_BEFORE)_misses.txt]
     set earlier [read $handle]
     close $handle
     set carried [lmap key [dict keys $misses_before] {if {[dict exists $earlier $key]} continue; set key}]
-    puts "check: eco $::env(ECO_FROM): [llength $carried] functional misses that the shift round added, judged after the repair round"
+    puts "check: eco $::env(ECO_FROM): [llength $carried] functional misses that the shift round added, judged after the sizing round"
     set misses_before $earlier
 }
 
@@ -96,13 +96,17 @@ if {$mode eq "func" && [info exists ::env(ECO_FUNC_BEFORE)]} {
 # release 1.0 left 17 setup and 2 hold endpoints that met before it. The
 # two are therefore judged together, the long-wire round keeping its
 # before set for the repair round.
-if {$step eq "buffers"} {
-    set handle [open $report_dir/${result}_misses_before.txt w]
-    puts $handle $misses_before
-    close $handle
-} elseif {$step eq "repair"} {
+# The repair round's new buffers are timed on bare nets until the next
+# extraction, so a sizing round follows it, and the repair round passes the
+# same before set on to it.
+if {$step in {repair sizing}} {
     set handle [open $report_dir/$::env(ECO_FROM)_misses_before.txt]
     set misses_before [read $handle]
+    close $handle
+}
+if {$step in {buffers repair}} {
+    set handle [open $report_dir/${result}_misses_before.txt w]
+    puts $handle $misses_before
     close $handle
 }
 
@@ -308,12 +312,24 @@ if {$mode eq "shift"} {
     # 0.19 pF, whose own limits are 2.4 pF and up; with it, this round
     # added 842 buffers on 2,191 nets where the extraction read 112 misses,
     # and its detailed route did not converge (run R13).
-    repair_design -slew_margin 25 -cap_margin 25
-    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
+    #
+    # The repair round's design rule repair put an sg13g2_buf_2 fanout
+    # buffer on the bist_hold net from u_mbist_ctrl to u_quad0, 4 mm long,
+    # and left the placement buffer behind it driving 0.398 pF, timed on
+    # its bare estimate; once routed, that path missed setup by 0.114 ns
+    # (release 2.0, first run with the clk_cfg port balance). A sizing round
+    # therefore follows on the repair round's extraction: it adds no buffer
+    # for design rules or setup, so that no net it times is bare. Hold
+    # buffers, which only add delay, it still places.
+    set sizing_only [expr {$step eq "sizing" ? {-skip_buffering -skip_gate_cloning} : {}}]
+    if {$step ne "sizing"} {
+        repair_design -slew_margin 25 -cap_margin 25
+    }
+    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal {*}$sizing_only
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal {*}$sizing_only
 }
 
 # A new gate on a net that a partition drives gets a diode beside it, as in
@@ -455,10 +471,10 @@ write_db $build_dir/$result.odb
 
 # The round is judged on its own routing, extracted and scaled as
 # extract.tcl scales it, so that every net it changed is read with its
-# wires. The long-wire round is judged with the repair round.
+# wires. The long-wire and repair rounds are judged with the sizing round.
 stage_extract $report_dir/${result}_check.spef {slow 1.12 fast 0.88}
 slack_line "extracted"
 set misses_after [stage_misses $cases]
-if {$step ne "buffers"} {
+if {$step ni {buffers repair}} {
     stage_no_new_misses "eco $result" $misses_before $misses_after [list $build_dir/$result.odb]
 }

@@ -219,7 +219,7 @@ detail-top: $(TOP_BUILD)/6_route.odb
 # capacitance pins on a trial top), but costs another detailed route.
 # The rounds time the partitions by their routed views, as sign-off does.
 
-TOP_ROUTED_SPEF := $(addprefix $(TOP_BUILD)/,6_route.spef 6_1_eco.spef 6_2_eco.spef 6_eco.spef)
+TOP_ROUTED_SPEF := $(addprefix $(TOP_BUILD)/,6_route.spef 6_1_eco.spef 6_2_eco.spef 6_3_eco.spef 6_eco.spef)
 
 $(TOP_ROUTED_SPEF): $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_SCRIPTS)/extract.tcl
 	EXTRACT_FROM=$* \
@@ -236,8 +236,10 @@ TOP_INPUTS_eco_2 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_1_eco.odb $(TOP
                     $(TOP_BUILD)/reports/6_route_misses.txt
 TOP_INPUTS_eco_3 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_2_eco.odb $(TOP_BUILD)/6_2_eco.spef \
                     $(TOP_BUILD)/reports/6_2_eco_misses_before.txt
+TOP_INPUTS_eco_4 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef \
+                    $(TOP_BUILD)/reports/6_3_eco_misses_before.txt
 
-$(foreach stage,eco_1 eco_2 eco_3,$(eval \
+$(foreach stage,eco_1 eco_2 eco_3 eco_4,$(eval \
 $(TOP_BUILD)/stamps/$(stage).sum: $(TOP_INPUTS_$(stage)) top-force ; $$(call top_stamp,$(TOP_INPUTS_$(stage)))))
 
 $(TOP_BUILD)/6_1_eco.odb: export ECO_MODE = shift
@@ -255,12 +257,22 @@ $(TOP_BUILD)/6_2_eco.odb: export ECO_FUNC_BEFORE = 6_route
 $(TOP_BUILD)/6_2_eco.odb: $(TOP_BUILD)/stamps/eco_2.sum
 	$(call top_openroad,6_eco.tcl,6_2_eco)
 
-$(TOP_BUILD)/6_eco.odb: export ECO_MODE = func
-$(TOP_BUILD)/6_eco.odb: export ECO_STEP = repair
-$(TOP_BUILD)/6_eco.odb: export ECO_FROM = 6_2_eco
-$(TOP_BUILD)/6_eco.odb: export ECO_TO   = 6_eco
-$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco_3.sum
+$(TOP_BUILD)/6_3_eco.odb: export ECO_MODE = func
+$(TOP_BUILD)/6_3_eco.odb: export ECO_STEP = repair
+$(TOP_BUILD)/6_3_eco.odb: export ECO_FROM = 6_2_eco
+$(TOP_BUILD)/6_3_eco.odb: export ECO_TO   = 6_3_eco
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco_3.sum
 	$(call top_openroad,6_eco.tcl,6_3_eco)
+
+# The repair round's new buffers are timed on bare nets, so a round that
+# only sizes cells follows on its extraction, and the three functional
+# rounds are judged together at its end.
+$(TOP_BUILD)/6_eco.odb: export ECO_MODE = func
+$(TOP_BUILD)/6_eco.odb: export ECO_STEP = sizing
+$(TOP_BUILD)/6_eco.odb: export ECO_FROM = 6_3_eco
+$(TOP_BUILD)/6_eco.odb: export ECO_TO   = 6_eco
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco_4.sum
+	$(call top_openroad,6_eco.tcl,6_4_eco)
 
 # What the repair round cannot mend on extracted wires (weak drivers of
 # long wires, lockup latches on a clock trunk, the last router shorts) is
