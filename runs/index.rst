@@ -339,3 +339,21 @@ stage does not produce.
      - 0
      - clean
      - 381,440 (sign-off's cell area)
+   * - R26
+     - agc_quad
+     - release 2.0's partition repaired again from R24's routing: the ECO reads the slow corner under the top's TopMetal1 pairs (scaled 1.12) and the fast corner bare (0.88), delay cells at SRAM inputs below 0.08 ns of hold, three rounds, the last sizing only; whole sign-off run SIGNOFF PASS (29 checks, recorded); check-quad-tm1-cover +0.103 ns under the pairs
+     - +0.116
+     - 0
+     - +0.044
+     - 0
+     - clean
+     - 545,998 (sign-off's cell area)
+   * - R27
+     - ajka_agc
+     - release 2.0's top rebuilt on R26's views: lockup-latch taps delayed into the leaf window, clk_cfg leaves of the AXI registers brought within 0.2 ns of the mean, a second repair round after the tree stage's legalization, a sizing-only fourth ECO round; two earlier attempts stopped at their stage checks (axi_rdata[3] -0.216 ns, u_quad0/bist_hold -0.114 ns); whole sign-off run SIGNOFF PASS (30 checks, recorded); check-skew 3.894 ns insertion, 0.536 ns spread (slow)
+     - 0.000 (lockup latches borrow)
+     - 0
+     - +0.064
+     - 0
+     - clean
+     - 381,401 (sign-off's cell area)

@@ -38,19 +38,19 @@ ajka_agc,bench_cycles,4351
 ajka_agc,bench_gain_loop_cycles,7
 ajka_agc,bench_passthrough_cycles,3
 ajka_agc,bench_samples_per_cycle,16
-ajka_agc,cell_area_um2,381438
+ajka_agc,cell_area_um2,381401
 ajka_agc,core_area_um2,7.97565e+06
 ajka_agc,die_area_um2,8.01383e+06
 ajka_agc,excepted_endpoints,256
 ajka_agc,exceptions,21
-ajka_agc,hold_slack_ns,0.083097
+ajka_agc,hold_slack_ns,0.063736
 ajka_agc,max_delays_ns,57.27
 ajka_agc,period_ns,7.27
-ajka_agc,power_mw,398.654
+ajka_agc,power_mw,399.076
 ajka_agc,setup_slack_ns,0
 ajka_agc,synth_cells,8819
 ajka_agc,timed_endpoints,23230
-ajka_agc,wire_length_um,4.33036e+06
+ajka_agc,wire_length_um,4.33813e+06
 ajka_agc_eco,bench_baseline_loop_cycles,3
 ajka_agc_eco,bench_cycles,4351
 ajka_agc_eco,bench_gain_loop_cycles,7

@@ -15,9 +15,9 @@ once and placed four times under the top `ajka_agc`.
 
 ![Routed agc_quad of release 1.1 (run R22), after its timing ECO](runs/agc_quad_eco.png)
 
-![Routed top level of release 2.0 (development run R25, not signed off)](runs/ajka_agc_route.png)
+![Routed top level of release 2.0 (development run R27, not signed off)](runs/ajka_agc_route.png)
 
-![Routed agc_quad of release 2.0 (development run R24)](runs/agc_quad_route.png)
+![Routed agc_quad of release 2.0 (development run R26)](runs/agc_quad_route.png)
 
 ![Placement density map of agc_quad, release 2.0 (run R24): no 40 um bin above 60 %](runs/agc_quad_density.png)
 
@@ -36,38 +36,39 @@ own check passing). Its hand-off views and notes are those that
 
 HEAD builds **release 2.0**, which places and clocks both levels anew on
 the frozen RTL, outline, supply taps, constraints and limits of 1.1 (see
-Release below). **Release 2.0 is not signed off.** Its partition gives
-SIGNOFF PASS, its top SIGNOFF FAIL on one clock item, and three own
-checks fail (below). The figures come from the development runs R24 (agc_quad,
-`runs/r24_quad_release2.rst`) and R25 (ajka_agc,
-`runs/r25_top_release2.rst`) in one build folder at 8 threads, with the
-flow of commit `7587ac0` (later commits change only checks' selftests,
-records and one comment of the top's placement stage). No clean-checkout
-run of release 2.0 has been made.
+Release below). In its development runs **both levels give SIGNOFF PASS
+and every own check passes**: R26 (agc_quad, `runs/r26_quad_straps.rst`,
+29 checks) and R27 (ajka_agc, `runs/r27_top_release2.rst`, 30 checks),
+both recorded in `runs/signoff.csv`, in one build folder at 8 threads, with
+the flow of commit `341a14c`. **Release 2.0 is not yet signed off**: the
+one `make signoff` from a clean checkout into an empty build folder and
+the two `signoff run --release` runs have not been made, so release 1.1
+stays the signed-off release and the integration notes describe it.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 on commits `91c2f1a`, `d45ec49` and `84d8fe0`, the partition's placement among them
 with its 60 % local density limit.
 
-| Target | Specification | Release 1.1 (R22) | HEAD (R24, R25) |
+| Target | Specification | Release 1.1 (R22) | HEAD (R26, R27) |
 |---|---|---|---|
-| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 6.735 ns | **3.860 ns**, on the final extracted layouts |
-| clk_core insertion, typical / fast | | 4.276 / 2.841 ns | 2.551 / 1.803 ns |
-| clk_core spread over all sinks, slow / typical / fast (`check-skew`) | at most 0.7 ns | 0.540 / 0.392 / 0.236 ns | **2.407 / 1.563 / 1.103 ns (fail)**: the top's scan lockup latches at 1.453 ns (slow), left at their tap; partition sinks 3.335 to 3.836 ns |
+| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 6.735 ns | **3.894 ns**, on the final extracted layouts |
+| clk_core insertion, typical / fast | | 4.276 / 2.841 ns | 2.523 / 1.791 ns |
+| clk_core spread over all sinks, slow / typical / fast (`check-skew`) | at most 0.7 ns | 0.540 / 0.392 / 0.236 ns | 0.536 / 0.331 / 0.262 ns |
 | Partition's own insertion, slow, tree stage | share of 2.9 ns | 2.674 to 2.851 ns | 2.439 to 2.591 ns |
 | Partition peak 40 um bin at placement (`check-floorplan`) | at most 60 % | 68 % | 58 % |
 | Spare-cell groups (`check-spares`) | on a 150 um lattice | none | 44 in agc_quad (528 cells, 7,105 um2), 75 at the top (900 cells, 12,111 um2); 251 spare flops flat, none clocked or in a chain |
-| agc_quad sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 29 checks (R24, recorded) |
-| agc_quad setup / hold | met | +0.208 / +0.043 ns | +0.130 / +0.013 ns |
-| ajka_agc sign-off | SIGNOFF PASS | PASS, 32 checks | **FAIL**, 29 passed; clocks: clk_cfg port skew 0.657 ns against 0.5 ns (slow, func and bist) (R25, recorded) |
-| ajka_agc setup / hold | met | +0.191 / +0.094 ns | 0.000 (scan lockup latches borrow) / +0.083 ns |
-| Flat setup / hold, sign-off's Liberty (`check-flat-timing`) | met | +0.152 / +0.050 ns | pass, 6 of 6 sessions |
-| Flat timing on the kit's Liberty 0.1.4 (`check-flat-timing-kit`) | met | +0.033 / +0.024 ns | **fail**: hold -0.007 ns at the window SRAMs' A_ADDR[3] and A_DIN[2] (fast) |
-| agc_quad under the top's TopMetal1 (`check-quad-tm1-cover`) | met | setup +0.183 ns | **fail**: setup -0.057 ns (func and bist, slow) |
-| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.149 / 0.434 / 0.583 % (worst rail) | 0.161 / 0.442 / 0.594 % |
-| Power at test=virus, partition / top | | 80.95 / 370.4 mW | 88.84 / 398.7 mW |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | within the views' slew | at most 0.025 ns | pass |
-| Final utilization of the partition (`check-final-floorplan`) | 52 +/- 2 % | 52.1 % | 53.6 %, pass |
+| agc_quad sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 29 checks (R26, recorded) |
+| agc_quad setup / hold | met | +0.208 / +0.043 ns | +0.116 / +0.044 ns |
+| ajka_agc sign-off | SIGNOFF PASS | PASS, 32 checks | PASS, 30 checks (R27, recorded) |
+| ajka_agc setup / hold | met | +0.191 / +0.094 ns | 0.000 (scan lockup latches borrow) / +0.064 ns |
+| clk_cfg port registers from their mean, slow (sign-off) | at most 0.5 ns | - | 0.181 ns (R25: 0.657 ns) |
+| Flat setup / hold, sign-off's Liberty (`check-flat-timing`) | met | +0.152 / +0.050 ns | 0.000 (lockup latches) / +0.055 ns, 6 of 6 sessions |
+| Flat timing on the kit's Liberty 0.1.4 (`check-flat-timing-kit`) | met | +0.033 / +0.024 ns | 0.000 / +0.022 ns, 6 of 6 sessions |
+| agc_quad under the top's TopMetal1 (`check-quad-tm1-cover`) | met | setup +0.183 ns | setup +0.103 ns (bare +0.116 ns), hold +0.045 ns |
+| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.149 / 0.434 / 0.583 % (worst rail) | 0.160 / 0.445 / 0.605 % |
+| Power at test=virus, partition / top | | 80.95 / 370.4 mW | 88.86 / 399.1 mW |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | within the views' slew | at most 0.025 ns | 0.051 / 0.036 / 0.026 ns (slow / typical / fast) |
+| Final utilization of the partition (`check-final-floorplan`) | 52 +/- 2 % | 52.1 % | 53.7 %, pass |
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -90,53 +91,60 @@ What HEAD closes, each with the run or check that shows it:
   selftest (a deleted and a moved group fail). Both sign-off runs passed
   equiv, rtl, structure, crossings and lvs with them, and the scan checks
   find none in a chain.
-- Clock insertion: the top's trunk with a budget for each branch (the
-  tree stage stops above 3.94 ns; `check-tree-budget-selftest`), the
-  partition's tree logged against its 2.9 ns share, and `check-skew`
-  failing above 4.5 ns at the slow corner; R25's final layouts reach
-  3.860 ns, and the selftest's copy with one delay cell 6.366 ns.
+- Clock insertion and skew: the top's trunk with a budget for each branch
+  (the tree stage stops above 3.94 ns; `check-tree-budget-selftest`), the
+  partition's tree logged against its 2.9 ns share, the scan lockup
+  latches' taps delayed into the leaf window, and `check-skew` failing
+  above 4.5 ns at the slow corner; R27's final layouts reach 3.894 ns with
+  a spread of 0.536 ns, and the selftest's copy with one delay cell
+  6.526 ns.
+- clk_cfg port skew: the tree stage delays the leaves of the AXI4-Lite
+  registers until they lie within 0.2 ns of the clk_cfg mean and stops
+  above 0.45 ns; sign-off reads 0.181 ns (R27).
+- Partition timing under the top: the partition's repair stages read the
+  slow corner from an extraction under the top's TopMetal1 pairs and the
+  fast corner bare, each scaled as sign-off scales it, and keep 0.08 ns of
+  hold at SRAM inputs (`check-quad-tm1-cover` +0.103 ns, which now also
+  fails when the top's straps differ from the pattern that the partition
+  flow uses; `check-flat-timing-kit` hold +0.022 ns).
 - Every stage that adds or resizes cells times setup and hold at both
   corners afterwards, on routed and extracted nets where it routes, and
   stops on a new miss (`check-stage-selftest`). This closes the hold check
   missing after release 1.0's fix stage, which on release 1.0's databases
   now stops on a 0.040 ns hold miss at a capture SRAM input; in release
   2.0 the fix stage runs a second session that puts delay cells in front
-  of such pins, and ends with no new miss.
+  of such pins, and ends with no new miss. The checks stopped R27's first
+  two attempts (runs/r27_top_release2.rst), which led to a second repair
+  round after the tree stage's legalization and a sizing-only last ECO
+  round at both levels.
 - Review findings U1, U2 and U6 (run R23, `check-strip-guides`), and V2,
   V4, V5, V7, V8 and V9 (`doc/design_review.rst`, sections 4 and 5); the
   eighth review (section 8) records P1 to P16 against the plan of release
   2.0.
 
+Own checks run once on R26 and R27 in the development build, all passing:
+check-skew, check-flat-timing, check-flat-timing-kit, check-quad-tm1-cover,
+check-quad-clock-slew, check-scan-quad, check-scan-top, check-spares,
+check-strip-guides, check-floorplan (placement), check-final-floorplan
+(53.7 %), check-xreset, test-random-start, test-sram-conflict,
+test-mbist-fault, check-mbist-gates, check-virus-power (agc_quad 92.0
+against 87.3 mW, ajka_agc 49.3 against 20.5 mW), check-density
+(TopMetal1 63.82 %, TopMetal2 68.32 %) and every selftest; figures in
+`runs/r27_top_release2.rst`.
+
 Open at HEAD, each written with its figure and cause in `signoff/pending`
 and in the run records:
 
-- The top's sign-off fails on the clk_cfg port skew (0.657 ns against
-  0.5 ns, slow): the tree stage balances clk_cfg's mean to clk_core's, not
-  its leaves.
-- `check-skew`: the clk_core spread is 2.407 ns (slow) against 0.7 ns,
-  because the top's tree stage leaves the scan lockup latches at their tap
-  (1.453 ns). A trial that delays that tap reached the tree stage only.
-  The insertion limit itself is met (3.860 ns).
-- `check-flat-timing-kit`: hold -0.007 ns at two window SRAM pins inside
-  the partition on the kit's Liberty 0.1.4 (fast), where the partition's
-  own sign-off margin is 0.013 ns.
-- `check-quad-tm1-cover`: the partition misses setup by 0.057 ns under the
-  top's TopMetal1 straps; its flow extracts bare, as release 1.0's did.
+- Not run on release 2.0: the clean-checkout `make signoff` into an empty
+  build folder, and `signoff run --release` at both levels. Until both
+  pass, release 2.0 is not signed off.
 - The eighth review's findings P7 to P10, P13 and P15 (review_r14: the
   tree stage's density, the map's fixed grid, no utilization budget by
-  stage at 53.6 % against 54 %, the branch balance at the fast corner,
+  stage at 53.7 % against 54 %, the branch balance at the fast corner,
   three spare groups in the SRAM pin channel, the insertion judged on the
   midpoint) and the rest of V10 (review_r13).
-- Not run on release 2.0: the clean-checkout `make signoff` and both
-  release runs. The gate-level MBIST and virus checks pass on the 2.0
-  netlists (`check-mbist-gates`: March C- 5,120 cycles on every
-  two-port macro, no fail flag; `check-virus-power`: agc_quad 92.0 against
-  87.2 mW, ajka_agc 48.9 against 20.0 mW), as do `check-selftest`,
-  `check-flat-selftest` and `check-density` (TopMetal1 63.80 %, TopMetal2
-  68.32 %).
-- The partition's hold margin is 0.013 ns at sign-off (release 1.1: 0.043
-  ns), and its power at test=virus rose by 10 % with the sg13g2_buf_16
-  tree and the slew repair.
+- The partition's power at test=virus rose by 10 % against release 1.1
+  with the sg13g2_buf_16 tree and the slew repair.
 - The integration notes still describe release 1.1, the signed-off
   release. The views, IR maps (`runs/ir/`) and hot spots that HEAD's
   `make views`, `make ir-maps` and `make hot-spots` write are release
@@ -160,7 +168,7 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 |---|---|---|---|
 | 1.0 | `ce11eaa` | first layouts of both levels (run R20) | no: check-quad-tm1-cover and check-flat-timing-kit failed |
 | 1.1 | `0abefe7` | timing ECO on 1.0's routed layouts (run R22) | **yes**, both levels, every own check |
-| 2.0 | HEAD, in progress | both levels placed and clocked anew (runs R24, R25) | not yet |
+| 2.0 | HEAD, in progress | both levels placed and clocked anew (runs R24 to R27) | not yet: SIGNOFF PASS at both levels in development runs R26 and R27; no clean-checkout run yet |
 
 Release 1.1 is rebuilt from its own commit: `git checkout 0abefe7`, then
 `make signoff`, which builds release 1.0, applies the ECOs in
@@ -234,11 +242,11 @@ on an endpoint that misses where it met before.
 | `make synth-quad`, `make synth-top` | netlists in `build/synth/` |
 | `make place-quad` | floorplan, grid, placement with padded twins of the densest cells, scan chains, spare cells and the placement's timing check at both corners, in `build/agc_quad/` |
 | `make abstract-quad` | LEF and per-corner Liberty of the placed partition |
-| `make final-quad` | clock tree, routing, repair on the extracted routing, GDS, netlist and per-corner views of agc_quad |
+| `make final-quad` | clock tree, routing, three repair rounds on the routing extracted bare and under the top's TopMetal1 pairs (the last sizing cells only), GDS, netlist and per-corner views of agc_quad |
 | `make signoff-quad` | sign-off layout and timing groups of the routed partition |
 | `make place-top` | floorplan, grid, pass-through stages placed by rule, scan, spare cells and placement of ajka_agc in `build/ajka_agc/` |
 | `make cts-top`, `make route-top`, `make detail-top` | clk_core trunk and trees with the branch budgets, global and detailed routing of ajka_agc |
-| `make eco-top` | three repair rounds of ajka_agc on its extracted routing (shift hold, functional long-wire buffers, functional repair with the partition clock alignment) and the fix stage (buffers for the last slew and capacitance misses, read on wires 25% heavier) |
+| `make eco-top` | four repair rounds of ajka_agc on its extracted routing (shift hold, functional long-wire buffers, functional repair, functional sizing only) and the fix stage (buffers for the last slew and capacitance misses, read on wires 25% heavier, then delay cells for hold) |
 | `make finish-top` | fill, netlist, SPEF and merged GDS of ajka_agc |
 | `make check-floorplan` | floorplan and scan targets of the placed partition and its 60 % limit on every 40 um bin |
 | `make check-final-floorplan` | utilization, SRAM channels, margins and partition channels of both routed levels, and the partition's final peak bin without fill |
@@ -246,7 +254,8 @@ on an endpoint that misses where it met before.
 | `make check-strip-guides` | the top's strip nets whose routing guides leave the strip, held to 2,600 um |
 | `make check-flat-timing`, `make check-skew` | flat timing, and clk_core arrival and spread across both levels with the 4.5 ns insertion limit, in sta on the Liberty that sign-off reads |
 | `make check-flat-timing-kit` | the flat timing sessions on the kit's newer standard-cell Liberty |
-| `make check-quad-tm1-cover` | agc_quad extracted with and without the top's TopMetal1 straps over it, timed in every mode at both corners |
+| `make check-quad-tm1-cover` | agc_quad extracted with and without the top's TopMetal1 straps over it, timed in every mode at both corners, and the straps compared with the pattern that the partition's flow extracts under |
+| `make tm1-pattern` | writes that pattern, `flow/agc_quad/tm1_straps.txt`, from the top's final layout |
 | `make check-quad-clock-slew` | clock slew at each partition's clk_core pin on the top's final netlist, against the slew that the partition's views assume |
 | `make check-xreset`, `make check-scan-quad`, `make check-scan-top` | four-state reset simulation, scan shift through every chain |
 | `make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest check-hot-spots-selftest check-spares-selftest check-strip-guides-selftest check-tree-budget-selftest check-stage-selftest` | each own check or stage check run on broken inputs, where it must fail |
