@@ -848,8 +848,10 @@ does not exist yet.
      - Section 8.2 states that the limit holds for the midpoint, and the
        integration notes of release 2.0 give the early and late insertion
        delay at each corner.
-     - check-skew's insertion line. Proposed: early and late arrivals in
-       that line.
+     - check-skew logs the early and late arrival at the latest pin
+       beside the midpoint that it judges (run R27: early 3.699 ns, late
+       4.088 ns, midpoint 3.894 ns, slow). Open until the integration
+       notes of release 2.0 give both at each corner.
    * - P16
      - The new Table 14 renumbered the specification's Tables 14 to 21.
        Rows T1, T3 and W4 of this review name its Tables 17, 16 and 14,

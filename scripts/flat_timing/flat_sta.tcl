@@ -227,12 +227,14 @@ if {$task eq "skew"} {
     # /opt/signoff/sdc.tcl, which the mode's constraints source.
     set clocked [dict create]
     set times   [dict create]
+    set objects [dict create]
     dict for {clock pins} [::clock_arrival::latencies] {
         dict for {pin by_scene} $pins {
             set inst_name [get_full_name [$pin instance]]
             dict set clocked $inst_name $clock
             if {$clock eq "clk_core" && ![dict exists $spares $inst_name]} {
                 dict set times [get_full_name $pin] [lindex [dict values $by_scene] 0]
+                dict set objects [get_full_name $pin] $pin
             }
         }
     }
@@ -240,6 +242,7 @@ if {$task eq "skew"} {
         set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         if {[dict exists $found clk_core]} {
             dict set times [get_full_name $pin] [lindex [dict values [dict get $found clk_core]] 0]
+            dict set objects [get_full_name $pin] $pin
         }
     }
     puts "flat: $tag: clk_core arrival at each pin is the midpoint of its early and late arrival,\
@@ -372,6 +375,24 @@ if {$task eq "skew"} {
         set latest [sta::time_sta_ui $high]
         set limit  $::env(FLAT_INSERTION_LIMIT)
         puts [format "flat: %s: latest arrival %.3f ns (insertion limit %.3f ns)" $tag $latest $limit]
+
+        # The limit is judged on the midpoint; the early and late arrival at
+        # the same pin, with the derates, are logged beside it.
+        set vertex [lindex [[dict get $objects $high_pin] vertices] 0]
+        set edge   [expr {$high_pin in $sram_names ? "rise" : [::clock_arrival::active_edge $vertex]}]
+        set bounds [dict create]
+        foreach side {min max} {
+            dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+                if {[lindex $key 0] ne "clk_core"} continue
+                set value [sta::time_sta_ui $time]
+                dict set bounds $side [expr {[dict exists $bounds $side] ? [tcl::mathfunc::$side $value [dict get $bounds $side]] : $value}]
+            }
+        }
+        if {![dict exists $bounds min] || ![dict exists $bounds max]} {
+            fail "no early or late clk_core arrival at $high_pin"
+        }
+        puts [format "flat: %s: latest pin early %.3f ns, late %.3f ns, midpoint %.3f ns" \
+            $tag [dict get $bounds min] [dict get $bounds max] $latest]
         if {$latest > $limit} {
             fail [format "clk_core latest arrival %.3f ns exceeds the insertion limit of %.3f ns, at %s" \
                 $latest $limit $high_pin]

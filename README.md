@@ -51,7 +51,7 @@ with its 60 % local density limit.
 
 | Target | Specification | Release 1.1 (R22) | HEAD (R26, R27) |
 |---|---|---|---|
-| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 6.735 ns | **3.894 ns**, on the final extracted layouts |
+| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 6.735 ns | **3.894 ns**, on the final extracted layouts (midpoint; early 3.699 ns, late 4.088 ns at that pin) |
 | clk_core insertion, typical / fast | | 4.276 / 2.841 ns | 2.523 / 1.791 ns |
 | clk_core spread over all sinks, slow / typical / fast (`check-skew`) | at most 0.7 ns | 0.540 / 0.392 / 0.236 ns | 0.536 / 0.331 / 0.262 ns |
 | Partition's own insertion, slow, tree stage | share of 2.9 ns | 2.674 to 2.851 ns | 2.439 to 2.591 ns |
@@ -122,7 +122,9 @@ What HEAD closes, each with the run or check that shows it:
   eighth review (section 8) records P1 to P16 against the plan of release
   2.0.
 
-Own checks run once on R26 and R27 in the development build, all passing:
+Own checks run once on R26 and R27 in the development build (check-skew
+and check-flat-selftest again after check-skew began to log the early and
+late arrival at the latest pin), all passing:
 check-skew, check-flat-timing, check-flat-timing-kit, check-quad-tm1-cover,
 check-quad-clock-slew, check-scan-quad, check-scan-top, check-spares,
 check-strip-guides, check-floorplan (placement), check-final-floorplan
