@@ -46,8 +46,9 @@ the two `signoff run --release` runs have not been made, so release 1.1
 stays the signed-off release and the integration notes describe it.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
-on commits `91c2f1a`, `d45ec49` and `84d8fe0`, the partition's placement among them
-with its 60 % local density limit.
+on commits `d9ecbcc` and `75e8710` (and earlier on `91c2f1a`, `d45ec49` and
+`84d8fe0`), the partition's placement among them with its 60 % local
+density limit.
 
 | Target | Specification | Release 1.1 (R22) | HEAD (R26, R27) |
 |---|---|---|---|
