@@ -10,6 +10,7 @@ module agc_baseline (
   input  logic               clk_up,
   input  logic               rst_n,
   input  logic               restart,
+  input  logic               restart_sl,
 
   input  logic               v_q1,
   input  logic               v_q3,
@@ -155,12 +156,19 @@ module agc_baseline (
   assign step_carry = {((sum[22:0] & term_error[22:0]) | (sum[22:0] & term_old[22:0]) | (term_error[22:0] & term_old[22:0])), 1'b1};
   assign sum_next   = step_sum + step_carry;
 
+  // The window restarts in two steps. restart clears the read pointer and
+  // the read flag at the edge that ends Q1, so every later sample takes a
+  // slot of the new window. restart_sl clears the sum, the write pointer and
+  // the fill flag three edges later, at the edge that ends SL for the last
+  // sample that took its slot from the old window. Each update up to that
+  // edge acts on the old window and is cleared with it, and each later one
+  // acts on the new window.
   always_ff @(posedge clk_up or negedge rst_n) begin
     if (!rst_n) begin
       sum       <= '0;
       pointer   <= 8'd0;
       fill_done <= 1'b0;
-    end else if (restart) begin
+    end else if (restart_sl) begin
       sum       <= '0;
       pointer   <= 8'd0;
       fill_done <= 1'b0;

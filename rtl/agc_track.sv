@@ -102,6 +102,12 @@ module agc_track (
   logic v_in, v_m1, v_m2, v_q1, v_q2, v_q3, v_sl;
   logic in_enable;
 
+  // restart clears the window's read side at the edge that ends Q1. The
+  // samples then in Q2 to SL still carry slots and read flags of the old
+  // window, so the update side clears with the last of them, at the edge
+  // that ends its SL stage: restart_sl follows the restart through Q2 to SL.
+  logic restart_q2, restart_q3, restart_sl;
+
   assign in_enable = adc_valid & ~hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,6 +119,9 @@ module agc_track (
       v_q2 <= 1'b0;
       v_q3 <= 1'b0;
       v_sl <= 1'b0;
+      restart_q2 <= 1'b0;
+      restart_q3 <= 1'b0;
+      restart_sl <= 1'b0;
     end else begin
       v_in <= in_enable;
       v_m1 <= v_in;
@@ -121,6 +130,9 @@ module agc_track (
       v_q2 <= v_q1;
       v_q3 <= v_q2;
       v_sl <= v_q3;
+      restart_q2 <= restart;
+      restart_q3 <= restart_q2;
+      restart_sl <= restart_q3;
     end
   end
 
@@ -141,7 +153,7 @@ module agc_track (
   // see clock edges under reset and leave it in their reset state even when
   // the reset never had a falling edge (a synchronizer that starts low).
   clock_gate u_gate_sl (.clk(clk), .enable(v_q3 | ~rst_n),  .test_enable(test_enable), .gclk(clk_sl));
-  clock_gate u_gate_up (.clk(clk), .enable(v_sl | restart | ~rst_n), .test_enable(test_enable), .gclk(clk_up));
+  clock_gate u_gate_up (.clk(clk), .enable(v_sl | restart_sl | ~rst_n), .test_enable(test_enable), .gclk(clk_up));
 
   // --------------------------------------------------------------------------
   // Sample and flag pipeline
@@ -274,6 +286,7 @@ module agc_track (
     .clk_up         (clk_up),
     .rst_n          (rst_n),
     .restart        (restart),
+    .restart_sl     (restart_sl),
     .v_q1           (v_q1),
     .v_q3           (v_q3),
     .v_sl           (v_sl),

@@ -158,10 +158,11 @@ module bist_collar (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      bist_fail <= 4'd0;
-    else if (clear)
+  // The flags take no reset: bist_clear clears them as each run starts, and
+  // a core reset after the run leaves them as the run set them, since the
+  // TAP may still load them after done has fallen.
+  always_ff @(posedge clk) begin
+    if (clear)
       bist_fail <= 4'd0;
     else
       bist_fail <= bist_fail | mismatch;

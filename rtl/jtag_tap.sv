@@ -81,18 +81,24 @@ module jtag_tap #(
   logic [3:0] instruction;
 
   always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
-      ir_shift    <= 4'b0001;
+    if (!rst_n)
+      ir_shift <= 4'b0001;
+    else if (state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  // As IEEE 1149.1 has it, the instruction changes on the falling edge of
+  // TCK in Update-IR and Test-Logic-Reset, so it holds while TCK stops low
+  // in either state.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n)
       instruction <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift    <= 4'b0001;
-        SHIFT_IR:         ir_shift    <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
-    end
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IR_IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= ir_shift;
   end
 
   // --------------------------------------------------------------------------
@@ -100,8 +106,11 @@ module jtag_tap #(
   // --------------------------------------------------------------------------
 
   // The flags are taken only on the rise of the synchronized done, when
-  // mbist_ctrl holds them steady. done_before rises on the same TCK edge that
-  // loads them, so it is the done bit that MBIST_STATUS shows.
+  // mbist_ctrl and the collars hold them steady: at the falling edge of TCK
+  // after the rising edge at which done_sync rises. done_before rises at the
+  // next rising edge, so it is the done bit that MBIST_STATUS shows, and a
+  // capture that reads done = 1 reads the loaded flags. The flags are
+  // cleared at the falling edge in Update-DR at which the run bit rises.
   logic        done_sync;
   logic        done_before;
   logic [17:0] fail_held;
@@ -121,7 +130,7 @@ module jtag_tap #(
       done_before <= done_sync;
   end
 
-  always_ff @(posedge tck or negedge rst_n) begin
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n)
       fail_held <= '0;
     else if (run_set)
@@ -158,7 +167,10 @@ module jtag_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge rst_n) begin
+  // The run bit is the parallel output of MBIST_CTRL: it changes on the
+  // falling edge of TCK in Update-DR, as IEEE 1149.1 has it, so a run starts
+  // while TCK stops low in Update-DR.
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n)
       run <= 1'b0;
     else if ((state == UPDATE_DR) && (instruction == IR_MBIST_CTRL))

@@ -296,10 +296,11 @@ module mbist_ctrl (
   assign raw_mismatch = cap_dout_raw != {64{expect_pipe[2]}};
   assign det_mismatch = cap_dout_det != {64{expect_pipe[2]}};
 
-  always_ff @(posedge march_clk or negedge rst_n) begin
-    if (!rst_n)
-      cap_fail <= 2'b00;
-    else if (bist_clear)
+  // The flags take no reset: bist_clear clears them as each run starts, and
+  // a core reset after the run leaves them as the run set them, since the
+  // TAP may still load them after done has fallen.
+  always_ff @(posedge march_clk) begin
+    if (bist_clear)
       cap_fail <= 2'b00;
     else if (compare_pipe[2])
       cap_fail <= cap_fail | {det_mismatch, raw_mismatch};

@@ -332,12 +332,22 @@ global_connect
 # it is listed. The names go to it as one string of words. Given as a Tcl
 # list, the settings banks' gated nets came wrapped in braces around their
 # escaped brackets, and the tree builder found none of the nets (CTS-0056).
+# The TAP's falling-edge registers share one clock inverter on jtag_tck,
+# whose net is listed too, so that it gets a tree within the fanout limit.
 set tree_nets [concat $tap_nets clk_core_pt_west clk_core_pt_east clk_cfg_root jtag_tck_root]
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
-    foreach iterm [[$block findNet [lindex $tree_nets $index]] getITerms] {
+    set name [lindex $tree_nets $index]
+    foreach iterm [[$block findNet $name] getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match *lgcp* [[$inst getMaster] getName]]} continue
-        set gated [[$inst findITerm GCLK] getNet]
+        if {![$iterm isInputSignal]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            set gated [[$inst findITerm GCLK] getNet]
+        } elseif {$name eq "jtag_tck_root" && [string match sg13g2_inv_* $master]} {
+            set gated [[$inst findITerm Y] getNet]
+        } else {
+            continue
+        }
         if {$gated ne "NULL" && [$gated getName] ni $tree_nets} {
             lappend tree_nets [$gated getName]
         }
