@@ -487,6 +487,13 @@ repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
+# The second setup pass can speed up a path that hold repair padded (2 ps
+# short at a window SRAM's A_DIN, slow corner), so hold is repaired once
+# more, again without spending setup slack.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 global_connect
 detailed_placement
 optimize_mirroring
