@@ -86,9 +86,11 @@ set_max_delay 7.27 -ignore_clock_latency -from [get_clocks clk_core] -to $done_c
 # No hold check applies between the two asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to $done_capture
 
-# The fail flags stay constant while done is high, and the TAP loads them on
-# the rise of the synchronized done, two or more TCK edges after done rose.
-# A bound of one TCK period therefore settles them before that edge.
+# The fail flags take no reset and change only during a run, so they stay
+# constant from the rise of done until the next run starts, through a core
+# reset too. The TAP loads them at the falling edge of TCK after the
+# synchronized done rises, at least one and a half TCK periods after done
+# rose, so a bound of one TCK period settles them before that edge.
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_core] -to $fail_capture
 
 # No hold check applies between the two asynchronous clocks.

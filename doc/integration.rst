@@ -27,9 +27,12 @@ the north strip of 355.32 um. Table 1 gives their positions.
    ========  ============  ============  ========
 
 The top routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power
-only. The partitions route on Metal1 to Metal5 and carry their grid on
-Metal5 and TopMetal1. The block therefore uses every metal layer, and no
-chip wiring is planned over it.
+only. The partitions route on Metal1 to Metal5. Their grid joins the Metal1
+rails by via stacks straight to vertical TopMetal1 straps, and those via
+stacks carry the logic's current. In the partitions, Metal5 carries supply
+only in the grid over the window SRAMs' Metal4 supply pins (Ajka-AGC
+Specification, section 7.1). The block therefore uses every metal layer, and
+no chip wiring is planned over it.
 
 2 Pins
 ======

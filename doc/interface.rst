@@ -223,7 +223,8 @@ of the address handshake as cycle 0.
      - First cycle with the response valid
    * - Write, any address
      - 2 (axi_bvalid)
-   * - Read of a global or settings register, or an unmapped address
+   * - Read of a global register, a capture register (CAP_CTRL, CAP_SEL,
+       CAP_STATUS), a settings register, or an unmapped address
      - 2 (axi_rvalid)
    * - Read of a loop-state register or the capture memory
      - 4 (axi_rvalid)
@@ -231,9 +232,9 @@ of the address handshake as cycle 0.
        busy or BIST holding)
      - 2 (axi_rvalid)
 
-A read that arrives in the same cycle as a write is served first. The write
-that waited is then served ahead of the next read. Table 4 gives the
-responses.
+When a read and a write are both waiting as the slave becomes free, the read
+is served first, whichever arrived first, and the write is served next,
+ahead of any later read. Table 4 gives the responses.
 
 .. list-table:: Table 4. Responses
    :header-rows: 1
@@ -572,9 +573,11 @@ capture unit sees START from the clk_cfg edge at which axi_bvalid of that
 write rises. With CAP_CTRL[1] at 0, word 0 holds the lanes of the first
 clk_core cycle in which START is seen. With CAP_CTRL[1] at 1, word 0 holds
 the lanes of the cycle after the first det_data slot in which the dropout
-flag of a selected lane's track shows 1 after having been 0. Each later cycle
-writes one word, bubble slots included, as they appear on det_data. After
-word 255, done is set, busy is cleared and the word address wraps to 0.
+flag of a selected lane's track shows 1 after having been 0. The first slot
+compared is that of the first cycle in which START is seen, against the slot
+of the cycle before. Each later cycle writes one word, bubble slots included,
+as they appear on det_data. After word 255, done is set, busy is cleared and
+the word address wraps to 0.
 
 The capture unit registers CAP_SEL again on clk_core. A written value selects
 the lanes from the first clk_core edge after the clk_cfg edge at which
@@ -663,7 +666,9 @@ Table 11 gives the layout of the capture memory. Word w is 0 to 255. A lane is
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-4'b0001. Table 12 lists the instructions and their data registers.
+4'b0001. The instruction changes on the falling edge of TCK in Update-IR,
+and returns to IDCODE on the falling edge in Test-Logic-Reset. Table 12 lists
+the instructions and their data registers.
 
 .. list-table:: Table 12. TAP instructions
    :header-rows: 1
@@ -680,7 +685,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
    * - MBIST_CTRL
      - 4'b1000
      - 1
-     - Run bit. Capture-DR loads the current run bit, Update-DR sets it.
+     - Run bit. Capture-DR loads the current run bit. The run bit, the
+       register's parallel output, takes the shifted value on the falling
+       edge of TCK in Update-DR, so a run starts while TCK stops low there.
    * - MBIST_STATUS
      - 4'b1001
      - 20
@@ -714,7 +721,7 @@ The run bit and done form a four-phase level handshake with the core. A run
 is made as follows:
 
 1. Load MBIST_CTRL and update the run bit to 1. The TAP's fail register is
-   cleared when the run bit goes from 0 to 1.
+   cleared at the falling edge at which the run bit goes from 0 to 1.
 2. Capture MBIST_STATUS until done reads 1. The run takes under 5,200
    clk_core cycles (37.8 us) plus the synchronizers. The TAP loads the 18
    fail flags into its own register when the synchronized done rises, and a
@@ -724,8 +731,11 @@ is made as follows:
 
 A run starts only on a rise of the run bit seen by the core after a low. The
 run bit must stay low for at least 16 TCK cycles before it is raised again.
-While a run holds the tracks, STATUS[1] is 1. The effects of a run on the
-tracks and the capture are given in section 7.
+The run bit has no minimum high time. A run bit high for less than one
+clk_core period may or may not start a run (order free), and a run so
+started ends as an aborted run. While a run holds the tracks, STATUS[1]
+is 1. The effects of a run on the tracks and the capture are given in
+section 7.
 
 Only jtag_trst_n clears the run bit. Test-Logic-Reset reached with TMS high
 selects IDCODE but leaves the run bit and the fail register alone, so a
@@ -751,15 +761,18 @@ testbench must accept both.
 
    * - Case
      - Outcome
-   * - AXI read and write presented in one cycle, same or different address
-     - The read is served first and returns the value before the write. The
-       write is served before any later read.
+   * - AXI read and write both waiting when the slave is free
+     - The read is served first, whichever arrived first, and returns the
+       value before the write. The write is served next, ahead of any later
+       read.
    * - AXI read accepted after a write response, same register
      - Returns the written value.
    * - Track setting written while the track runs
      - Takes effect within 4 clk_core cycles after the clk_cfg edge at which
        axi_bvalid rises. Samples in flight may see either value (order
-       free).
+       free). Each pipeline stage switches at its own edge in that window,
+       so one sample can see the new value of one field and the old value of
+       another.
    * - CAP_SEL written while the capture is busy
      - Words that hold the lanes of the cycle that begins at the clk_cfg edge
        at which axi_bvalid rises, or of an earlier cycle, follow the previous
@@ -768,19 +781,24 @@ testbench must accept both.
        triggers when a lane's new track shows the flag at 1 and its previous
        track showed 0.
    * - Capture memory read while the capture is busy
-     - SLVERR
+     - SLVERR. Busy is judged in the clk_core cycle that ends at the clk_cfg
+       edge after the address handshake.
    * - START written while the capture is busy
-     - Ignored
+     - Ignored. The capture is busy up to the clk_core cycle after the one
+       that word 255 holds.
    * - START written while BIST holds the tracks (STATUS[1] = 1)
-     - Ignored
+     - Ignored. A START first seen in the clk_core cycle in which bist_hold
+       rises or falls may be armed or ignored (order free).
    * - Capture trigger armed while the dropout flag is already set
      - Writing waits for the next rise.
    * - Samples presented while BIST holds the tracks
      - Dropped. The tracks see bubbles from the first to the last
        macro-idle cycle of the run, and det_data carries bubble slots.
    * - Tracks at the end of BIST
-     - S, window pointers and fill counters are cleared. g, c, the detector
-       state and the held dropout flag keep their values.
+     - S, window pointers and fill flags are cleared, and the window restarts
+       empty (Ajka-AGC Specification, section 9.2). Every sample taken after
+       the hold counts in the new window. g, c, the detector state and the
+       held dropout flag keep their values.
    * - Capture at the start of BIST
      - Busy, done and the word address are cleared and CAP_STATUS[2] is set,
        whether or not a capture was present. The capture memory content is
@@ -793,7 +811,9 @@ testbench must accept both.
      - No effect
    * - Run bit updated to 0 during a run
      - The run stops through idle cycles, the tracks are released and done
-       is not set. The fail flags carry no meaning.
+       is not set. The fail flags carry no meaning. A run bit that falls in
+       the last cycles of a run may instead let the run complete, with done
+       rising and falling again once the core sees the fall (order free).
    * - Run bit raised again sooner than section 5.2 allows
      - A new run may or may not start (order free).
    * - MBIST_STATUS captured in the TCK cycle in which done rises
@@ -837,11 +857,12 @@ Table 15 gives the behaviour during rst_core_n alone.
    * - pt_out_valid
      - Low
    * - Tracks and LMS
-     - g 0x400, c 0, S, pointers and fill counters 0, detector in TRACK,
+     - g 0x400, c 0, S, pointers and fill flags 0, detector in TRACK,
        held dropout flags 0, LS_ERR 0, no request pending
    * - Capture
      - Busy, done, CAP_STATUS[2] and the word address cleared. The memory
-       content is kept.
+       content is kept. The lanes follow 0x3210 from just after edge 3 of
+       the assertion and CAP_SEL again from edge 4 of the release.
    * - AXI to core resources
      - SLVERR for every access accepted while STATUS[0] is 1
    * - AXI to other registers
@@ -849,6 +870,10 @@ Table 15 gives the behaviour during rst_core_n alone.
    * - TAP
      - Runs. The TAP sees done low. A run in progress stops without done,
        and a new run needs the run bit to fall and rise after the release.
+   * - MBIST fail flags
+     - Kept. The flags take no reset and hold the result of the last run
+       until the next run starts, and the TAP's fail register keeps what it
+       has loaded.
 
 8.2 Configuration reset
 -----------------------

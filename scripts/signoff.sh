@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh  Release 2.0 to GDS, sign-off runs and the project's checks
+# signoff.sh  Release 2.1 to GDS, sign-off runs and the project's checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,7 +29,7 @@ fi
 tail -n 1 "$log/install.log"
 
 # ----------------------------------------------------------------------------
-# Release 2.0 layouts
+# Partition layout
 # ----------------------------------------------------------------------------
 
 # The top reads the partition's routed views and GDS, so the partition must
@@ -39,38 +39,53 @@ if ! make final-quad >"$log/build_quad.log" 2>&1; then
   echo "signoff: FAIL build of agc_quad"
   exit 1
 fi
+
+# ----------------------------------------------------------------------------
+# Partition sign-off and RTL checks beside the top's layout
+# ----------------------------------------------------------------------------
+
+# Only one make at a time may reach the flow's stage stamps, so this lane
+# runs the sign-off tool and checks whose targets have no stamped inputs.
+# Each step leaves its verdict in a status file, which the summary counts.
+partition_lane() {
+  step agc_quad signoff run signoff/agc_quad.toml -j "$threads"
+  step xreset make check-xreset
+  step random_start make test-random-start
+  step sram_conflict make test-sram-conflict
+  step mbist_fault make test-mbist-fault
+  step bist_hold make test-bist-hold
+  step scan_quad make check-scan-quad
+}
+partition_lane &
+lane=$!
+
+top_built=1
 if ! make finish-top >"$log/build_top.log" 2>&1; then
   tail -n 30 "$log/build_top.log"
   echo "signoff: FAIL build of ajka_agc"
-  exit 1
+  top_built=0
 fi
+wait "$lane"
+[ "$top_built" -eq 1 ] || exit 1
 
 if ! sha256sum build/agc_quad/final.odb build/agc_quad/final.gds build/ajka_agc/final.odb build/ajka_agc/final.gds \
-    >"$log/release_2.0.sha256"; then
-  echo "signoff: FAIL checksums of release 2.0"
+    >"$log/release_2.1.sha256"; then
+  echo "signoff: FAIL checksums of release 2.1"
   exit 1
 fi
-echo "signoff: release 2.0 layouts"
-sed 's/^/    /' "$log/release_2.0.sha256"
+echo "signoff: release 2.1 layouts"
+sed 's/^/    /' "$log/release_2.1.sha256"
 
 # ----------------------------------------------------------------------------
-# Sign-off runs
+# Top sign-off beside the top's own checks
 # ----------------------------------------------------------------------------
 
-# The top's levels check reads the partition's run, so the partition runs
-# first.
-step agc_quad signoff run signoff/agc_quad.toml -j "$threads"
-step ajka_agc signoff run signoff/ajka_agc.toml -j "$threads"
+# The top's levels check reads the partition's finished run.
+step ajka_agc signoff run signoff/ajka_agc.toml -j "$threads" &
+lane=$!
 
-# ----------------------------------------------------------------------------
-# The project's own checks
-# ----------------------------------------------------------------------------
-
-# Most read the release 2.0 folders named in scripts/release.mk. The
+# Most read the release 2.1 folders named in scripts/release.mk. The
 # placement density check reads the partition's placed database.
-step xreset make check-xreset
-step random_start make test-random-start
-step scan_quad make check-scan-quad
 step scan_top make check-scan-top
 step place_density make check-floorplan CHECK_DB=build/agc_quad/3_place.odb CHECK_STAGE=placement
 step floorplan make check-final-floorplan
@@ -81,8 +96,6 @@ step flat_timing_kit make check-flat-timing-kit
 step skew make check-skew
 step quad_clock_slew make check-quad-clock-slew
 step quad_tm1_cover make check-quad-tm1-cover
-step sram_conflict make test-sram-conflict
-step mbist_fault make test-mbist-fault
 step selftest make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest check-hot-spots-selftest \
   check-density-selftest
 step spares_selftest make check-spares-selftest
@@ -95,6 +108,7 @@ step density make check-density
 step ir_maps make ir-maps
 step hot_spots make hot-spots
 step views make views
+wait "$lane"
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -104,6 +118,11 @@ for level in agc_quad ajka_agc; do
   verdict=$(grep -h '^SIGNOFF' "$log/$level.log" | tail -n 1)
   echo "signoff: $level ${verdict:-no verdict}"
 done
-[ -n "$failures" ] && echo "signoff: failed steps:$failures"
+# A lane that stops early leaves steps without a status file, so the run
+# passes only with all 29 steps passed.
+passed=$(grep -lx PASS "$log"/*.status | wc -l)
+failed=$(grep -Lx PASS "$log"/*.status | wc -l)
+failures=$(grep -Lx PASS "$log"/*.status | xargs -r -n 1 basename | sed 's/\.status$//' | tr '\n' ' ')
+[ -n "$failures" ] && echo "signoff: failed steps: $failures"
 echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]

@@ -87,4 +87,4 @@ reason = "scan data into the partitions' chains, which the top connects straight
 scheme = "qualified"
 from   = ["u_mbist_ctrl.cap_fail", "u_quad*.bist_fail"]
 to     = ["u_jtag_tap.fail_held"]
-reason = "the fail flags stay constant once the run is done, and the TAP loads them on the rise of the synchronized done"
+reason = "the fail flags take no reset and change only during a run, so they stay constant from the rise of done until the next run starts, through a core reset too; the TAP loads them at the falling edge of TCK after the synchronized done rises"
