@@ -181,6 +181,18 @@ global_connect
 estimate_parasitics -global_routing
 slack_line "global route repaired"
 
+# Legalizing the repair's buffers and rerouting their nets took the slow
+# setup from +0.092 to -0.140 ns on a gain update (max displacement 50 um),
+# so setup is repaired once more on the rerouted wires.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+
+estimate_parasitics -global_routing
+slack_line "global route repaired again"
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
