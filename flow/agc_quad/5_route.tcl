@@ -183,8 +183,13 @@ slack_line "global route repaired"
 
 # Legalizing the repair's buffers and rerouting their nets took the slow
 # setup from +0.092 to -0.140 ns on a gain update (max displacement 50 um),
-# so setup is repaired once more on the rerouted wires.
+# so setup is repaired once more on the rerouted wires. The setup passes can
+# speed up a path that hold repair padded (0.033 ns short at the collar's
+# bist_hold register, fast corner), so hold is repaired after them.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
