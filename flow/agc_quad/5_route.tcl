@@ -206,6 +206,21 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_connect
 check_placement -verbose
 
+# The antenna jumpers and diodes left the collar's bist_hold register 0.033
+# ns short of hold at the fast corner, so hold is repaired once more on the
+# final global route, and antennas again on the nets that this adds.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_connect
+check_placement -verbose
+
 # The repairs and diodes are judged on the global route, before and after,
 # every net routed globally. The extraction after detailed routing moves
 # hold by tens of ps either way, and the ECO stage judges its rounds on it.
