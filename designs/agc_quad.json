@@ -56,7 +56,9 @@
       "+test=capture",
       "+test=mbist",
       "+test=resets",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=bist_abort",
+      "+test=tap_update"
     ],
     "timescale": "1ns/1ps"
   },

@@ -108,9 +108,9 @@ module jtag_tap #(
   // The flags are taken only on the rise of the synchronized done, when
   // mbist_ctrl and the collars hold them steady: at the falling edge of TCK
   // after the rising edge at which done_sync rises. done_before rises at the
-  // next rising edge, so it is the done bit that MBIST_STATUS shows, and a
-  // capture that reads done = 1 reads the loaded flags. The flags are
-  // cleared at the falling edge in Update-DR at which the run bit rises.
+  // same falling edge and is the done bit that MBIST_STATUS shows, so every
+  // capture reads done and the flags of one moment. The flags are cleared at
+  // the falling edge in Update-DR at which the run bit rises.
   logic        done_sync;
   logic        done_before;
   logic [17:0] fail_held;
@@ -123,7 +123,7 @@ module jtag_tap #(
     .q     (done_sync)
   );
 
-  always_ff @(posedge tck or negedge rst_n) begin
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n)
       done_before <= 1'b0;
     else

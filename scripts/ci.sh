@@ -25,6 +25,7 @@ flow_job=$!
 step top_function signoff run signoff/ajka_agc.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/ajka_agc_function"
 step quad_function signoff run signoff/agc_quad.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/agc_quad_function"
 step lms2_bench make test-lms2
+step bist_hold make test-bist-hold
 step random_start make test-random-start
 step xreset make check-xreset
 step sram_conflict make test-sram-conflict

@@ -36,6 +36,9 @@ module ajka_agc_tb;
     end
   end
 
+  // TCK stays low while tck_stopped is set and rises as soon as it clears
+  bit tck_stopped = 1'b0;
+
   initial begin
     #3.3;
     forever begin
@@ -43,6 +46,7 @@ module ajka_agc_tb;
       #(tck_ns / 2.0);
       jtag_tck = 1'b0;
       #(tck_ns / 2.0);
+      wait (!tck_stopped);
     end
   end
 
@@ -387,7 +391,7 @@ module ajka_agc_tb;
   // ==========================================================================
 
   typedef enum int { VALID_NONE, VALID_ALWAYS, VALID_RANDOM, VALID_PERIOD, VALID_GAPS } valid_mode_t;
-  typedef enum int { DATA_REAL, DATA_VIRUS, DATA_WIDE } data_mode_t;
+  typedef enum int { DATA_REAL, DATA_VIRUS, DATA_WIDE, DATA_ZERO } data_mode_t;
   typedef enum int { PT_NONE, PT_TAGGED, PT_VIRUS } pt_mode_t;
 
   valid_mode_t valid_mode   = VALID_NONE;
@@ -489,6 +493,8 @@ module ajka_agc_tb;
       end else if (data_mode == DATA_WIDE) begin
         for (int t = 0; t < TRACKS; t++)
           data[8 * t +: 8] = wide_sample();
+      end else if (data_mode == DATA_ZERO) begin
+        data = '0;
       end else begin
         for (int t = 0; t < TRACKS; t++)
           data[8 * t +: 8] = 8'(real_sample(t));
@@ -826,6 +832,19 @@ module ajka_agc_tb;
     previous = captured[0];
   endtask
 
+  // From Run-Test/Idle into Update-DR with a 1 shifted in, returning at the
+  // falling edge of TCK in Update-DR with TMS low for Run-Test/Idle
+  task automatic tap_enter_update_dr();
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    @(negedge jtag_tck);
+    jtag_tms = 1'b0;
+  endtask
+
   task automatic check_idcode();
     bit [63:0] captured;
     tap_ir(IR_IDCODE);
@@ -1037,24 +1056,13 @@ module ajka_agc_tb;
   endtask
 
   // Run BIST with traffic that the hold must turn into bubbles
-  task automatic bist_run_with_traffic(int traffic_cycles);
-    bit        hold_seen;
-    bit        previous;
+  // Done, clean flags, the model's windows cleared and the run bit back to 0
+  task automatic bist_finish();
     bit [17:0] fail_flags;
+    bit        previous;
     bit        done;
     bit        run;
 
-    drain();
-    tap_run_bit(1'b1, previous);
-    if (previous !== 1'b0)
-      fail("MBIST_CTRL captured run bit 1 before the run");
-    wait_status_bit(1, 1'b1, 40, "BIST hold not raised", hold_seen);
-    if (!hold_seen)
-      return;
-    force_bubble = 1'b1;
-    valid_mode   = VALID_ALWAYS;
-    core_cycles(traffic_cycles);
-    valid_mode   = VALID_NONE;
     wait_bist_done(fail_flags);
     if (fail_flags !== '0)
       fail($sformatf("MBIST fail flags %05h on good memories", fail_flags));
@@ -1073,6 +1081,63 @@ module ajka_agc_tb;
     tap_status(done, run, fail_flags);
     if (done !== 1'b0 || run !== 1'b0)
       fail($sformatf("MBIST status after run bit cleared: done %b run %b", done, run));
+  endtask
+
+  task automatic bist_run_with_traffic(int traffic_cycles);
+    bit hold_seen;
+    bit previous;
+
+    drain();
+    tap_run_bit(1'b1, previous);
+    if (previous !== 1'b0)
+      fail("MBIST_CTRL captured run bit 1 before the run");
+    wait_status_bit(1, 1'b1, 40, "BIST hold not raised", hold_seen);
+    if (!hold_seen)
+      return;
+    force_bubble = 1'b1;
+    valid_mode   = VALID_ALWAYS;
+    core_cycles(traffic_cycles);
+    valid_mode   = VALID_NONE;
+    bist_finish();
+  endtask
+
+  // ==========================================================================
+  // Dropped samples on det_data
+  // ==========================================================================
+
+  // With a valid sample in every cycle, a bubble slot marks a sample that a
+  // BIST hold dropped. valid_after_drop counts the valid slots since the
+  // last dropped one, which the window pointer must follow.
+  int hold_tracks [3] = '{0, 7, 12};
+  bit drop_watch      = 1'b0;
+  int dropped_slots    [3];
+  int valid_after_drop [3];
+
+  always @(negedge clk_core) begin
+    bit bubble;
+    for (int k = 0; k < 3; k++) begin
+      bubble = det_data[13 * hold_tracks[k] + 10 +: 2] === 2'b10;
+      if (bubble && drop_watch) begin
+        dropped_slots[k]++;
+        valid_after_drop[k] = 0;
+      end else if (!bubble) begin
+        valid_after_drop[k]++;
+      end
+    end
+  end
+
+  // Time since the last clk_core rise
+  function automatic real core_phase(real at);
+    real since = at - period_ns / 2.0;
+    return since - period_ns * $floor(since / period_ns);
+  endfunction
+
+  task automatic drop_watch_start();
+    for (int k = 0; k < 3; k++) begin
+      dropped_slots[k]    = 0;
+      valid_after_drop[k] = 0;
+    end
+    drop_watch = 1'b1;
   endtask
 
   // ==========================================================================
@@ -1874,6 +1939,244 @@ module ajka_agc_tb;
     end
   endtask
 
+  // BIST runs cut short by TRST 3 to 39 ns after the Update-DR fall, each
+  // checked through LS_SUM. A flush of zero samples, whose error is 0 with
+  // baseline_en at 0, fills the window with known errors much faster than
+  // reading back 256 single samples.
+  task automatic test_bist_abort();
+    localparam int SINGLES       = 8;
+    localparam int TCK_TO_UPDATE = 15;
+    real       offset;
+    real       phase;
+    real       target;
+    real       first_fall;
+    real       distance;
+    real       best;
+    int        extra;
+    int        runs      = 0;
+    int        held_runs = 0;
+    bit        held;
+    int        worst;
+    int        difference;
+    int        expected_sum;
+    int        window_errors [3][WINDOW];
+    int        head;
+    int        t;
+    bit [31:0] data;
+    bit [31:0] want;
+    script_t   step;
+    bit        done;
+    bit        run;
+    bit [17:0] fail_flags;
+
+    for (int n = 0; n < TRACKS; n++)
+      write_setting(trk_address(n, 0), 32'h0004_8463);
+    valid_mode = VALID_ALWAYS;
+    core_cycles(200);
+    drain();
+    for (int k = 0; k < 3; k++)
+      check_loop_state(hold_tracks[k]);
+
+    // An aborted hold drops samples at cycles that no port announces, so the
+    // model cannot follow the tracks from here on. det_data is compared
+    // again after the core reset at the end.
+    det_checks = 1'b0;
+
+    for (offset = 3.0; offset < 40.0; offset += 2.0) begin
+      runs++;
+      worst = 0;
+
+      // Run bit pulse in full-rate traffic, CAP_STATUS[2] cleared by a START
+      data_mode  = DATA_REAL;
+      valid_mode = VALID_ALWAYS;
+      write_expect(ADDR_CAP_CTRL, 32'h1);
+      core_cycles(8);
+
+      // Idle TCK cycles that bring the Update-DR fall near the target phase
+      target = (real'((runs - 1) % 8) + 0.5) * period_ns / 8.0;
+      @(negedge jtag_tck);
+      first_fall = $realtime + tck_ns;
+      extra      = 0;
+      best       = period_ns;
+      for (int j = 0; j < 8; j++) begin
+        distance = core_phase(first_fall + real'(TCK_TO_UPDATE + j) * tck_ns - target);
+        distance = (distance > period_ns / 2.0) ? period_ns - distance : distance;
+        if (distance < best) begin
+          best  = distance;
+          extra = j;
+        end
+      end
+      tap_idle(extra);
+
+      drop_watch_start();
+      tap_ir(IR_MBIST_CTRL);
+      tap_enter_update_dr();
+      phase = core_phase($realtime);
+      #(offset);
+      jtag_trst_n = 1'b0;
+
+      // TRST is released at a TCK fall, away from the rising edge that its
+      // synchronizer samples, so that gate-level runs meet its recovery time
+      #(TRST_CYCLES * tck_ns);
+      @(negedge jtag_tck);
+      jtag_trst_n = 1'b1;
+      tap_idle(3);
+      tap_reset();
+      core_cycles(300);
+
+      // Window flush
+      data_mode = DATA_ZERO;
+      core_cycles(WINDOW + 4);
+      drop_watch = 1'b0;
+      drain();
+      held = dropped_slots[0] > 0;
+      if (dropped_slots[1] != dropped_slots[0] || dropped_slots[2] != dropped_slots[0])
+        fail($sformatf("tracks %0d, %0d and %0d dropped %0d, %0d and %0d samples in one hold", hold_tracks[0],
+                       hold_tracks[1], hold_tracks[2], dropped_slots[0], dropped_slots[1], dropped_slots[2]));
+      if (held)
+        held_runs++;
+      read_expect(ADDR_STATUS, 32'h0, 32'h2);
+      read_value(ADDR_CAP_STATUS, data);
+      if (data[2] !== held)
+        fail($sformatf("TRST %.1f ns: CAP_STATUS[2] %b with %0d samples dropped", offset, data[2], dropped_slots[0]));
+
+      for (int k = 0; k < 3; k++) begin
+        t = hold_tracks[k];
+        read_expect(ls_address(t, LS_ERR), 32'h0);
+        read_value(ls_address(t, LS_SUM), data);
+        difference = int'(data);
+        if (difference != 0)
+          fail($sformatf("track %0d, TRST %.1f ns: LS_SUM %0d after 256 zero errors", t, offset, difference));
+        if (difference < 0)
+          difference = -difference;
+        if (difference > worst)
+          worst = difference;
+        for (int i = 0; i < WINDOW; i++)
+          window_errors[k][i] = 0;
+      end
+      head = 0;
+
+      // Single samples against the window model
+      for (int n = 0; n < SINGLES; n++) begin
+        step.valid = 1'b1;
+        step.first = 1'b0;
+        for (int i = 0; i < TRACKS; i++)
+          step.data[8 * i +: 8] = 8'(real_sample(i));
+        step.shadow = step.data;
+        script.push_back(step);
+        core_cycles(12);
+        for (int k = 0; k < 3; k++) begin
+          t = hold_tracks[k];
+          read_value(ls_address(t, LS_ERR), data);
+          window_errors[k][head] = sign_extend(32'(data[15:0]), 16);
+          expected_sum = 0;
+          for (int i = 0; i < WINDOW; i++)
+            expected_sum += window_errors[k][i];
+          read_value(ls_address(t, LS_SUM), data);
+          difference = int'(data) - expected_sum;
+          if (difference != 0)
+            fail($sformatf("track %0d, TRST %.1f ns: LS_SUM %0d, sum of the last 256 errors %0d", t, offset,
+                           int'(data), expected_sum));
+          if (difference < 0)
+            difference = -difference;
+          if (difference > worst)
+            worst = difference;
+        end
+        head = (head + 1) % WINDOW;
+      end
+
+      // Window pointer and fill flag after a hold
+      if (held)
+        for (int k = 0; k < 3; k++) begin
+          t    = hold_tracks[k];
+          want = {7'd0, valid_after_drop[k] >= WINDOW, 8'(valid_after_drop[k]), 16'd0};
+          read_value(ls_address(t, LS_TA), data);
+          if ((data & 32'h01FF_0000) !== want)
+            fail($sformatf("track %0d, TRST %.1f ns: LS_TA %08h, %0d valid samples since the hold", t, offset, data,
+                           valid_after_drop[k]));
+        end
+
+      $display("bist_abort: TRST %4.1f ns after the Update-DR fall, %.2f ns after a clk_core rise: hold %s, %0d dropped, worst LS_SUM difference %0d",
+               offset, phase, held ? "seen" : "none", dropped_slots[0], worst);
+    end
+
+    $display("bist_abort: %0d of %0d runs held the tracks", held_runs, runs);
+    if (held_runs == 0)
+      fail("no TRST offset of the sweep gave a BIST hold");
+    tap_status(done, run, fail_flags);
+    if (done || run)
+      fail($sformatf("MBIST after the sweep: done %b run %b", done, run));
+
+    // Model and tracks together again
+    core_reset();
+    core_cycles(8);
+    det_checks = 1'b1;
+    data_mode  = DATA_REAL;
+    valid_mode = VALID_ALWAYS;
+    core_cycles(300);
+    drain();
+    for (int k = 0; k < 3; k++)
+      check_loop_state(hold_tracks[k]);
+  endtask
+
+  // Run bit updated with TCK stopped low in Update-DR
+  task automatic test_tap_update();
+    bit [31:0] status;
+    longint    stop_edge;
+    longint    hold_edge = -1;
+    bit        hold_seen;
+
+    for (int t = 0; t < TRACKS; t++)
+      write_setting(trk_address(t, 0), 32'h0004_8461);
+    valid_mode = VALID_ALWAYS;
+    core_cycles(200);
+
+    // Zero samples with the baseline and LMS off change neither g, c nor
+    // LS_ERR, so the model agrees with the tracks whichever sample the hold
+    // drops first. Only det_data waits for the hold to settle.
+    data_mode = DATA_ZERO;
+    tap_ir(IR_MBIST_CTRL);
+    drop_watch_start();
+    tap_enter_update_dr();
+    tck_stopped  = 1'b1;
+    stop_edge    = edge_count;
+    force_bubble = 1'b1;
+    det_checks   = 1'b0;
+
+    // STATUS through AXI with TCK stopped low
+    while (edge_count < stop_edge + 300) begin
+      read_value(ADDR_STATUS, status);
+      if (status[1] && hold_edge < 0)
+        hold_edge = edge_count;
+    end
+    drop_watch = 1'b0;
+    if (hold_edge < 0)
+      fail("STATUS[1] read 0 for 300 clk_core cycles with TCK stopped low in Update-DR");
+    else
+      $display("tap_update: STATUS[1] read 1 %0d clk_core cycles after TCK stopped", hold_edge - stop_edge);
+    for (int k = 0; k < 3; k++)
+      if (dropped_slots[k] == 0)
+        fail($sformatf("track %0d: no sample dropped with TCK stopped low in Update-DR", hold_tracks[k]));
+    $display("tap_update: %0d samples dropped on track %0d with TCK stopped", dropped_slots[0], hold_tracks[0]);
+
+    // Run finished with TCK running
+    tck_stopped = 1'b0;
+    wait_status_bit(1, 1'b1, 40, "BIST hold not raised", hold_seen);
+    core_cycles(10);
+    det_checks = 1'b1;
+    core_cycles(100);
+    valid_mode = VALID_NONE;
+    bist_finish();
+
+    // Traffic after the run
+    data_mode  = DATA_REAL;
+    valid_mode = VALID_ALWAYS;
+    core_cycles(300);
+    drain();
+    for (int t = 0; t < TRACKS; t += 5)
+      check_loop_state(t);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1933,6 +2236,8 @@ module ajka_agc_tb;
       "mbist":       test_mbist();
       "resets":      test_resets();
       "gaps":        test_gaps();
+      "bist_abort":  test_bist_abort();
+      "tap_update":  test_tap_update();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

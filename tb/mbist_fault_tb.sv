@@ -29,13 +29,19 @@ module mbist_fault_tb;
     end
   end
 
+  // tck_stretch lengthens the low phase of the next TCK cycle once
+  realtime tck_stretch = 0.0;
+
   initial begin
+    realtime stretch;
     #3.3;
     forever begin
-      jtag_tck = 1'b1;
+      jtag_tck    = 1'b1;
+      stretch     = tck_stretch;
+      tck_stretch = 0.0;
       #(tck_ns / 2.0);
       jtag_tck = 1'b0;
-      #(tck_ns / 2.0);
+      #(tck_ns / 2.0 + stretch);
     end
   end
 
@@ -165,11 +171,12 @@ module mbist_fault_tb;
   localparam bit [3:0] IR_MBIST_CTRL   = 4'b1000;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
 
-  longint tck_edges       = 0;
-  longint done_edge       = -1;
-  bit     core_done       = 1'b0;
-  longint capture_edge    = -1;
-  bit     capture_pending = 1'b0;
+  longint  tck_edges       = 0;
+  longint  done_edge       = -1;
+  bit      core_done       = 1'b0;
+  longint  capture_edge    = -1;
+  realtime capture_time    = 0.0;
+  bit      capture_pending = 1'b0;
 
   // The core's done as the TAP's first synchronizer flop samples it. Only
   // this edge is taken from inside the design, every verdict is read at TDO.
@@ -181,6 +188,7 @@ module mbist_fault_tb;
     core_done = dut.u_mbist_ctrl.done === 1'b1;
     if (capture_pending) begin
       capture_edge    = tck_edges;
+      capture_time    = $realtime;
       capture_pending = 1'b0;
     end
   end
@@ -240,6 +248,37 @@ module mbist_fault_tb;
     tap_shift(1'b0, 1, 32'(value), captured);
     previous = captured[0];
     tap_ir(IR_MBIST_STATUS);
+  endtask
+
+  // Back-to-back status captures, from Select-DR-Scan to Select-DR-Scan
+  // through Update-DR, one Capture-DR every 24 TCK cycles
+  task automatic status_next(output bit done, output bit run, output bit [17:0] flags);
+    bit        tdo;
+    bit [31:0] captured;
+    captured = '0;
+    tap_step(1'b0, 1'b0, tdo);
+    @(negedge jtag_tck);
+    jtag_tms        = 1'b0;
+    capture_pending = 1'b1;
+    @(posedge jtag_tck);
+    for (int i = 0; i < 20; i++) begin
+      tap_step(i == 19, 1'b0, tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    done  = captured[0];
+    run   = captured[1];
+    flags = captured[19:2];
+  endtask
+
+  // Select-DR-Scan to Run-Test/Idle through an unread capture
+  task automatic status_leave();
+    bit tdo;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
   endtask
 
   // ==========================================================================
@@ -318,6 +357,171 @@ module mbist_fault_tb;
   endtask
 
   // ==========================================================================
+  // One BIST run with a core reset after done
+  // ==========================================================================
+
+  localparam int      MAX_DELAY      = 16;
+  localparam int      RESET_CYCLES   = 32;
+  localparam realtime RESET_MINIMUM  = 232.6;
+  localparam int      TRAIN_PERIOD   = 24;
+  localparam int      FIRST_DISTANCE = 2;
+  localparam int      LAST_DISTANCE  = 5;
+  localparam realtime STRETCHES [3]  = '{0.0, 16.7, 33.3};
+
+  int        reset_delay    = -1;
+  bit        reset_released = 1'b0;
+  realtime   reset_time     = -1.0;
+
+  // Counts per delay, distances in TCK edges from done_edge
+  int        delay_runs     [MAX_DELAY + 1];
+  int        delay_done     [MAX_DELAY + 1];
+  int        delay_wrong    [MAX_DELAY + 1];
+  int        delay_nearest  [MAX_DELAY + 1];
+  int        delay_farthest [MAX_DELAY + 1];
+  bit [15:0] delay_read     [MAX_DELAY + 1];
+
+  // Armed by reset_run, rst_core_n falls at the falling clk_core edge that
+  // ends cycle reset_delay after the edge at which the core's done rises.
+  initial forever begin
+    int delay;
+    @(posedge dut.u_mbist_ctrl.done);
+    if (reset_delay >= 0) begin
+      delay       = reset_delay;
+      reset_delay = -1;
+      @(negedge clk_core);
+      repeat (delay) @(negedge clk_core);
+      rst_core_n = 1'b0;
+      reset_time = $realtime;
+      repeat (RESET_CYCLES) @(negedge clk_core);
+      rst_core_n     = 1'b1;
+      reset_released = 1'b1;
+    end
+  end
+
+  // The run bit starts the run from TCK, which fixes the phase of done
+  // against TCK to within one clk_core cycle. One TCK cycle during the run is
+  // stretched, so that done rises at other phases and a short done pulse is
+  // also seen by the synchronizer.
+  task automatic reset_run(string name, int delay, int idle, realtime stretch, bit [17:0] expected,
+                           output int first_distance);
+    bit        done;
+    bit        run;
+    bit        previous;
+    bit        tdo;
+    bit [17:0] flags;
+    int        polls;
+    int        distance;
+
+    done_edge      = -1;
+    first_distance = -(1 << 20);
+    reset_released = 1'b0;
+    reset_time     = -1.0;
+    reset_delay    = delay;
+    run_bit(1'b1, previous);
+    if (previous !== 1'b0)
+      fail($sformatf("%s d %0d: run bit captured %b before the run", name, delay, previous));
+    tck_stretch = stretch;
+
+    tap_idle(idle);
+    tap_step(1'b1, 1'b0, tdo);
+    polls = 0;
+    do begin
+      status_next(done, run, flags);
+      polls++;
+      distance = (done_edge < 0) ? -(1 << 20) : int'(capture_edge - done_edge);
+      if (done_edge >= 0 && first_distance == -(1 << 20))
+        first_distance = distance;
+      if (distance >= 0 && distance < 16)
+        delay_read[delay][distance] = 1'b1;
+      if (done) begin
+        if (done_edge < 0)
+          fail($sformatf("%s d %0d: done reads 1 before the core's done rose", name, delay));
+        if (flags !== expected) begin
+          delay_wrong[delay]++;
+          fail($sformatf("%s d %0d stretch %.1f: flags %05h expected %05h with done at TCK edge %0d from the core's done",
+                         name, delay, stretch, flags, expected, distance));
+        end
+        if (reset_time >= 0.0 && capture_time - reset_time >= RESET_MINIMUM)
+          fail($sformatf("%s d %0d: done reads 1 at Capture-DR %.1f ns after the core reset", name, delay,
+                         capture_time - reset_time));
+        delay_done[delay]++;
+        if (distance < delay_nearest[delay])
+          delay_nearest[delay] = distance;
+        if (distance > delay_farthest[delay])
+          delay_farthest[delay] = distance;
+      end
+    end while (!(reset_released && !done) && polls < POLL_LIMIT);
+    status_leave();
+    delay_runs[delay]++;
+
+    if (!reset_released) begin
+      reset_delay = -1;
+      fail($sformatf("%s d %0d: no core reset, the core's done did not rise in %0d captures", name, delay, polls));
+    end
+
+    // The run bit stays high through the core reset and starts nothing
+    run_bit(1'b0, previous);
+    if (previous !== 1'b1)
+      fail($sformatf("%s d %0d: run bit captured %b after the core reset", name, delay, previous));
+    tap_idle(16);
+  endtask
+
+  // The first run at each stretch finds where the capture train falls
+  // against done. Every later run shifts the train so that a capture lands
+  // at each distance from FIRST_DISTANCE to LAST_DISTANCE for each delay.
+  task automatic reset_sweep(string name, bit [17:0] expected);
+    int    offset;
+    int    first_distance;
+    int    idle;
+    int    runs;
+    int    captures;
+    string read;
+
+    foreach (delay_runs[d]) begin
+      delay_runs[d]     = 0;
+      delay_done[d]     = 0;
+      delay_nearest[d]  = 1 << 30;
+      delay_farthest[d] = -(1 << 30);
+      delay_wrong[d]    = 0;
+      delay_read[d]     = '0;
+    end
+    foreach (STRETCHES[s]) begin
+      reset_run(name, MAX_DELAY, 0, STRETCHES[s], expected, first_distance);
+      if (first_distance == -(1 << 20)) begin
+        fail($sformatf("%s stretch %.1f: no capture after the core's done in the first run", name, STRETCHES[s]));
+        continue;
+      end
+      offset = (first_distance % TRAIN_PERIOD + TRAIN_PERIOD) % TRAIN_PERIOD;
+
+      for (int d = 0; d <= MAX_DELAY; d++)
+        for (int k = FIRST_DISTANCE; k <= LAST_DISTANCE; k++) begin
+          idle = ((k - offset) % TRAIN_PERIOD + TRAIN_PERIOD) % TRAIN_PERIOD;
+          reset_run(name, d, idle, STRETCHES[s], expected, first_distance);
+        end
+    end
+
+    runs     = 0;
+    captures = 0;
+    for (int d = 0; d <= MAX_DELAY; d++) begin
+      runs     += delay_runs[d];
+      captures += delay_done[d];
+      read      = "";
+      for (int k = 0; k < 16; k++)
+        if (delay_read[d][k])
+          read = {read, $sformatf(" %0d", k)};
+      if (delay_done[d] == 0)
+        $display("reset d %2d: %0d runs, captures at TCK edges%s, none read done 1", d, delay_runs[d], read);
+      else
+        $display("reset d %2d: %0d runs, captures at TCK edges%s, %0d read done 1 at edges %0d to %0d, %0d of them with other flags",
+                 d, delay_runs[d], read, delay_done[d], delay_nearest[d], delay_farthest[d], delay_wrong[d]);
+      if (delay_done[d] == 0)
+        fail($sformatf("%s: no capture read done 1 with the core reset %0d cycles after done", name, d));
+    end
+    $display("%s with a core reset 0 to %0d cycles after done: %0d runs, %0d captures read done 1, expected flags %05h",
+             name, MAX_DELAY, runs, captures, expected);
+  endtask
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
 
@@ -327,22 +531,8 @@ module mbist_fault_tb;
 
   bit [31:0] words [CASE_FIELDS * MAX_CASES];
 
-  initial begin
-    string     case_file;
-    int        phases = POLL_EDGES;
-    int        cases;
-    int        memory;
-    int        port_b;
-    int        bit_index;
-    int        stuck;
-    bit [17:0] expected;
-    string     name;
-
-    if (!$value$plusargs("cases=%s", case_file)) begin
-      $display("BENCH FAIL no +cases= file");
-      $finish;
-    end
-    void'($value$plusargs("phases=%d", phases));
+  function automatic int load_cases(string case_file);
+    int cases;
     foreach (words[i])
       words[i] = EMPTY;
     $readmemh(case_file, words);
@@ -355,6 +545,52 @@ module mbist_fault_tb;
     for (int i = 0; i < CASE_FIELDS; i++)
       if (cases > 0 && words[CASE_FIELDS * (cases - 1) + i] == EMPTY)
         fail($sformatf("%s: last case has fewer than %0d fields", case_file, CASE_FIELDS));
+    return cases;
+  endfunction
+
+  // Sets the fault of case c, to be applied by inject
+  function automatic bit fault_case(int c, output string name, output bit [17:0] expected);
+    int memory;
+    int port_b;
+    int bit_index;
+    int stuck;
+
+    memory    = int'(words[CASE_FIELDS * c]);
+    port_b    = int'(words[CASE_FIELDS * c + 1]);
+    bit_index = int'(words[CASE_FIELDS * c + 2]);
+    stuck     = int'(words[CASE_FIELDS * c + 3]);
+    expected  = 18'(words[CASE_FIELDS * c + 4]);
+    name      = $sformatf("case %0d (memory %0d port %s bit %0d stuck at %0d)", c, memory,
+                          port_b ? "B" : "A", bit_index, stuck);
+
+    if (!(memory < 18 || memory == NO_FAULT) || port_b > 1 || stuck > 1 ||
+        bit_index >= ((memory < 16) ? 16 : 64) || (memory >= 16 && port_b != 0) ||
+        words[CASE_FIELDS * c + 4] > 32'h3FFFF) begin
+      fail($sformatf("%s: not a valid case", name));
+      return 1'b0;
+    end
+
+    fault_memory = memory;
+    fault_port_b = port_b[0];
+    fault_keep   = ~(64'd1 << bit_index);
+    fault_set    = 64'(stuck) << bit_index;
+    return 1'b1;
+  endfunction
+
+  initial begin
+    string     case_file;
+    string     reset_file;
+    int        phases = POLL_EDGES;
+    int        cases;
+    bit [17:0] expected;
+    string     name;
+
+    if (!$value$plusargs("cases=%s", case_file)) begin
+      $display("BENCH FAIL no +cases= file");
+      $finish;
+    end
+    void'($value$plusargs("phases=%d", phases));
+    cases = load_cases(case_file);
 
     // All resets at their minimum length
     repeat (36) @(negedge clk_core);
@@ -366,25 +602,8 @@ module mbist_fault_tb;
     tap_ir(IR_MBIST_STATUS);
 
     for (int c = 0; c < cases; c++) begin
-      memory    = int'(words[CASE_FIELDS * c]);
-      port_b    = int'(words[CASE_FIELDS * c + 1]);
-      bit_index = int'(words[CASE_FIELDS * c + 2]);
-      stuck     = int'(words[CASE_FIELDS * c + 3]);
-      expected  = 18'(words[CASE_FIELDS * c + 4]);
-      name      = $sformatf("case %0d (memory %0d port %s bit %0d stuck at %0d)", c, memory,
-                            port_b ? "B" : "A", bit_index, stuck);
-
-      if (!(memory < 18 || memory == NO_FAULT) || port_b > 1 || stuck > 1 ||
-          bit_index >= ((memory < 16) ? 16 : 64) || (memory >= 16 && port_b != 0) ||
-          words[CASE_FIELDS * c + 4] > 32'h3FFFF) begin
-        fail($sformatf("%s: not a valid case", name));
+      if (!fault_case(c, name, expected))
         continue;
-      end
-
-      fault_memory = memory;
-      fault_port_b = port_b[0];
-      fault_keep   = ~(64'd1 << bit_index);
-      fault_set    = 64'(stuck) << bit_index;
       inject();
 
       for (int phase = 0; phase < phases; phase++)
@@ -400,6 +619,18 @@ module mbist_fault_tb;
     $display("done first read at TCK edge %0d from the one that samples the core's done, and read 0 at edge %0d",
              first_done_distance, last_low_distance);
 
+    // Core reset after done
+    if ($value$plusargs("reset_cases=%s", reset_file)) begin
+      cases = load_cases(reset_file);
+      for (int c = 0; c < cases; c++) begin
+        if (!fault_case(c, name, expected))
+          continue;
+        inject();
+        reset_sweep(name, expected);
+        remove();
+      end
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -410,7 +641,7 @@ module mbist_fault_tb;
   end
 
   initial begin
-    #(20_000_000.0);
+    #(60_000_000.0);
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -53,6 +53,29 @@ test-lms2: $(LMS2_DIR)/Vagc_quad_lms2_tb
 	@echo "test-lms2: BENCH PASS"
 
 # ============================================================================
+# Partition running sum across BIST holds
+# ============================================================================
+
+HOLD_DIR     := build/tb/bist_hold
+HOLD_SOURCES := $(filter-out tb/agc_quad_lms2_tb.sv,$(LMS2_SOURCES)) tb/agc_quad_hold_tb.sv
+
+.PHONY: test-bist-hold
+
+$(HOLD_DIR)/Vagc_quad_hold_tb: $(LMS2_DIR)/kit_cells.v $(HOLD_SOURCES)
+	mkdir -p $(HOLD_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --timescale 1ns/1ps --top-module agc_quad_hold_tb --Mdir $(HOLD_DIR)/obj \
+	  -o ../Vagc_quad_hold_tb $^
+
+test-bist-hold: $(HOLD_DIR)/Vagc_quad_hold_tb
+	timeout 120 $(HOLD_DIR)/Vagc_quad_hold_tb +period_ns=7.27 > $(HOLD_DIR)/run.log 2>&1 || \
+	  { tail -n 20 $(HOLD_DIR)/run.log; exit 1; }
+	@grep -E '^holds ' $(HOLD_DIR)/run.log || true
+	@! grep -E 'BENCH FAIL|%Error|Assertion failed' $(HOLD_DIR)/run.log || { grep FAIL $(HOLD_DIR)/run.log | head -n 20; exit 1; }
+	grep -qx 'BENCH PASS' $(HOLD_DIR)/run.log
+	@echo "test-bist-hold: BENCH PASS"
+
+# ============================================================================
 # Top testbench from random starts
 # ============================================================================
 
@@ -99,9 +122,11 @@ test-random-start: $(RANDOM_DIR)/Vajka_agc_tb
 
 # Each case of the case file forces one read-data bit of one SRAM and runs
 # BIST through the TAP once for every phase of the status capture against
-# the done synchronizer.
+# the done synchronizer. Each case of the reset file runs again with a core
+# reset 0 to 16 clk_core cycles after done.
 FAULT_DIR     := build/tb/mbist_fault
 FAULT_CASES   ?= tests/cases/mbist_fault.hex
+FAULT_RESET   ?= tests/cases/mbist_fault_reset.hex
 FAULT_SOURCES := $(filter-out tb/%,$(RANDOM_SOURCES)) tb/mbist_fault_tb.sv
 
 .PHONY: test-mbist-fault
@@ -113,7 +138,7 @@ $(FAULT_DIR)/Vmbist_fault_tb: $(LMS2_DIR)/kit_cells.v $(FAULT_SOURCES) $(wildcar
 	  -o ../Vmbist_fault_tb $(LMS2_DIR)/kit_cells.v $(TOP_RTL) $(FAULT_SOURCES)
 
 test-mbist-fault: $(FAULT_DIR)/Vmbist_fault_tb
-	timeout 300 $(FAULT_DIR)/Vmbist_fault_tb +cases=$(FAULT_CASES) +period_ns=7.27 > $(FAULT_DIR)/run.log 2>&1 || \
+	timeout 300 $(FAULT_DIR)/Vmbist_fault_tb +cases=$(FAULT_CASES) +reset_cases=$(FAULT_RESET) +period_ns=7.27 > $(FAULT_DIR)/run.log 2>&1 || \
 	  { tail -n 20 $(FAULT_DIR)/run.log; exit 1; }
 	@grep -E '^case |^done first' $(FAULT_DIR)/run.log
 	@! grep -E 'BENCH FAIL|%Error|Assertion failed' $(FAULT_DIR)/run.log || { grep FAIL $(FAULT_DIR)/run.log | head -n 20; exit 1; }
