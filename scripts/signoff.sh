@@ -46,9 +46,11 @@ fi
 
 # Only one make at a time may reach the flow's stage stamps, so this lane
 # runs the sign-off tool and checks whose targets have no stamped inputs.
+# Each level's release run follows its ordinary run in a folder of its own.
 # Each step leaves its verdict in a status file, which the summary counts.
 partition_lane() {
   step agc_quad signoff run signoff/agc_quad.toml -j "$threads"
+  step agc_quad_release signoff run signoff/agc_quad.toml --release -j "$threads" --out build/release/agc_quad
   step xreset make check-xreset
   step random_start make test-random-start
   step sram_conflict make test-sram-conflict
@@ -81,7 +83,11 @@ sed 's/^/    /' "$log/release_2.1.sha256"
 # ----------------------------------------------------------------------------
 
 # The top's levels check reads the partition's finished run.
-step ajka_agc signoff run signoff/ajka_agc.toml -j "$threads" &
+top_lane() {
+  step ajka_agc signoff run signoff/ajka_agc.toml -j "$threads"
+  step ajka_agc_release signoff run signoff/ajka_agc.toml --release -j "$threads" --out build/release/ajka_agc
+}
+top_lane &
 lane=$!
 
 # Most read the release 2.1 folders named in scripts/release.mk. The
@@ -114,15 +120,15 @@ wait "$lane"
 # Summary
 # ----------------------------------------------------------------------------
 
-for level in agc_quad ajka_agc; do
+for level in agc_quad agc_quad_release ajka_agc ajka_agc_release; do
   verdict=$(grep -h '^SIGNOFF' "$log/$level.log" | tail -n 1)
   echo "signoff: $level ${verdict:-no verdict}"
 done
 # A lane that stops early leaves steps without a status file, so the run
-# passes only with all 29 steps passed.
+# passes only with all 31 steps passed.
 passed=$(grep -lx PASS "$log"/*.status | wc -l)
 failed=$(grep -Lx PASS "$log"/*.status | wc -l)
 failures=$(grep -Lx PASS "$log"/*.status | xargs -r -n 1 basename | sed 's/\.status$//' | tr '\n' ' ')
 [ -n "$failures" ] && echo "signoff: failed steps: $failures"
 echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 31 ]
