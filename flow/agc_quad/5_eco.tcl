@@ -174,9 +174,55 @@ puts "eco: $sram_outputs SRAM outputs buffered"
 # The last round therefore only sizes cells for setup and design rules,
 # on nets that are all extracted; hold repair, whose cells only add delay,
 # still buffers.
+# Hold may not spend setup slack, and, as in the tree stage, scan_en and
+# test_mode are released so that the shift paths are repaired too.
 if {!$sizing} {
     repair_design -slew_margin 25 -cap_margin 25
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+
+# The flow maps and repairs on the kit's standard-cell Liberty (0.1.4);
+# sign-off reads the platform's (0.1.3), and in the flat design the
+# partition's registers hang on the top's tree. Release 2.0's flat timing
+# on the kit's Liberty missed hold by 0.007 ns at a window SRAM's A_ADDR[3]
+# and by 0.005 ns at A_DIN[2], where the partition alone kept 0.013 ns
+# (run R25). The SRAMs' inputs have over 5 ns of setup to spare, so each
+# SRAM input pin below 0.08 ns of hold gets one delay cell in front of it.
+proc sram_hold_cells {} {
+    set block  [ord::get_db_block]
+    set unit   [expr {double([$block getDbUnitsPerMicron])}]
+    set margin 0.08
+    set cells  0
+    set worst  1.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin  [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set hold [get_property $pin slack_min]
+            if {$hold >= $margin} continue
+            set worst [expr {min($worst, $hold)}]
+            if {[get_property $pin slack_max] < 1.0} {
+                puts "eco: [get_full_name $pin] has [format %.3f $hold] ns of hold but under 1 ns of setup, no delay cell"
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set name sram_hold_$::sram_hold_count
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+                -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
+                -buffer_name $name -net_name sram_hold_net_$::sram_hold_count
+            incr ::sram_hold_count
+            incr cells
+        }
+    }
+    puts [format "eco: %d SRAM input pins below %.2f ns of hold get a delay cell (worst %.3f ns)" $cells $margin $worst]
+}
+set sram_hold_count 0
+sram_hold_cells
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$sizing} {
     repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 } else {
@@ -253,50 +299,15 @@ foreach inst [dict keys $slow_drivers] {
 }
 puts "eco: $slew_upsized drivers above 0.9 ns of slew upsized"
 
-# Hold is repaired after every setup and design-rule change of the round,
-# since an upsized driver speeds up the paths behind it. In release 2.1's
-# first sizing round a driver upsized to sg13g2_buf_4 took a window SRAM's
-# A_DIN 0.075 ns short of hold at the fast corner, after the hold repair.
-# Hold may not spend setup slack, and, as in the tree stage, scan_en and
-# test_mode are released so that the shift paths are repaired too.
+# The setup repair and both upsizing steps can speed up a path into an
+# SRAM input after its delay cell was judged. In release 2.1's first sizing
+# round a driver upsized to sg13g2_buf_4 took a window SRAM's A_DIN 0.075 ns
+# short of hold at the fast corner, so the SRAM inputs are judged again.
+# Only these pins get delay here: a general hold repair at this point put a
+# 0.97 ns delay cell on a net shared with the gain update and left it
+# 0.525 ns short of setup.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
-
-# The flow maps and repairs on the kit's standard-cell Liberty (0.1.4);
-# sign-off reads the platform's (0.1.3), and in the flat design the
-# partition's registers hang on the top's tree. Release 2.0's flat timing
-# on the kit's Liberty missed hold by 0.007 ns at a window SRAM's A_ADDR[3]
-# and by 0.005 ns at A_DIN[2], where the partition alone kept 0.013 ns
-# (run R25). The SRAMs' inputs have over 5 ns of setup to spare, so each
-# SRAM input pin below sram_hold_margin of hold gets one delay cell in
-# front of it.
-set sram_hold_margin 0.08
-set sram_hold_cells  0
-set sram_hold_worst  1.0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set pin  [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set hold [get_property $pin slack_min]
-        if {$hold >= $sram_hold_margin} continue
-        set sram_hold_worst [expr {min($sram_hold_worst, $hold)}]
-        if {[get_property $pin slack_max] < 1.0} {
-            puts "eco: [get_full_name $pin] has [format %.3f $hold] ns of hold but under 1 ns of setup, no delay cell"
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        set unit [expr {double([$block getDbUnitsPerMicron])}]
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-            -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
-            -buffer_name sram_hold_$sram_hold_cells -net_name sram_hold_net_$sram_hold_cells
-        incr sram_hold_cells
-    }
-}
-puts [format "eco: %d SRAM input pins below %.2f ns of hold get a delay cell (worst %.3f ns)" \
-    $sram_hold_cells $sram_hold_margin $sram_hold_worst]
-
+sram_hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Only new and resized cells move, so that the routing of the rest holds.
