@@ -171,7 +171,7 @@ the latest sink's late arrival.
    ======================  ==================  ==================
 
 The earliest sink is a register of u_quad2's gain stage at every corner.
-The latest is a register of the pass-through's last stage (u_pt_stage2) at
+The latest is a register of the pass-through's second stage (u_pt_stage2) at
 the slow and typical corners, and of u_quad1's memory BIST collar at the
 fast corner. The clk_cfg port registers lie within 0.181 ns of the
 clk_cfg mean at the slow corner (sign-off's port skew, limit 0.5 ns).
