@@ -15,6 +15,8 @@ once and placed four times under the top `ajka_agc`.
 
 ![Routed agc_quad of release 2.0 (runs R26 and R28)](runs/agc_quad_route.png)
 
+![Routed agc_quad of release 2.1 (run R29), not signed off](runs/r29_agc_quad_route.png)
+
 ![Placement density map of agc_quad, release 2.0 (runs R24 to R28): no 40 um bin above 60 %](runs/agc_quad_density.png)
 
 The specification is in `doc/spec.rst`, the port and register view in
@@ -23,26 +25,44 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-**Release 2.0 is the signed-off design.** It is commit `8bf2284`. One
-`make signoff` from a clean checkout of that commit into an empty build
-folder gave SIGNOFF PASS at both levels with every own check passing, and
-`signoff run --release` gave SIGNOFF PASS at both levels on its results
-(run R28, `runs/r28_release.rst`). It places and clocks both levels anew on
-the frozen RTL, outline, supply taps, constraints and limits of release
-1.1, with a clk_core insertion of 3.894 ns at the slow corner (6.735 ns in
-1.1), no 40 um bin of the placed partition above 60 %, and spare-cell
-groups at both levels. The integration notes (`doc/integration.rst`)
-describe release 2.0, and `make views` builds its hand-off views. Later
-commits change documents, run records and check and report scripts
-only; HEAD builds the same layouts.
+**Release 2.0 (commit `8bf2284`) is the last signed-off layout, but its RTL
+has three defects** found at the ports after its sign-off: the running sum
+S stays off by a constant after a BIST hold shorter than the track
+pipeline (an aborted BIST run holds the tracks for about 5 cycles),
+MBIST_STATUS can read done = 1 with every fail flag 0 when a core reset
+follows the end of a run, and the TAP updates the run bit and the
+instruction on the rising edge that leaves Update-DR and Update-IR rather
+than on the falling edge in them. One `make signoff` of release 2.0 from a
+clean checkout gave SIGNOFF PASS at both levels with every own check
+passing, and `--release` runs passed too (run R28,
+`runs/r28_release.rst`); that verdict stands for release 2.0's layouts and
+RTL only.
+
+**Release 2.1 (HEAD) mends the RTL and is not signed off.** Each mend has a
+test that fails on release 2.0's RTL and passes on 2.1's, and the whole
+testbench passes. Run R29, one `make signoff` of release 2.1 from a fresh
+clone into an empty build folder (`runs/r29_release.rst`), had not ended
+when this status was written. The partition was built, stopping five
+times on the flow's own stage checks, each read and mended in the flow
+(tree, route and ECO stages), and gave SIGNOFF PASS in its ordinary
+sign-off run (30 checks; setup +0.123 ns, hold +0.053 ns, IR drop
+0.176 %). Its final utilization of 54.23 % fails the window of
+check-final-floorplan (52 +/- 2 %). The top had passed its tree and
+global-route stages and was in detailed routing; its sign-off, both
+release runs and the own checks that read the top had not ended, so
+release 2.1 is not signed off.
 
 Release 1.1 (commit `0abefe7`, run R22) was the signed-off design before
 2.0 and stays rebuildable with `git checkout 0abefe7` followed by
 `make signoff`.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed 13 of 13 steps on
-commits `d9fc50f` and `171b5a1` (12 of 12 earlier on `d9ecbcc` and `75e8710`), the
-partition's placement among its steps with its 60 % local density limit.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed 14 of 14 steps on
+commit `b6ed10a`, release 2.1's code (and on `0101fe2`); later commits
+change documents and run records only. Its steps include the partition's
+placement with its 60 % local density limit.
+
+The table gives the targets with release 1.1's and release 2.0's figures.
+Release 2.1's figures stand in `runs/r29_release.rst` as far as R29 reached.
 
 | Target | Specification | Release 1.1 (R22) | Release 2.0 (R28) |
 |---|---|---|---|
@@ -71,7 +91,20 @@ asynchronous reset open while reset is asserted (gate-level report of R09,
 commit `b3fadd9`), and CAP_SEL is registered on clk_core in agc_capture
 (setup of R10, commit `bf28374`). The window SRAM wrapper also carries a
 simulation-only port-conflict assertion, which leaves the synthesized
-netlist unchanged. Release 2.0 changes no RTL.
+netlist unchanged. Release 2.0 changes no RTL. Release 2.1 mends three
+defects of release 2.0's RTL (commits `2749d45` and `fd08a1a`), each with
+a test that fails on release 2.0's RTL and passes on 2.1's
+(`runs/r29_release.rst`, Table 1):
+
+- The baseline window restarts in two steps, so that a bist_hold of any
+  length, an aborted BIST run's 5 cycles included, leaves S the sum of
+  the new window's errors (`+test=bist_abort`, `make test-bist-hold`).
+- The 18 MBIST fail flags take no reset, so a core reset after done no
+  longer lets MBIST_STATUS read done = 1 with flags of 0
+  (`make test-mbist-fault`, core-reset phase).
+- The TAP's run bit, fail-register clear, instruction and MBIST_STATUS
+  done bit change on the falling edge of TCK, so a run starts while TCK
+  stops low in Update-DR (`+test=tap_update`).
 
 What release 2.0 closes, each with the run or check that shows it:
 
@@ -133,6 +166,45 @@ an earlier release's.
 Open, each written with its figure and cause in `signoff/pending` and in
 the design review record:
 
+- Release 2.1 is not signed off: run R29 had not ended (see above).
+- The partition's final utilization is 54.23 % in R29 against the
+  specification's 52 +/- 2 % (final_utilization): the partition half of
+  check-final-floorplan, run on R29's final partition database, fails on
+  it. The tree stage already ends at 53.00 % and routing at 53.99 %,
+  against 52.7 % and a final 53.7 % in release 2.0
+  (`runs/r29_release.rst`, Table 3). The flow has no area recovery or
+  stage budget yet (finding P9 of the eighth review); a probe of
+  `repair_timing -recover_power` on an ECO database won 0.15 points.
+- The partition's grid has no Metal5 straps over its logic
+  (quad_grid_metal5): its Metal1 rails join the TopMetal1 straps straight,
+  and Metal5 carries only the macro grids over the window SRAMs, against
+  the requirements' partition grid on Metal5 and TopMetal1. With Metal5
+  straps beside the rails, pdngen made no progress in 30 minutes. Static IR
+  drop is met without them (0.160 % of 0.96 %, R28), and the
+  Specification (Table 15) and the integration notes (section 1) describe
+  the grid that is built.
+- The partition's route stage judges its timing repairs before the
+  global-route antenna repair, since repair_timing refuses to run after
+  repair_antennas in one session (EST-0104); the antenna repair's timing
+  effect is repaired by the ECO stage on the extraction, as after detailed
+  routing, and no stage check stops on it.
+- Mutants that survive the sign-off bench, listed by every sign-off run of
+  release 2.0 and of this RTL: at the top, the inverted load condition of
+  the TAP's fail register, scan_en and test_mode stuck at 0 in two clock
+  gates' test enables, v_m2 of a track never reset, and cap_read_en stuck
+  at 1; in the partition, a clock gate's test enable stuck at 0, an SRAM's
+  BIST clock inverted, and the collar gate's `bist_hold | hold` stuck at 0.
+  None has a better test yet.
+- Weak points of the new tests: `+test=bist_abort` checks LS_SUM on a
+  window of 248 zero errors and 8 random ones, so errors written to the
+  wrong slots would not show; `make test-bist-hold` checks one track at a
+  time after a pause in traffic, with baseline_en at 0 only; neither
+  checks that the samples just before a hold of one or two cycles read b
+  from the old window. Icarus cannot compile the top bench (unpacked
+  structs in the reference model), so it runs in Verilator only.
+- The integration notes give release 2.0's figures (run R28), which release
+  2.1's run will replace.
+
 - The eighth review's findings P7 to P10 and P13 (review_r14): the
   partition's tree stage leaves 51 bins above 60 % (peak 92 %) with no
   limit, the placed map is judged on one fixed grid by cell centre, no
@@ -164,10 +236,12 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 |---|---|---|---|
 | 1.0 | `ce11eaa` | first layouts of both levels (run R20) | no: check-quad-tm1-cover and check-flat-timing-kit failed |
 | 1.1 | `0abefe7` | timing ECO on 1.0's routed layouts (run R22) | yes, both levels, every own check; replaced by 2.0 |
-| 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | **yes**, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R28) |
+| 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | **yes**, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R28); its RTL has the three defects above |
+| 2.1 | HEAD | the three RTL mends, both levels laid out anew (run R29) | no: R29 had not ended, and the partition's final utilization is 54.23 % against 52 +/- 2 % |
 
-Release 2.0 is rebuilt with `make signoff` at its commit `8bf2284` or at
-HEAD, whose later commits leave the flow and the layouts as they are.
+Release 2.0 is rebuilt with `make signoff` at its commit `8bf2284`. HEAD
+builds release 2.1: its RTL and the partition's tree, route and ECO stages
+differ from release 2.0's.
 
 Release 1.1 is rebuilt from its own commit: `git checkout 0abefe7`, then
 `make signoff`, which builds release 1.0, applies the ECOs in
@@ -217,7 +291,8 @@ install, and inside a virtual environment the command is given without
 
 This is what `.ci/run` calls. It runs, at both levels, `signoff run` with the
 lock, design, bench, coverage and mutant checks; the partition bench at two
-LMS engines (`make test-lms2`); the top bench from random starts
+LMS engines (`make test-lms2`); the partition alone across BIST holds of 1
+to 40 cycles (`make test-bist-hold`); the top bench from random starts
 (`make test-random-start`); the four-state reset simulation; the SRAM
 port-conflict assertion and the TAP with failing memories
 (`make test-sram-conflict`, `make test-mbist-fault`); the selftests of
@@ -235,7 +310,15 @@ own checks, views, IR maps and hot spots read the layouts and sign-off runs
 named in `scripts/release.mk` (`build/agc_quad`, `build/ajka_agc`,
 `build/signoff/agc_quad`, `build/signoff/ajka_agc`). Every stage that adds
 or resizes cells times setup and hold at both corners afterwards and stops
-on an endpoint that misses where it met before.
+on an endpoint that misses where it met before; the partition's
+global-route antenna repair is the one step left to the next stage's
+repair.
+
+`make signoff` builds the partition, then runs the partition's sign-off and
+release runs and the RTL-level checks beside the top's layout, and the
+top's sign-off and release runs beside the top's own checks. It passes
+with all 31 steps passed and writes a log for each under
+`build/signoff/steps/`.
 
 | Target | Result |
 |---|---|
