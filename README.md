@@ -40,9 +40,9 @@ RTL only.
 
 **Release 2.1 (HEAD) mends the RTL and is not signed off.** Each mend has a
 test that fails on release 2.0's RTL and passes on 2.1's, and the whole
-testbench passes. Run R29, one `make signoff` of release 2.1 from a fresh
-clone into an empty build folder (`runs/r29_release.rst`), had not ended
-when this status was written. The partition was built, stopping five
+testbench passes. Run R29, a `make signoff` of release 2.1 in a fresh
+clone whose build folder was empty when the partition's build began
+(`runs/r29_release.rst`), had not ended when this status was written. The partition was built, stopping five
 times on the flow's own stage checks, each read and mended in the flow
 (tree, route and ECO stages), and gave SIGNOFF PASS in its ordinary
 sign-off run (30 checks; setup +0.123 ns, hold +0.053 ns, IR drop
