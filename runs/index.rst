@@ -368,7 +368,7 @@ stage does not produce.
      - 545,998 / 381,401 (sign-off's cell area)
    * - R29
      - both
-     - release 2.1 (RTL mends): make signoff of b6ed10a in a fresh clone, build folder empty when the partition's build began; partition stopped five times on stage checks, each mended in the flow (runs/r29_release.rst, Table 2); agc_quad sign-off SIGNOFF PASS (30 checks); partition final utilization 54.23 %, which fails check-final-floorplan's 52 +/- 2 %; top in detailed routing when recorded, its sign-off not run
+     - release 2.1 (RTL mends): make signoff of b6ed10a in a fresh clone, build folder empty when the partition's build began; partition stopped five times on stage checks, each mended in the flow (runs/r29_release.rst, Table 2); agc_quad sign-off and release runs SIGNOFF PASS (30 checks); partition final utilization 54.23 %, which fails check-final-floorplan's 52 +/- 2 %; top in detailed routing when recorded, its sign-off not run
      - +0.123 (agc_quad)
      - 0
      - +0.053 (agc_quad)

@@ -176,8 +176,13 @@ partition's sign-off run beside the top's build:
 
    signoff: PASS agc_quad (1807 s)
    SIGNOFF PASS agc_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: PASS agc_quad_release (799 s)
+   SIGNOFF PASS agc_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: PASS xreset (3 s)
 
-Every check's line is in runs/r29_agc_quad_signoff.txt. Table 4 sets its
+The second pair of lines is the partition's release run, which followed
+the ordinary run in the partition lane. Every check's line of both runs is
+in runs/r29_agc_quad_signoff.txt. Table 4 sets its
 figures beside release 2.0's.
 
 .. list-table:: Table 4. agc_quad sign-off figures, release 2.0 (R28) and 2.1 (R29)
@@ -212,15 +217,14 @@ The top's own tree stage passed with the TAP's 24 falling-edge registers
 behind their clock inverter given to the tree builder (84 nets), its
 partition branch's latest sink at 3.864 ns against the 3.94 ns budget, and
 its route stage with no new miss.
-When this record was written the top was in detailed routing, with the
-partition's release run under way beside it.
+When this record was written the top was in detailed routing, and the
+partition lane had passed its sign-off and release runs and check-xreset.
 
 Not run or not ended
 --------------------
 
 At the time this record was written, these had not run or not ended:
-the partition's release run and the RTL-level checks of the partition
-lane, the top's detailed route, ECO and finish stages, the top's sign-off
+the RTL-level checks of the partition lane after check-xreset, the top's detailed route, ECO and finish stages, the top's sign-off
 and release runs, and every own check that reads the top's layout
 (check-scan-top, check-final-floorplan as a whole, check-spares,
 check-strip-guides, check-flat-timing, check-flat-timing-kit, check-skew,

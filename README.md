@@ -45,10 +45,10 @@ clone whose build folder was empty when the partition's build began
 (`runs/r29_release.rst`), had not ended when this status was written. The partition was built, stopping five
 times on the flow's own stage checks, each read and mended in the flow
 (tree, route and ECO stages), and gave SIGNOFF PASS in its ordinary
-sign-off run (30 checks; setup +0.123 ns, hold +0.053 ns, IR drop
-0.176 %). Its final utilization of 54.23 % fails the window of
+sign-off run and in its release run (30 checks each; setup +0.123 ns,
+hold +0.053 ns, IR drop 0.176 %). Its final utilization of 54.23 % fails the window of
 check-final-floorplan (52 +/- 2 %). The top had passed its tree and
-global-route stages and was in detailed routing; its sign-off, both
+global-route stages and was in detailed routing; its sign-off and
 release runs and the own checks that read the top had not ended, so
 release 2.1 is not signed off.
 
