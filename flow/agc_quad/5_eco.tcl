@@ -134,6 +134,87 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# The floorplan stage gives every tied RESET_B a tie cell of its own, and
+# the core is sized on the synthesized cells without them. In release 2.1's
+# first layout (run R29) those 1,390 sg13g2_tiehi cells were 10,088 um2, and
+# the partition ended at 54.23 % utilization against the specification's
+# 52 +/- 2 %. In the first round, the tie cells of RESET_B pins that lie
+# within 30 um (Manhattan, from the first cell of a group) are merged into
+# groups of at most 6 pins, below the Liberty fanout limit of 8, each driven
+# by the group's first tie cell, which keeps its place. A tie net carries no
+# timing arc. Spare groups keep their own ties.
+proc merge_reset_ties {radius fanout} {
+    set block [ord::get_db_block]
+    set unit  [expr {double([$block getDbUnitsPerMicron])}]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match spare_* [$inst getName]]} continue
+        set output [$inst findITerm L_HI]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            if {[[$iterm getMTerm] getName] ne "RESET_B" ||
+                ![string match sg13g2_sdfrbpq* [[[$iterm getInst] getMaster] getName]]} {
+                set loads {}
+                break
+            }
+            lappend loads $iterm
+        }
+        if {![llength $loads]} continue
+        lassign [$inst getLocation] x y
+        lappend ties [list [expr {$x / $unit}] [expr {$y / $unit}] $inst $net $loads]
+    }
+    set ties [lsort -real -index 0 [lsort -real -index 1 $ties]]
+    set count [llength $ties]
+    set used  [lrepeat $count 0]
+    set groups  0
+    set removed 0
+    set area    0.0
+    for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $used $i]} continue
+        lset used $i 1
+        incr groups
+        lassign [lindex $ties $i] x0 y0 keep keep_net keep_loads
+        set pins [llength $keep_loads]
+        set near {}
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            if {[lindex $used $j]} continue
+            lassign [lindex $ties $j] x y
+            if {$x - $x0 > $radius} break
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$distance <= $radius} {
+                lappend near [list $distance $j]
+            }
+        }
+        foreach pair [lsort -real -index 0 $near] {
+            set j [lindex $pair 1]
+            lassign [lindex $ties $j] x y inst net loads
+            if {$pins + [llength $loads] > $fanout} continue
+            lset used $j 1
+            incr pins [llength $loads]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $keep_net
+            }
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / ($unit * $unit)}]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts [format "eco: %d RESET_B tie cells merged into %d, %d removed (%.0f um2)" \
+        $count $groups $removed $area]
+    if {$count && !$removed} {
+        error "eco: no RESET_B tie cell merged"
+    }
+}
+if {$from eq "5_route"} {
+    merge_reset_ties 30.0 6
+}
+
 # repair_design leaves an SRAM's own output unbuffered, and one read-data
 # wire loaded B_DOUT with 83 fF against 64. Each SRAM output whose wire
 # exceeds 40 fF at the slow corner (as read here, scaled and under the
