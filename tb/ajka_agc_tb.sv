@@ -1577,9 +1577,12 @@ module ajka_agc_tb;
     if (captured[7:0] !== 8'h4A)
       fail($sformatf("BYPASS shifted %02h expected 4A", captured[7:0]));
     check_idcode();
+
+    // The fail flags take no reset and may start set, but TRST clears the
+    // TAP's copy and only the rise of done loads it again.
     tap_status(done, run, fail_flags);
-    if (done || run)
-      fail("MBIST status not idle after reset");
+    if (done || run || fail_flags !== '0)
+      fail($sformatf("MBIST status not idle after reset: done %b run %b fail %05h", done, run, fail_flags));
 
     // Traffic before the run, a capture left waiting
     valid_mode = VALID_ALWAYS;

@@ -80,13 +80,15 @@ test-bist-hold: $(HOLD_DIR)/Vagc_quad_hold_tb
 # ============================================================================
 
 # Every register, memory word and bench variable starts random, as in the
-# gate-level runs of sign-off, and each seed runs the sustained and loop
-# tests. A register with an asynchronous reset behind a clock gate that stays
-# closed during reset keeps its random start when the reset synchronizer's
-# output starts low, which fails these runs.
+# gate-level runs of sign-off, and each seed runs the sustained, loop and
+# MBIST tests. A register with an asynchronous reset behind a clock gate that
+# stays closed during reset keeps its random start when the reset
+# synchronizer's output starts low, which fails these runs. The MBIST fail
+# flags take no reset, so only a random start shows a flag that TRST or the
+# start of a run fails to clear.
 RANDOM_DIR     := build/tb/random_start
 RANDOM_SEEDS   ?= $(shell seq 1 32)
-RANDOM_TESTS   ?= sustained loops
+RANDOM_TESTS   ?= sustained loops mbist
 RANDOM_SOURCES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -188,13 +188,29 @@ the design review record:
   repair_antennas in one session (EST-0104); the antenna repair's timing
   effect is repaired by the ECO stage on the extraction, as after detailed
   routing, and no stage check stops on it.
-- Mutants that survive the sign-off bench, listed by every sign-off run of
-  release 2.0 and of this RTL: at the top, the inverted load condition of
-  the TAP's fail register, scan_en and test_mode stuck at 0 in two clock
-  gates' test enables, v_m2 of a track never reset, and cap_read_en stuck
-  at 1; in the partition, a clock gate's test enable stuck at 0, an SRAM's
-  BIST clock inverted, and the collar gate's `bist_hold | hold` stuck at 0.
-  None has a better test yet.
+- Eight mutants survive the sign-off bench in every sign-off run of
+  release 2.0 and 2.1, and the bars of the mutants check pass with them.
+  Two of them change the MBIST fail flags, which a bench without a memory
+  fault can see only from a start in which the flags are set. They are the
+  inverted load condition of the TAP's fail register and the collar gate's
+  `bist_hold | hold` stuck at 0. The mutants check starts every register
+  at all ones, and the start of a run then clears the flags, so it still
+  lists both. `make test-random-start` now also runs test=mbist from 32
+  random starts, and test=mbist checks that the fail flags read 0 after
+  TRST. Each of the two mutants, applied to a copy of the RTL, failed
+  test=mbist on seeds 1 to 4, and the unchanged RTL passes all 96 runs.
+  The other six change no port in the modes that the Interface
+  Specification defines in section 6, where scan_en and test_mode are
+  both 0 or both 1. This rests on a reading of the RTL and the SRAM model,
+  and no test is written for them. Stuck at 0, scan_en or test_mode in the
+  test enable (`test_mode | scan_en`) of two clock gates changes nothing
+  while both are equal, and a clock gate's test enable in the partition
+  acts only in shift mode, which its RTL cannot show because it has no
+  chains. v_m2 of a track, left without reset, clears at the first edge of
+  reset because v_m1 is reset. cap_read_en stuck at 1 reads the capture
+  SRAM in idle cycles whose data no port takes. With A_BIST_CLK inverted
+  at one window SRAM, the SRAM model runs every BIST access half a cycle
+  early, and every compare of March C- still reads the right word.
 - Weak points of the new tests: `+test=bist_abort` checks LS_SUM on a
   window of 248 zero errors and 8 random ones, so errors written to the
   wrong slots would not show; `make test-bist-hold` checks one track at a
@@ -343,7 +359,7 @@ with all 31 steps passed and writes a log for each under
 | `make check-xreset`, `make check-scan-quad`, `make check-scan-top` | four-state reset simulation, scan shift through every chain |
 | `make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest check-hot-spots-selftest check-spares-selftest check-strip-guides-selftest check-tree-budget-selftest check-stage-selftest check-view-diff-selftest` | each own check or stage check run on broken inputs, where it must fail |
 | `make test-lms2` | partition bench at LMS_ENGINES 2 |
-| `make test-random-start` | top testbench from 32 random starts, sustained and loop tests |
+| `make test-random-start` | top testbench from 32 random starts, sustained, loop and MBIST tests |
 | `make test-sram-conflict`, `make test-mbist-fault` | the window SRAM's port-conflict assertion on a conflicting input, MBIST through the TAP with stuck read bits |
 | `make check-mbist-gates`, `make check-virus-power` | MBIST through the TAP on the final netlists of both levels, virus against sustained power on the final netlists |
 | `make ir-maps`, `make views` | IR maps of the sign-off runs in `runs/ir/`, hand-off views of both levels in `build/views/` |
