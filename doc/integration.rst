@@ -134,23 +134,23 @@ inside the block is built to the insertion delay of the top's clk_core sinks
 pins adds directly to the paths between the two clocks, which are timed as
 synchronous.
 
-Table 5 gives the clk_core arrival from the pin in release 2.0 (run R28),
+Table 5 gives the clk_core arrival from the pin in release 2.1 (run R30),
 as the project's skew check measured it on the final extracted layout (the
 extraction scaled per corner as sign-off scales it). Each sink's arrival is
 the midpoint of its early and late arrival, and the sign-off limit of 4.5 ns
-at the slow corner holds for that midpoint. Release 2.0 shortened the
-insertion by 2.84 ns at the slow corner against release 1.1 (6.735 ns), so
-a chip that was set up for 1.1 must advance the clock by less.
+at the slow corner holds for that midpoint. Release 2.1's insertion is
+0.29 ns longer at the slow corner than release 2.0's (3.894 ns), and 3.44
+ns shorter than release 1.1's (6.735 ns).
 
-.. table:: Table 5. clk_core insertion delay, release 2.0 (run R28)
+.. table:: Table 5. clk_core insertion delay, release 2.1 (run R30)
 
    ======================  ===================  ===================  =========
    Corner                  Top's own registers  Partition registers  Spread of
                                                 and SRAM clock pins  all sinks
    ======================  ===================  ===================  =========
-   slow (1.08 V, 125 C)    3.705 to 3.894 ns    3.358 to 3.825 ns    0.536 ns
-   typical (1.20 V, 25 C)  2.322 to 2.523 ns    2.192 to 2.520 ns    0.331 ns
-   fast (1.32 V, -40 C)    1.593 to 1.765 ns    1.529 to 1.791 ns    0.262 ns
+   slow (1.08 V, 125 C)    3.961 to 4.186 ns    3.619 to 4.097 ns    0.567 ns
+   typical (1.20 V, 25 C)  2.505 to 2.731 ns    2.385 to 2.709 ns    0.346 ns
+   fast (1.32 V, -40 C)    1.733 to 1.912 ns    1.678 to 1.935 ns    0.257 ns
    ======================  ===================  ===================  =========
 
 With the 5 % derates of the block's timing, each sink arrives early and
@@ -159,22 +159,23 @@ and the latest sink at each corner. The chip's hold checks against the
 block should take the earliest sink's early arrival, and its setup checks
 the latest sink's late arrival.
 
-.. table:: Table 6. Early and late clk_core arrival, release 2.0 (run R28)
+.. table:: Table 6. Early and late clk_core arrival, release 2.1 (run R30)
 
    ======================  ==================  ==================
    Corner                  Earliest sink,      Latest sink,
                            early / late        early / late
    ======================  ==================  ==================
-   slow (1.08 V, 125 C)    3.190 / 3.525 ns    3.699 / 4.088 ns
-   typical (1.20 V, 25 C)  2.082 / 2.301 ns    2.397 / 2.649 ns
-   fast (1.32 V, -40 C)    1.453 / 1.605 ns    1.702 / 1.881 ns
+   slow (1.08 V, 125 C)    3.438 / 3.800 ns    3.977 / 4.395 ns
+   typical (1.20 V, 25 C)  2.266 / 2.504 ns    2.594 / 2.867 ns
+   fast (1.32 V, -40 C)    1.595 / 1.762 ns    1.839 / 2.032 ns
    ======================  ==================  ==================
 
-The earliest sink is a register of u_quad2's gain stage at every corner.
-The latest is a register of the pass-through's second stage (u_pt_stage2) at
-the slow and typical corners, and of u_quad1's memory BIST collar at the
-fast corner. The clk_cfg port registers lie within 0.181 ns of the
-clk_cfg mean at the slow corner (sign-off's port skew, limit 0.5 ns).
+The earliest sink is a register of u_quad2's track 0 (x_m1) at every
+corner. The latest is a register of the pass-through's second stage
+(u_pt_stage2) at the slow and typical corners, and a window SRAM's clock
+pin in u_quad0 at the fast corner. The clk_cfg port registers lie within
+0.284 ns of the clk_cfg mean at the slow corner (sign-off's port skew,
+limit 0.5 ns).
 
 5 Scan
 ======
@@ -187,7 +188,7 @@ mode. The TAP state and instruction registers and the reset synchronizers
 
 Chain k runs from scan_in[k] through chain k of u_quad0, u_quad1, u_quad2
 and u_quad3 and then through the top's own segment k to scan_out[k]. A
-partition chain has 328 flops, except chain 7 with 326. Where a chain changes
+partition chain has 330 flops, except chain 7 with 324. Where a chain changes
 clock it passes an sg13g2_dllrq_1 lockup latch, 7 in all. Table 7 gives the
 chains as the top's placement stitches them on the frozen outline.
 
@@ -196,17 +197,18 @@ chains as the top's placement stitches them on the frozen outline.
    ======  ==========  ===========  =====  =======  ===========================  ============
    Chain   Partitions  Top segment  Flops  Latches  Clocks in shift order        Shift cycles
    ======  ==========  ===========  =====  =======  ===========================  ============
-   0, 1    4 x 328     308          1,620  0        clk_core                     1,620
-   2       4 x 328     308          1,620  2        clk_core, jtag_tck, clk_cfg  1,619
-   3 to 6  4 x 328     308          1,620  1 each   clk_core, clk_cfg            1,620
-   7       4 x 326     303          1,607  1        clk_core, clk_cfg            1,607
+   0, 1    4 x 330     308          1,628  0        clk_core                     1,628
+   2       4 x 330     308          1,628  2        clk_core, jtag_tck, clk_cfg  1,627
+   3 to 6  4 x 330     308          1,628  1 each   clk_core, clk_cfg            1,628
+   7       4 x 324     303          1,599  1        clk_core, clk_cfg            1,599
    ======  ==========  ===========  =====  =======  ===========================  ============
 
-The TDO flop of chain 2, clocked on the falling edge of TCK, follows the
-TAP's rising-edge flops without a latch and loads the value of the flop
-before it in the same cycle, so chain 2 shifts its 1,620 flops in 1,619
-cycles (Ajka-AGC Specification, section 9.1). A full load takes 1,620 shift
-cycles (81.0 us).
+Chain 2 holds 34 of the TAP's rising-edge flops and then its 21
+falling-edge flops (the run bit, the fail register, the done flag of
+MBIST_STATUS and TDO) without a latch between them. The first falling-edge
+flop loads the value of the flop before it in the same cycle, so chain 2
+shifts its 1,628 flops in 1,627 cycles (Ajka-AGC Specification, section
+9.1). A full load takes 1,628 shift cycles (81.4 us).
 
 6 TAP and memory BIST
 =====================
@@ -297,36 +299,35 @@ release (Ajka-AGC Specification, section 4.2).
 The specification allows 2 % static drop per rail at 1.25 times the
 power-virus power, shared 1.2 % to the partition and 0.8 % to the top
 (Ajka-AGC Specification, section 7.2). Table 11 gives the worst static drop
-of each rail at the virus power, from the sign-off runs of release 2.0
-(run R28): the partition at its own 88.9 mW, the top with the four
-partitions drawing theirs at their supply pins (399.1 mW in all).
+of each rail at the virus power, from the sign-off runs of release 2.1
+(run R30): the partition at its own 90.5 mW, the top with the four
+partitions drawing theirs at their supply pins (406.7 mW in all).
 
-.. table:: Table 11. Static IR drop, release 2.0 (run R28)
+.. table:: Table 11. Static IR drop, release 2.1 (run R30)
 
    ========  ====  ==================  =====================  ================
    Level     Rail  At virus power      At 1.25 x virus power  Share at 1.25 x
    ========  ====  ==================  =====================  ================
-   agc_quad  VDD   0.160 % (1.92 mV)   0.200 %                1.2 %
-   agc_quad  VSS   0.152 % (1.82 mV)   0.190 %                1.2 %
-   ajka_agc  VDD   0.429 % (5.14 mV)   0.536 %                0.8 %
-   ajka_agc  VSS   0.445 % (5.34 mV)   0.556 %                0.8 %
-   Sum       VDD   0.589 %             0.736 %                2.0 %
-   Sum       VSS   0.597 %             0.746 %                2.0 %
+   agc_quad  VDD   0.168 % (2.02 mV)   0.210 %                1.2 %
+   agc_quad  VSS   0.176 % (2.12 mV)   0.220 %                1.2 %
+   ajka_agc  VDD   0.442 % (5.30 mV)   0.552 %                0.8 %
+   ajka_agc  VSS   0.459 % (5.51 mV)   0.574 %                0.8 %
+   Sum       VDD   0.610 %             0.762 %                2.0 %
+   Sum       VSS   0.635 %             0.794 %                2.0 %
    ========  ====  ==================  =====================  ================
 
 Each sum adds the worst figures of the two levels, wherever they lie, and
 scales them linearly to 1.25 times the power. Both levels are within their
-shares; ``make ir-maps`` drew the maps of both levels from these runs. The
-partition's worst drop lies beside its SRAM column (x 651 um, y 692 um).
-Its own run leaves out the top's TopMetal1 pairs in the spans that it keeps
-free for them, so its figure is conservative. The top's lies at its west
-end, about 750 um from the nearest tap.
+shares. The partition's own run leaves out the top's TopMetal1 pairs in
+the spans that it keeps free for them, so its figure is conservative. The
+maps and worst locations of release 2.1 (``make ir-maps``, ``make
+hot-spots``) had not been drawn when these notes were written.
 
 9 Hand-off views
 ================
 
 ``make views`` builds the views of both levels from the final layouts of
-release 2.0 (build/agc_quad and build/ajka_agc) into build/views/agc_quad
+release 2.1 (build/agc_quad and build/ajka_agc) into build/views/agc_quad
 and build/views/ajka_agc. Table 12 lists them.
 
 .. table:: Table 12. Hand-off views
@@ -368,13 +369,16 @@ extraction. Table 13 lists the make targets that an integrator uses.
    ``view-diff OLD_VIEWS=DIR``       Pin and timing arc changes against the views in DIR
    ================================  ==============================================================
 
-Release 2.0 replaces every view of both levels. The abstracts keep their
-size and every pin at its release 1.1 position and layer, the supply pins
-included (754 pins at the top and 898 in the partition), so the chip's
-floorplan and pin wiring stand. Only their obstructions differ. Every timing
-arc of both Liberty views moved, mainly because the clock insertion fell.
-Table 14 gives the range of change of the top's arcs for each kind and
-corner (R28's views against R22's, ``make view-diff``). A positive change
+Release 2.1 replaces every view of both levels. Its ports, outlines and
+the flow's floorplan and pin steps are those of release 2.0, whose
+abstracts kept every pin at its release 1.1 position and layer, the supply
+pins included (754 pins at the top and 898 in the partition). Release 2.1's
+views were not compared with release 2.0's by ``make view-diff``, because
+release 2.0's views are not on the build machine, so the change of its
+timing arcs is not given here. Release 2.0 replaced every view of release
+1.1, and every timing arc of both Liberty views moved then, mainly because
+the clock insertion fell. Table 14 gives the range of that change of the
+top's arcs for each kind and corner (R28's views against R22's). A positive change
 asks more of the chip: a setup or hold constraint that grows, or an output
 that leaves later.
 
@@ -392,7 +396,7 @@ that leaves later.
 The setup constraints grow because each input is captured earlier after
 the clock pin's edge. The top's sign-off run times every port against the
 budgets of Table 4, which count from the mean arrival at the block's
-registers, not from the pin, and meets them (run R28). The chip's clock
+registers, not from the pin, and meets them (runs R28 and R30). The chip's clock
 must therefore reach the pin earlier by the insertion delay of Table 5,
 not by release 1.1's. The clock tree path arcs of the top's
 model run to the partitions' clk_core pins as well as to the registers, so
@@ -435,9 +439,9 @@ standard-cell rows, at least 20 um from every SRAM and partition, so an ECO
 net runs at most about 150 um to its nearest group. Every spare is FIXED.
 The gates and ties are dont_touch, and the spare flops stand outside every
 scan chain and clock tree. Table 16 gives the count of each level in
-release 2.0 (check-spares, run R28).
+release 2.1 (check-spares, run R30).
 
-.. table:: Table 16. Spare-cell groups, release 2.0 (run R28)
+.. table:: Table 16. Spare-cell groups, release 2.1 (run R30)
 
    ========  ======  =====  ==========  ==========================================
    Level     Groups  Cells  Cell area   Regions
@@ -457,17 +461,25 @@ changes.
 11 Status
 =========
 
-Release 2.0 was built by one ``make signoff`` from a clean checkout into an
-empty build folder and judged by the release runs of the sign-off command
-(run R28). It places and clocks both levels anew on release 1.1's RTL,
-outline, supply taps, port budgets and limits, with a shorter clock tree,
-the partition's local density held to 60 % at placement, and spare-cell
-groups at both levels. Both configurations give SIGNOFF PASS in both kinds
-of run: agc_quad with 30 checks (setup +0.116 ns, hold +0.044 ns), ajka_agc
-with 31 (setup 0.000 ns where the scan lockup latches borrow time, hold
-+0.064 ns, DRC and LVS clean). Every project check passes, among them flat
-timing on both standard-cell Liberty revisions, the partition's timing
-under the top's TopMetal1 straps and the clk_core insertion limit. The
+Release 2.1 was built by one ``make signoff`` from a clean checkout and
+judged by the ordinary and the release runs of the sign-off command (run
+R30). Its build folder held both levels' synthesis and the partition's
+stages up to routing from an earlier run of the same inputs, which the
+stages' content stamps took unchanged. The partition's later stages and
+the top from its floorplan on ran in R30.
+Release 2.1 lays both levels out on release 2.0's outlines, supply taps,
+port budgets and limits, with three RTL mends: the baseline window
+restarts in two steps after a BIST hold, the MBIST fail flags take no
+reset, and the TAP updates its run bit, fail register, instruction and
+done bit on the falling edge of TCK. Both configurations give SIGNOFF PASS
+in both kinds of run: agc_quad with 30 checks (setup +0.123 ns, hold
++0.054 ns), ajka_agc with 31 (setup 0.000 ns where the scan lockup latches
+borrow time, hold +0.105 ns, DRC and LVS clean). Every project check
+that had ended when these notes were written passes, among them flat timing on both standard-cell Liberty revisions,
+the partition's timing under the top's TopMetal1 straps, the clk_core
+insertion limit and the partition's final utilization (53.7 %).
+check-density, the IR maps, the hot spots and the views were still
+running. The
 release runs leave out the kit's extra DRC rules, as the command does
 above 10,000 cells, and the ordinary runs of the same build pass them. The
 kit's minimum-density rules are left to the chip's fill.
@@ -477,6 +489,6 @@ The partition's timing views carry the 5 % derates and assume at most
 slow corners, and check-quad-clock-slew holds the top's tree to that slew.
 The partition's abstract view gives its TopMetal1 supply straps at their
 exact shapes, so the slots between them are free for the top's straps.
-Release 1.1 (run R22) stays rebuildable from its own commit. The project's
-open items (some design review findings) are listed in signoff/pending and
-in the README.
+Releases 1.1 (run R22) and 2.0 (run R28) stay rebuildable from their own
+commits. The project's open items (some design review findings) are
+listed in signoff/pending and in the README.

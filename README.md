@@ -11,13 +11,11 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of release 2.0 (runs R27 and R28)](runs/ajka_agc_route.png)
+![Routed top level of release 2.1 (run R30)](runs/ajka_agc_route.png)
 
-![Routed agc_quad of release 2.0 (runs R26 and R28)](runs/agc_quad_route.png)
+![Routed agc_quad of release 2.1 (run R30)](runs/agc_quad_route.png)
 
-![Routed agc_quad of release 2.1 (run R29), not signed off](runs/r29_agc_quad_route.png)
-
-![Placement density map of agc_quad, release 2.0 (runs R24 to R28): no 40 um bin above 60 %](runs/agc_quad_density.png)
+![Placement density map of agc_quad, release 2.1 (placed in run R29, taken unchanged by R30): no 40 um bin above 60 %](runs/agc_quad_density.png)
 
 The specification is in `doc/spec.rst`, the port and register view in
 `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`
@@ -25,65 +23,59 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-**Release 2.0 (commit `8bf2284`) is the last signed-off layout, but its RTL
-has three defects** found at the ports after its sign-off: the running sum
-S stays off by a constant after a BIST hold shorter than the track
+**Release 2.1 passes sign-off at both levels.** One `make signoff` of commit `5a61b1e` in a
+fresh clone gave SIGNOFF PASS at both levels, in their ordinary sign-off
+runs and in their `--release` runs (run R30, `runs/r30_release.rst`).
+When this status was written, 27 of the script's 31 steps had passed and
+check-density, the IR maps, the hot spots and the views were still
+running, so release 2.1 is not yet called signed off. Its build folder was a
+copy of run R29's, and the content stamps took both levels' synthesis and
+the partition's stages up to routing from R29 unchanged. The partition's
+ECO rounds and later stages, and the top from its floorplan on, ran anew
+in R30.
+
+Release 2.1 mends three defects that release 2.0's RTL has: the running
+sum S stayed off by a constant after a BIST hold shorter than the track
 pipeline (an aborted BIST run holds the tracks for about 5 cycles),
-MBIST_STATUS can read done = 1 with every fail flag 0 when a core reset
-follows the end of a run, and the TAP updates the run bit and the
+MBIST_STATUS could read done = 1 with every fail flag 0 when a core reset
+followed the end of a run, and the TAP updated the run bit and the
 instruction on the rising edge that leaves Update-DR and Update-IR rather
-than on the falling edge in them. One `make signoff` of release 2.0 from a
-clean checkout gave SIGNOFF PASS at both levels with every own check
-passing, and `--release` runs passed too (run R28,
-`runs/r28_release.rst`); that verdict stands for release 2.0's layouts and
-RTL only.
+than on the falling edge in them. Release 2.0 (commit `8bf2284`, run R28)
+stays signed off for its own layouts and RTL only.
 
-**Release 2.1 (HEAD) mends the RTL and is not signed off.** Each mend has a
-test that fails on release 2.0's RTL and passes on 2.1's, and the whole
-testbench passes. Run R29, a `make signoff` of release 2.1 in a fresh
-clone whose build folder was empty when the partition's build began
-(`runs/r29_release.rst`), had not ended when this status was written. The partition was built, stopping five
-times on the flow's own stage checks, each read and mended in the flow
-(tree, route and ECO stages), and gave SIGNOFF PASS in its ordinary
-sign-off run and in its release run (30 checks each; setup +0.123 ns,
-hold +0.053 ns, IR drop 0.176 %). Its final utilization of 54.23 % fails the window of
-check-final-floorplan (52 +/- 2 %). The top had passed its tree and
-global-route stages and was in detailed routing; its sign-off and
-release runs and the own checks that read the top had not ended, so
-release 2.1 is not signed off.
-
-Release 1.1 (commit `0abefe7`, run R22) was the signed-off design before
-2.0 and stays rebuildable with `git checkout 0abefe7` followed by
-`make signoff`.
+R29 laid out release 2.1 first (`runs/r29_release.rst`). Its partition
+passed sign-off but ended at 54.23 % utilization against the
+specification's 52 +/- 2 %, and its top did not end. R30's partition
+merges nearby RESET_B tie cells in its first ECO round, which took 987 tie
+cells (7,163 um2) out and brought the final utilization to 53.74 %.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 14 of 14 steps on
-commit `b6ed10a`, release 2.1's code (and on `0101fe2`); later commits
-change documents and run records only. Its steps include the partition's
-placement with its 60 % local density limit.
+commit `fd1654c`, which adds one check to the top testbench and the MBIST
+test to `make test-random-start` (see the open items). Later commits
+change documents and run records only.
 
-The table gives the targets with release 1.1's and release 2.0's figures.
-Release 2.1's figures stand in `runs/r29_release.rst` as far as R29 reached.
+The table gives the targets with release 2.0's and release 2.1's figures.
 
-| Target | Specification | Release 1.1 (R22) | Release 2.0 (R28) |
+| Target | Specification | Release 2.0 (R28) | Release 2.1 (R30) |
 |---|---|---|---|
-| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 6.735 ns | **3.894 ns**, on the final extracted layouts (midpoint; early 3.699 ns, late 4.088 ns at that pin) |
-| clk_core insertion, typical / fast | | 4.276 / 2.841 ns | 2.523 / 1.791 ns |
-| clk_core spread over all sinks, slow / typical / fast (`check-skew`) | at most 0.7 ns | 0.540 / 0.392 / 0.236 ns | 0.536 / 0.331 / 0.262 ns |
-| Partition's own insertion, slow, tree stage | share of 2.9 ns | 2.674 to 2.851 ns | 2.439 to 2.591 ns |
-| Partition peak 40 um bin at placement (`check-floorplan`) | at most 60 % | 68 % | 58 % |
-| Spare-cell groups (`check-spares`) | on a 150 um lattice | none | 44 in agc_quad (528 cells, 7,105 um2), 75 at the top (900 cells, 12,111 um2); 251 spare flops flat, none clocked or in a chain |
-| agc_quad sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 31 checks | PASS, 30 checks in both |
-| agc_quad setup / hold | met | +0.208 / +0.043 ns | +0.116 / +0.044 ns |
-| ajka_agc sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 32 checks | PASS, 31 checks in both |
-| ajka_agc setup / hold | met | +0.191 / +0.094 ns | 0.000 (scan lockup latches borrow) / +0.064 ns |
-| clk_cfg port registers from their mean, slow (sign-off) | at most 0.5 ns | - | 0.181 ns (R25: 0.657 ns) |
-| Flat setup / hold, sign-off's Liberty (`check-flat-timing`) | met | +0.152 / +0.050 ns | 0.000 (lockup latches) / +0.055 ns, 6 of 6 sessions |
-| Flat timing on the kit's Liberty 0.1.4 (`check-flat-timing-kit`) | met | +0.033 / +0.024 ns | 0.000 / +0.022 ns, 6 of 6 sessions |
-| agc_quad under the top's TopMetal1 (`check-quad-tm1-cover`) | met | setup +0.183 ns | setup +0.103 ns (bare +0.116 ns), hold +0.045 ns |
-| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.149 / 0.434 / 0.583 % (worst rail) | 0.160 / 0.445 / 0.605 % |
-| Power at test=virus, partition / top | | 80.95 / 370.4 mW | 88.86 / 399.1 mW |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | within the views' slew | at most 0.025 ns | 0.051 / 0.036 / 0.026 ns (slow / typical / fast) |
-| Final utilization of the partition (`check-final-floorplan`) | 52 +/- 2 % | 52.1 % | 53.7 %, pass |
+| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 3.894 ns | **4.186 ns**, on the final extracted layouts (midpoint; early 3.977 ns, late 4.395 ns at that pin) |
+| clk_core insertion, typical / fast | | 2.523 / 1.791 ns | 2.731 / 1.935 ns |
+| clk_core spread over all sinks, slow / typical / fast (`check-skew`) | at most 0.7 ns | 0.536 / 0.331 / 0.262 ns | 0.567 / 0.346 / 0.257 ns |
+| Partition's own insertion, slow, tree stage | share of 2.9 ns | 2.439 to 2.591 ns | 2.668 to 2.836 ns |
+| Partition peak 40 um bin at placement (`check-floorplan`) | at most 60 % | 58 % | 58 % |
+| Spare-cell groups (`check-spares`) | on a 150 um lattice | 44 in agc_quad (528 cells, 7,105 um2), 75 at the top (900 cells, 12,111 um2) | the same; 251 spare flops flat, none clocked or in a chain |
+| agc_quad sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 30 checks in both | PASS, 30 checks in both |
+| agc_quad setup / hold | met | +0.116 / +0.044 ns | +0.123 / +0.054 ns |
+| ajka_agc sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 31 checks in both | PASS, 31 checks in both |
+| ajka_agc setup / hold | met | 0.000 (scan lockup latches borrow) / +0.064 ns | 0.000 (scan lockup latches borrow) / +0.105 ns |
+| clk_cfg port registers from their mean, slow (sign-off) | at most 0.5 ns | 0.181 ns | 0.284 ns |
+| Flat setup / hold, sign-off's Liberty (`check-flat-timing`) | met | 0.000 (lockup latches) / +0.055 ns, 6 of 6 sessions | 0.000 (lockup latches) / +0.054 ns, 6 of 6 sessions |
+| Flat timing on the kit's Liberty 0.1.4 (`check-flat-timing-kit`) | met | 0.000 / +0.022 ns, 6 of 6 sessions | 0.000 / +0.021 ns, 6 of 6 sessions |
+| agc_quad under the top's TopMetal1 (`check-quad-tm1-cover`) | met | setup +0.103 ns (bare +0.116 ns), hold +0.045 ns | setup +0.104 ns (bare +0.123 ns), hold +0.053 ns |
+| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.160 / 0.445 / 0.605 % | 0.176 / 0.459 / 0.635 % (worst rail, VSS) |
+| Power at test=virus, partition / top | | 88.86 / 399.1 mW | 90.45 / 406.7 mW |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | within the views' slew | 0.051 / 0.036 / 0.026 ns (slow / typical / fast) | 0.051 / 0.034 / 0.025 ns |
+| Final utilization of the partition (`check-final-floorplan`) | 52 +/- 2 % | 53.7 %, pass | 53.7 % (53.74), pass |
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -150,37 +142,25 @@ What release 2.0 closes, each with the run or check that shows it:
   eighth review (section 8) records P1 to P16 against the plan of release
   2.0.
 
-Own checks of `make signoff` in the clean run R28, all passing:
-check-xreset, test-random-start, check-scan-quad, check-scan-top,
+Own checks of `make signoff` in run R30 (31 steps with the four sign-off
+runs), all passing but the last four, which were still running: check-xreset, test-random-start, test-sram-conflict,
+test-mbist-fault, test-bist-hold, check-scan-quad, check-scan-top,
 check-floorplan on the placed partition (58 %), check-final-floorplan
 (53.7 %), check-spares, check-strip-guides, check-flat-timing,
 check-flat-timing-kit, check-skew, check-quad-clock-slew,
-check-quad-tm1-cover, test-sram-conflict, test-mbist-fault, every
-selftest, check-mbist-gates, check-virus-power, check-density, and the IR
-maps, hot spots and views; figures in `runs/r28_release.rst`. After R28,
-check-skew also logs the early and late arrival of the earliest and the
-latest sink at every corner (run on R28's layouts; Table 6 of the
-integration notes), and `make view-diff` compares the hand-off views with
-an earlier release's.
+check-quad-tm1-cover, every selftest, check-mbist-gates,
+check-virus-power, check-density, and the IR maps, hot spots and views;
+figures in `runs/r30_release.rst`.
 
 Open, each written with its figure and cause in `signoff/pending` and in
 the design review record:
 
-- Release 2.1 is not signed off: run R29 had not ended (see above).
-- The partition's final utilization is 54.23 % in R29 against the
-  specification's 52 +/- 2 % (final_utilization): the partition half of
-  check-final-floorplan, run on R29's final partition database, fails on
-  it. The tree stage already ends at 53.00 % and routing at 53.99 %,
-  against 52.7 % and a final 53.7 % in release 2.0
-  (`runs/r29_release.rst`, Table 3). The flow has no area recovery or
-  stage budget yet (finding P9 of the eighth review); a probe of
-  `repair_timing -recover_power` on an ECO database won 0.15 points.
 - The partition's grid has no Metal5 straps over its logic
   (quad_grid_metal5): its Metal1 rails join the TopMetal1 straps straight,
   and Metal5 carries only the macro grids over the window SRAMs, against
   the requirements' partition grid on Metal5 and TopMetal1. With Metal5
   straps beside the rails, pdngen made no progress in 30 minutes. Static IR
-  drop is met without them (0.160 % of 0.96 %, R28), and the
+  drop is met without them (0.176 % of 0.96 %, R30), and the
   Specification (Table 15) and the integration notes (section 1) describe
   the grid that is built.
 - The partition's route stage judges its timing repairs before the
@@ -218,8 +198,13 @@ the design review record:
   checks that the samples just before a hold of one or two cycles read b
   from the old window. Icarus cannot compile the top bench (unpacked
   structs in the reference model), so it runs in Verilator only.
-- The integration notes give release 2.0's figures (run R28), which release
-  2.1's run will replace.
+- The hand-off views of release 2.1 were not compared with release 2.0's
+  (`make view-diff`), because release 2.0's build is not on the build
+  machine. The integration notes say so (section 9).
+- The partition's final utilization of 53.74 % leaves 0.26 points to the
+  window's upper end. The tree stage alone ends at 53.00 % and routing at
+  53.99 %, and only the ECO's merge of reset ties brings it back, so the
+  flow still has no utilization budget by stage (finding P9).
 
 - The eighth review's findings P7 to P10 and P13 (review_r14): the
   partition's tree stage leaves 51 bins above 60 % (peak 92 %) with no
@@ -252,12 +237,13 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 |---|---|---|---|
 | 1.0 | `ce11eaa` | first layouts of both levels (run R20) | no: check-quad-tm1-cover and check-flat-timing-kit failed |
 | 1.1 | `0abefe7` | timing ECO on 1.0's routed layouts (run R22) | yes, both levels, every own check; replaced by 2.0 |
-| 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | **yes**, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R28); its RTL has the three defects above |
-| 2.1 | HEAD | the three RTL mends, both levels laid out anew (run R29) | no: R29 had not ended, and the partition's final utilization is 54.23 % against 52 +/- 2 % |
+| 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | yes, both levels, every own check (run R28); its RTL has the three defects above, replaced by 2.1 |
+| 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | both levels pass in `make signoff` from a clean checkout and in `--release` (run R30); check-density, IR maps, hot spots and views still running |
 
-Release 2.0 is rebuilt with `make signoff` at its commit `8bf2284`. HEAD
-builds release 2.1: its RTL and the partition's tree, route and ECO stages
-differ from release 2.0's.
+Release 2.1 is rebuilt with `make signoff` at HEAD, which differs from
+`5a61b1e` in the testbench, documents and run records only. Release 2.0 is
+rebuilt with `make signoff` at its commit `8bf2284`: release 2.1's RTL and
+the partition's tree, route and ECO stages differ from it.
 
 Release 1.1 is rebuilt from its own commit: `git checkout 0abefe7`, then
 `make signoff`, which builds release 1.0, applies the ECOs in
@@ -270,8 +256,9 @@ named above), the constraints' budgets, the die and partition outlines,
 the supply taps, the locked limits and every target of release 1.1, and
 adds three: clk_core insertion of at most 4.5 ns at the slow corner, no
 40 um bin of the placed partition above 60 %, and spare-cell groups at
-both levels (Ajka-AGC Specification, sections 6.4 and 8.2). At HEAD,
-`signoff/agc_quad.toml` and `signoff/ajka_agc.toml` judge its layouts in
+both levels (Ajka-AGC Specification, sections 6.4 and 8.2). Release 2.1
+keeps all of these. At HEAD, `signoff/agc_quad.toml` and
+`signoff/ajka_agc.toml` judge release 2.1's layouts in
 `build/agc_quad` and `build/ajka_agc`. The rows of `runs/signoff.csv` named
 agc_quad_eco and ajka_agc_eco are release 1.1's records.
 
