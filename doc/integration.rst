@@ -310,18 +310,20 @@ partitions drawing theirs at their supply pins (406.7 mW in all).
    ========  ====  ==================  =====================  ================
    agc_quad  VDD   0.168 % (2.02 mV)   0.210 %                1.2 %
    agc_quad  VSS   0.176 % (2.12 mV)   0.220 %                1.2 %
-   ajka_agc  VDD   0.442 % (5.30 mV)   0.552 %                0.8 %
+   ajka_agc  VDD   0.441 % (5.30 mV)   0.552 %                0.8 %
    ajka_agc  VSS   0.459 % (5.51 mV)   0.574 %                0.8 %
-   Sum       VDD   0.610 %             0.762 %                2.0 %
-   Sum       VSS   0.635 %             0.794 %                2.0 %
+   Sum       VDD   0.609 %             0.762 %                2.0 %
+   Sum       VSS   0.636 %             0.795 %                2.0 %
    ========  ====  ==================  =====================  ================
 
 Each sum adds the worst figures of the two levels, wherever they lie, and
 scales them linearly to 1.25 times the power. Both levels are within their
-shares. The partition's own run leaves out the top's TopMetal1 pairs in
-the spans that it keeps free for them, so its figure is conservative. The
-maps and worst locations of release 2.1 (``make ir-maps``, ``make
-hot-spots``) had not been drawn when these notes were written.
+shares, and ``make ir-maps`` drew the maps of both levels from these runs.
+The partition's worst drop lies beside its SRAM column (x 600 to 700 um,
+y 600 to 700 um). Its own run leaves out the top's TopMetal1 pairs in the
+spans that it keeps free for them, so its figure is conservative. The
+top's lies at its west end (x 0 to 100 um, y 300 to 400 um), west of the
+westmost taps (``make hot-spots``, 50 um squares).
 
 9 Hand-off views
 ================
@@ -475,11 +477,9 @@ done bit on the falling edge of TCK. Both configurations give SIGNOFF PASS
 in both kinds of run: agc_quad with 30 checks (setup +0.123 ns, hold
 +0.054 ns), ajka_agc with 31 (setup 0.000 ns where the scan lockup latches
 borrow time, hold +0.105 ns, DRC and LVS clean). Every project check
-that had ended when these notes were written passes, among them flat timing on both standard-cell Liberty revisions,
+passes, among them flat timing on both standard-cell Liberty revisions,
 the partition's timing under the top's TopMetal1 straps, the clk_core
-insertion limit and the partition's final utilization (53.7 %).
-check-density, the IR maps, the hot spots and the views were still
-running. The
+insertion limit and the partition's final utilization (53.7 %). The
 release runs leave out the kit's extra DRC rules, as the command does
 above 10,000 cells, and the ordinary runs of the same build pass them. The
 kit's minimum-density rules are left to the chip's fill.

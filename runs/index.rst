@@ -377,7 +377,7 @@ stage does not produce.
      - 553,780 (agc_quad, sign-off's cell area)
    * - R30
      - both
-     - release 2.1: make signoff of 5a61b1e in a fresh clone, build folder a copy of R29's (partition stages to routing taken unchanged); the first ECO round merges 987 of 1,390 RESET_B tie cells, final utilization 53.74 %; agc_quad and ajka_agc sign-off and release runs SIGNOFF PASS (30 and 31 checks); own checks passed but check-density, IR maps, hot spots and views, still running when recorded; insertion 4.186 ns, spread 0.567 ns (slow)
+     - release 2.1: make signoff of 5a61b1e in a fresh clone, build folder a copy of R29's (partition stages to routing taken unchanged); the first ECO round merges 987 of 1,390 RESET_B tie cells, final utilization 53.74 %; agc_quad and ajka_agc sign-off and release runs SIGNOFF PASS (30 and 31 checks); own checks passed (31 steps); insertion 4.186 ns, spread 0.567 ns (slow)
      - +0.123 (agc_quad), 0.000 (ajka_agc, lockup latches borrow)
      - 0
      - +0.054 (agc_quad), +0.105 (ajka_agc)

@@ -157,15 +157,26 @@ README gives the reason for each of the eight.
 Own checks
 ----------
 
-Every own check that had ended when this record was written passed:
-check-xreset, test-random-start, test-sram-conflict, test-mbist-fault,
-test-bist-hold, check-scan-quad, check-scan-top (8 chains, 5,140 shift
-cycles compared), check-floorplan on the placed partition (58 %),
-check-final-floorplan (53.7 %), check-spares, check-strip-guides,
-check-flat-timing, check-flat-timing-kit, check-skew, check-quad-clock-slew,
-check-quad-tm1-cover (setup +0.104 ns under the straps), every selftest,
-check-mbist-gates and check-virus-power. check-density, the IR maps, the
-hot spots and the views were still running.
+Every own check passed, 27 steps besides the four sign-off runs:
+
+::
+
+   signoff: 31 passed, 0 failed
+
+Among them, check-scan-top compared 8 chains over 5,140 shift cycles,
+check-final-floorplan read 53.7 % for the partition, check-skew 4.186 ns
+at the slow corner, check-flat-timing 0.000 ns of setup (the lockup
+latches borrow) and +0.054 ns of hold, check-flat-timing-kit +0.021 ns of
+hold, check-quad-tm1-cover +0.104 ns of setup under the top's straps
+(+0.123 ns bare) and +0.053 ns of hold, and check-quad-clock-slew 0.051 ns
+at the slow corner. The IR maps give these shares at the virus power:
+
+::
+
+   rail           agc_quad          ajka_agc               sum
+   VDD       0.168 (0.210)     0.441 (0.552)     0.609 (0.762)
+   VSS       0.176 (0.220)     0.459 (0.574)     0.636 (0.795)
+   limit     0.960 (1.200)     0.640 (0.800)     1.600 (2.000)
 
 Not run
 -------

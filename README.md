@@ -23,12 +23,10 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-**Release 2.1 passes sign-off at both levels.** One `make signoff` of commit `5a61b1e` in a
+**Release 2.1 is signed off.** One `make signoff` of commit `5a61b1e` in a
 fresh clone gave SIGNOFF PASS at both levels, in their ordinary sign-off
-runs and in their `--release` runs (run R30, `runs/r30_release.rst`).
-When this status was written, 27 of the script's 31 steps had passed and
-check-density, the IR maps, the hot spots and the views were still
-running, so release 2.1 is not yet called signed off. Its build folder was a
+runs and in their `--release` runs, with all 31 steps of the sign-off
+script passing (run R30, `runs/r30_release.rst`). Its build folder was a
 copy of run R29's, and the content stamps took both levels' synthesis and
 the partition's stages up to routing from R29 unchanged. The partition's
 ECO rounds and later stages, and the top from its floorplan on, ran anew
@@ -72,7 +70,7 @@ The table gives the targets with release 2.0's and release 2.1's figures.
 | Flat setup / hold, sign-off's Liberty (`check-flat-timing`) | met | 0.000 (lockup latches) / +0.055 ns, 6 of 6 sessions | 0.000 (lockup latches) / +0.054 ns, 6 of 6 sessions |
 | Flat timing on the kit's Liberty 0.1.4 (`check-flat-timing-kit`) | met | 0.000 / +0.022 ns, 6 of 6 sessions | 0.000 / +0.021 ns, 6 of 6 sessions |
 | agc_quad under the top's TopMetal1 (`check-quad-tm1-cover`) | met | setup +0.103 ns (bare +0.116 ns), hold +0.045 ns | setup +0.104 ns (bare +0.123 ns), hold +0.053 ns |
-| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.160 / 0.445 / 0.605 % | 0.176 / 0.459 / 0.635 % (worst rail, VSS) |
+| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.160 / 0.445 / 0.605 % | 0.176 / 0.459 / 0.636 % (worst rail, VSS) |
 | Power at test=virus, partition / top | | 88.86 / 399.1 mW | 90.45 / 406.7 mW |
 | Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | within the views' slew | 0.051 / 0.036 / 0.026 ns (slow / typical / fast) | 0.051 / 0.034 / 0.025 ns |
 | Final utilization of the partition (`check-final-floorplan`) | 52 +/- 2 % | 53.7 %, pass | 53.7 % (53.74), pass |
@@ -142,8 +140,8 @@ What release 2.0 closes, each with the run or check that shows it:
   eighth review (section 8) records P1 to P16 against the plan of release
   2.0.
 
-Own checks of `make signoff` in run R30 (31 steps with the four sign-off
-runs), all passing but the last four, which were still running: check-xreset, test-random-start, test-sram-conflict,
+Own checks of `make signoff` in run R30, all passing (31 steps with the
+four sign-off runs): check-xreset, test-random-start, test-sram-conflict,
 test-mbist-fault, test-bist-hold, check-scan-quad, check-scan-top,
 check-floorplan on the placed partition (58 %), check-final-floorplan
 (53.7 %), check-spares, check-strip-guides, check-flat-timing,
@@ -238,7 +236,7 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 | 1.0 | `ce11eaa` | first layouts of both levels (run R20) | no: check-quad-tm1-cover and check-flat-timing-kit failed |
 | 1.1 | `0abefe7` | timing ECO on 1.0's routed layouts (run R22) | yes, both levels, every own check; replaced by 2.0 |
 | 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | yes, both levels, every own check (run R28); its RTL has the three defects above, replaced by 2.1 |
-| 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | both levels pass in `make signoff` from a clean checkout and in `--release` (run R30); check-density, IR maps, hot spots and views still running |
+| 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | **yes**, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R30) |
 
 Release 2.1 is rebuilt with `make signoff` at HEAD, which differs from
 `5a61b1e` in the testbench, documents and run records only. Release 2.0 is
