@@ -48,9 +48,9 @@ merges nearby RESET_B tie cells in its first ECO round, which took 987 tie
 cells (7,163 um2) out and brought the final utilization to 53.74 %.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 14 of 14 steps on
-commit `fd1654c`, which adds one check to the top testbench and the MBIST
-test to `make test-random-start` (see the open items). Later commits
-change documents and run records only.
+commit `4f25483`, and earlier on `fd1654c`, which adds one check to the top
+testbench and the MBIST test to `make test-random-start` (see the open
+items). Later commits change the README only.
 
 The table gives the targets with release 2.0's and release 2.1's figures.
 
