@@ -66,7 +66,12 @@ module agc_baseline (
     end
   end
 
-  assign win_rd_en   = v_q1;
+  // A window read is issued only while the read flag is set, since its data
+  // is used only then. restart clears the flag, and it is set again only
+  // after 256 samples of the new window, long after the old window's last
+  // samples have written their slots, so at no restart does port B address
+  // the word that port A writes.
+  assign win_rd_en   = v_q1 & rd_fill_done;
   assign win_rd_addr = rd_pointer;
 
   always_ff @(posedge clk_q2) begin
