@@ -225,6 +225,72 @@ module agc_quad_hold_tb;
   endtask
 
   // ==========================================================================
+  // Window port meetings after short holds
+  // ==========================================================================
+
+  // A restart clears the read pointer while the samples read just before it
+  // still write their old slots up to three edges later. An edge at which a
+  // valid sample of the new window reads the word that port A writes is
+  // counted here as a near meeting: only the read flag keeps port B off the
+  // word, and the wrapper's assertion fails the run if it does not. The count
+  // shows that the short holds below reach that edge.
+  int near_meetings [4] = '{0, 0, 0, 0};
+
+  for (genvar t = 0; t < 4; t++) begin : g_probe
+    always @(posedge clk_core) begin
+      if (rst_core_n && dut.g_track[t].win_wr_en === 1'b1 &&
+          dut.g_track[t].u_track.u_baseline.v_q1 === 1'b1 &&
+          dut.g_track[t].win_wr_addr === dut.g_track[t].u_track.u_baseline.rd_pointer)
+        near_meetings[t]++;
+    end
+  end
+
+  function automatic int near_total();
+    return near_meetings[0] + near_meetings[1] + near_meetings[2] + near_meetings[3];
+  endfunction
+
+  // Each case restarts the window with a hold of four cycles and gives a
+  // hold of one or two cycles 240 to 272 samples later at full rate, so that
+  // in some cases the samples with slots 0 to 2 of the window are in flight
+  // when the short hold ends. Then short holds follow a hold of one to five
+  // cycles after one to eight cycles, so that they meet a window that has
+  // just restarted at slot 0.
+  task automatic short_holds();
+    int base;
+    int swept;
+    int spaced;
+    traffic = 1'b1;
+    base    = near_total();
+    for (int length = 1; length <= 2; length++) begin
+      for (int gap = 240; gap <= 272; gap++) begin
+        hold(4);
+        run(gap);
+        hold(length);
+        run(8);
+      end
+    end
+    swept  = near_total() - base;
+    base   = near_total();
+    for (int first = 1; first <= 5; first++) begin
+      for (int gap = 1; gap <= 8; gap++) begin
+        for (int length = 1; length <= 2; length++) begin
+          hold(first);
+          run(gap);
+          hold(length);
+          run(12);
+        end
+      end
+    end
+    spaced = near_total() - base;
+    $display("short holds: near meetings %0d after holds at slot 0, %0d after spaced holds, per track %0d %0d %0d %0d",
+             swept, spaced, near_meetings[0], near_meetings[1], near_meetings[2], near_meetings[3]);
+    if (swept == 0)
+      fail("no short hold at slot 0 reached a near meeting");
+    if (spaced == 0)
+      fail("no spaced short hold reached a near meeting");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -271,9 +337,13 @@ module agc_quad_hold_tb;
       end
     end
 
+    // Short holds at the window's slot 0, then one sum check
+    short_holds();
+    check_tracks(index++, 2);
+
     $display("holds %0d, track sums checked %0d, mismatches %0d, readback errors %0d",
              index, checks, mismatches, readback_errors);
-    if (checks != 4 * (1 + REPEATS * $size(LENGTHS)))
+    if (checks != 4 * (2 + REPEATS * $size(LENGTHS)))
       fail($sformatf("%0d sums checked", checks));
     if (errors == 0) begin
       $display("BENCH PASS");
