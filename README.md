@@ -23,6 +23,18 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
+**Release 2.2 (commit `8a87b73`) is not signed off yet.** It changes one
+line of RTL: a window SRAM's read port is enabled only while the track's
+read flag is set (Ajka-AGC Specification, section 3.5). With release 2.1's
+RTL, a bist_hold of one or two clk_core cycles at the partition's port
+could let both ports of a window SRAM address one word at one edge, which
+the macro does not define; `make test-bist-hold` fails on release 2.1's
+RTL and passes on 2.2's. Run R31, one `make signoff` of `8a87b73` in a
+fresh clone with an empty build folder, is laying both levels out anew and
+had not ended at the commit that wrote this paragraph. Until it ends with
+SIGNOFF PASS at both levels, the layouts and figures below are release
+2.1's, whose RTL has this defect.
+
 **Release 2.1 is signed off.** One `make signoff` of commit `5a61b1e` in a
 fresh clone gave SIGNOFF PASS at both levels, in their ordinary sign-off
 runs and in their `--release` runs, with all 31 steps of the sign-off
@@ -166,8 +178,20 @@ the design review record:
   repair_antennas in one session (EST-0104); the antenna repair's timing
   effect is repaired by the ECO stage on the extraction, as after detailed
   routing, and no stage check stops on it.
-- Eight mutants survive the sign-off bench in every sign-off run of
-  release 2.0 and 2.1, and the bars of the mutants check pass with them.
+- Nine mutants survive the sign-off bench on release 2.2's RTL (the
+  lock, design, bench, coverage and mutant checks of both levels run on
+  commit `e3e1300`), and the bars of the mutants check pass with them.
+  Eight of them survived every sign-off run of release 2.0 and 2.1. The
+  ninth holds the read flag at 1 in the read enable
+  (`v_q1 & rd_fill_done`) of one track, which gives that track release
+  2.1's read enable. The sign-off bench of both levels is the top's, which
+  gives no hold shorter than about four cycles, so no port sees it.
+  `make test-bist-hold` fails on it: on release 2.1's RTL, the same read
+  enable in all four tracks, the wrapper's assertion fires 20 times in
+  each track (run with the error limit raised), and the tracks share no
+  window state. A copy of the bench that forces track 3's read enable to
+  v_q1 fails too, at the same first edge; it fires 27 times in track 3
+  against 20 near meetings counted by the probe, which was not explained.
   Two of them change the MBIST fail flags, which a bench without a memory
   fault can see only from a start in which the flags are set. They are the
   inverted load condition of the TAP's fail register and the collar gate's
@@ -236,10 +260,11 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 | 1.0 | `ce11eaa` | first layouts of both levels (run R20) | no: check-quad-tm1-cover and check-flat-timing-kit failed |
 | 1.1 | `0abefe7` | timing ECO on 1.0's routed layouts (run R22) | yes, both levels, every own check; replaced by 2.0 |
 | 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | yes, both levels, every own check (run R28); its RTL has the three defects above, replaced by 2.1 |
-| 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | **yes**, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R30) |
+| 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | yes, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R30); its RTL lets both window SRAM ports meet after a short hold |
+| 2.2 | `8a87b73` | window read only with the read flag set, both levels laid out anew (run R31) | not yet: R31 has not ended |
 
-Release 2.1 is rebuilt with `make signoff` at HEAD, which differs from
-`5a61b1e` in the testbench, documents and run records only. Release 2.0 is
+`make signoff` at HEAD builds release 2.2. Release 2.1 is rebuilt with
+`make signoff` at its commit `5a61b1e`. Release 2.0 is
 rebuilt with `make signoff` at its commit `8bf2284`: release 2.1's RTL and
 the partition's tree, route and ECO stages differ from it.
 
