@@ -105,7 +105,7 @@ pictures: build/ajka_agc/ajka_agc_final.png build/agc_quad/final.gds $(QUAD_DIR)
 	python3 scripts/small_png.py build/agc_quad/agc_quad_final.png runs/agc_quad_route.png 500
 	python3 scripts/small_png.py $(QUAD_DIR)/agc_quad_place.png runs/agc_quad_place.png 500
 	python3 scripts/density_map.py $(QUAD_DIR)/reports/3_density.rpt runs/agc_quad_density.png \
-	    "agc_quad placement density, release 2.1"
+	    "agc_quad placement density, release 2.2"
 
 $(QUAD_DIR)/1_synth.v: $(SYNTH_DIR)/agc_quad.v
 	@mkdir -p $(@D)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The own checks, the hand-off views, the IR maps and the hot spots read
-# release 2.1's layouts in the main flow's folders and the sign-off runs of
+# the release's layouts in the main flow's folders and the sign-off runs of
 # both levels. Another layout is checked by pointing all four at its folders.
 RELEASE_QUAD     ?= build/agc_quad
 RELEASE_TOP      ?= build/ajka_agc

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh  Release 2.1 to GDS, sign-off runs and the project's checks
+# signoff.sh  Both levels to GDS, sign-off runs and the project's checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -71,12 +71,12 @@ wait "$lane"
 [ "$top_built" -eq 1 ] || exit 1
 
 if ! sha256sum build/agc_quad/final.odb build/agc_quad/final.gds build/ajka_agc/final.odb build/ajka_agc/final.gds \
-    >"$log/release_2.1.sha256"; then
-  echo "signoff: FAIL checksums of release 2.1"
+    >"$log/release.sha256"; then
+  echo "signoff: FAIL checksums of the release layouts"
   exit 1
 fi
-echo "signoff: release 2.1 layouts"
-sed 's/^/    /' "$log/release_2.1.sha256"
+echo "signoff: release layouts"
+sed 's/^/    /' "$log/release.sha256"
 
 # ----------------------------------------------------------------------------
 # Top sign-off beside the top's own checks
@@ -90,7 +90,7 @@ top_lane() {
 top_lane &
 lane=$!
 
-# Most read the release 2.1 folders named in scripts/release.mk. The
+# Most read the release folders named in scripts/release.mk. The
 # placement density check reads the partition's placed database.
 step scan_top make check-scan-top
 step place_density make check-floorplan CHECK_DB=build/agc_quad/3_place.odb CHECK_STAGE=placement

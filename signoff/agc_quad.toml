@@ -5,7 +5,7 @@
 include = ["signoff/agc_quad.limits.toml", "signoff/agc_quad.common.toml"]
 
 # ----------------------------------------------------------------------------
-# Build results of release 2.1
+# Build results of the release
 # ----------------------------------------------------------------------------
 
 [files]

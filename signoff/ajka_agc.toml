@@ -5,7 +5,7 @@
 include = ["signoff/ajka_agc.limits.toml", "signoff/ajka_agc.common.toml"]
 
 # ----------------------------------------------------------------------------
-# Build results of release 2.1
+# Build results of the release
 # ----------------------------------------------------------------------------
 
 [files]
@@ -14,7 +14,7 @@ odb   = "build/ajka_agc/final.odb"
 gds   = "build/ajka_agc/final.gds"
 
 # ----------------------------------------------------------------------------
-# Hardened partition of release 2.1
+# Hardened partition of the release
 # ----------------------------------------------------------------------------
 
 [[macro]]

@@ -1,0 +1,104 @@
+.. ============================================================================
+.. r31_release.rst  Release 2.2 laid out from an empty build folder
+.. ============================================================================
+
+R31 Release 2.2: Window Read Only With the Read Flag Set
+========================================================
+
+R31 is one ``make signoff`` of commit ``8a87b73`` in a fresh clone, with
+an empty build folder, so every stage of both levels ran in R31. It was
+started at 15:21 UTC on 2026-12-28 with 8 OpenROAD threads, as every run.
+
+Change
+------
+
+Release 2.1 read a track's window SRAM for every valid sample, also while
+the track's read flag was clear and the data unused. A restart clears the
+read pointer while the samples read just before it still write their old
+slots up to three edges later. After a bist_hold of one or two clk_core
+cycles at the partition's port, the samples taken just before the hold
+count in the new window, so a read of new slot 0 or 1 met the write of the
+same old slot, and the window SRAM wrapper's port conflict assertion fired.
+In release 2.2 the read enable is ``v_q1 & rd_fill_done``. The flag is
+clear for the first 256 valid samples after each restart, long after the
+old window's last writes (Ajka-AGC Specification, sections 3.5 and 9.2).
+No other file of the design or the flow changed.
+
+``make test-bist-hold`` of commit ``e3e1300`` adds holds of one and two
+cycles 240 to 272 samples after a restart and holds of one and two cycles
+one to eight cycles after another. On release 2.1's RTL it stops at the
+assertion in track 0, word 0; with the error limit raised the assertion
+fires 80 times, 20 in each track (56 on word 0, 24 on word 1). On release
+2.2's RTL it passes, and its probe counts 80 edges at which a valid sample
+of the new window reads the word that port A writes, 12 from the slot-0
+sweep and 68 from the spaced holds. R31's own ``test-bist-hold`` step ran
+commit ``8a87b73``'s bench, which has not these cases; CI ran them.
+
+Partition
+---------
+
+The partition's stages ran from synthesis (26,783 cells) to its views
+between 15:21 and 17:33. The flow's progress lines:
+
+::
+
+   route: global route: slow setup WNS -0.564 TNS -11.56, slow hold WNS -0.128 TNS -0.35, fast setup WNS 0.647 TNS 0.00, fast hold WNS -0.192 TNS -12.52
+   route: router violations 0, antenna nets 1
+   route: extracted: slow setup WNS -0.019 TNS -0.02, slow hold WNS -0.101 TNS -0.13, fast setup WNS 0.580 TNS 0.00, fast hold WNS -0.059 TNS -0.08
+   eco: 1390 RESET_B tie cells merged into 408, 982 removed (7127 um2)
+   eco: repaired: slow setup WNS 0.051 TNS 0.00, slow hold WNS 0.103 TNS 0.00, fast setup WNS 0.690 TNS 0.00, fast hold WNS 0.015 TNS 0.00
+   eco: repaired: slow setup WNS 0.106 TNS 0.00, slow hold WNS 0.096 TNS 0.00, fast setup WNS 0.690 TNS 0.00, fast hold WNS 0.019 TNS 0.00
+   eco: repaired: slow setup WNS 0.106 TNS 0.00, slow hold WNS 0.142 TNS 0.00, fast setup WNS 0.690 TNS 0.00, fast hold WNS 0.025 TNS 0.00
+
+The three ``eco: repaired`` lines end the first, second and sizing
+rounds. Table 1 gives the utilization of each database, counted as
+check-final-floorplan counts it, by a short OpenROAD script run on R31's
+databases.
+
+.. list-table:: Table 1. agc_quad utilization by stage, R30 and R31
+   :header-rows: 1
+
+   * - Database
+     - R30
+     - R31
+   * - 4_cts
+     - 53.00 %
+     - 52.78 %
+   * - 5_route
+     - 53.99 %
+     - 53.62 %
+   * - 5_eco_1
+     - 53.69 %
+     - 53.25 %
+   * - 5_eco_2
+     - 53.72 %
+     - 53.28 %
+   * - final
+     - 53.74 % (546,677 um2)
+     - 53.30 % (540,312 um2)
+
+The partition's sign-off runs:
+
+::
+
+   signoff: PASS agc_quad (2261 s)
+   SIGNOFF PASS agc_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: PASS agc_quad_release (858 s)
+   SIGNOFF PASS agc_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check was not applicable in these two runs: the clone lay in a
+folder beside which the command finds no lock, and it reports "there is
+no ../shared/lock, so nothing was compared". The lock was made reachable
+from the clone's folder after they ended, so the top's runs compare it,
+and ``signoff run signoff/agc_quad.toml --only lock`` in R31's clone then
+passed (2 of 2 items). The partition's own runs were not repeated with the
+lock compared.
+
+Setup slack is +0.118 ns and hold slack +0.049 ns, cell area 540,310 um2
+and power at test=virus 87.75 mW (R30: 90.45 mW). The window SRAMs draw
+18.51 mW of it (R30: 18.67 mW), as read from the power check's per-instance
+table; the rest of the difference was not traced.
+
+The mutants check passed its bars with four survivors: 8, 10 and 90, as in
+R30, and 22, which holds the read flag at 1 in track 3's read enable. The
+README gives the reason for each and the test that catches 22.

@@ -30,10 +30,13 @@ RTL, a bist_hold of one or two clk_core cycles at the partition's port
 could let both ports of a window SRAM address one word at one edge, which
 the macro does not define; `make test-bist-hold` fails on release 2.1's
 RTL and passes on 2.2's. Run R31, one `make signoff` of `8a87b73` in a
-fresh clone with an empty build folder, is laying both levels out anew and
-had not ended at the commit that wrote this paragraph. Until it ends with
-SIGNOFF PASS at both levels, the layouts and figures below are release
-2.1's, whose RTL has this defect.
+fresh clone with an empty build folder, is laying both levels out anew
+(`runs/r31_release.rst`). At the commit that wrote this paragraph, its
+partition had passed both sign-off runs (SIGNOFF PASS agc_quad, 29 checks,
+the lock check not applicable in that clone; setup +0.118 ns, hold
++0.049 ns, final utilization 53.30 %), and its top was in its ECO rounds.
+Until R31 ends with SIGNOFF PASS at both levels, the layouts and figures
+below are release 2.1's, whose RTL has this defect.
 
 **Release 2.1 is signed off.** One `make signoff` of commit `5a61b1e` in a
 fresh clone gave SIGNOFF PASS at both levels, in their ordinary sign-off
