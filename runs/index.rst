@@ -386,7 +386,7 @@ stage does not produce.
      - 546,680 / 384,960 (sign-off's cell area)
    * - R31
      - both
-     - release 2.2 (window read only with the read flag set): make signoff of 8a87b73 in a fresh clone into an empty build folder; agc_quad sign-off and release runs SIGNOFF PASS (29 checks, lock not applicable in that clone); final utilization 53.30 %; top in its ECO rounds when recorded
+     - release 2.2 (window read only with the read flag set): make signoff of 8a87b73 in a fresh clone into an empty build folder; agc_quad sign-off and release runs SIGNOFF PASS (29 checks, lock not applicable in that clone); final utilization 53.30 %; top routed, its sign-off runs under way when recorded
      - +0.118 (agc_quad)
      - 0
      - +0.049 (agc_quad)

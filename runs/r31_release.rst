@@ -102,3 +102,28 @@ table; the rest of the difference was not traced.
 The mutants check passed its bars with four survivors: 8, 10 and 90, as in
 R30, and 22, which holds the read flag at 1 in track 3's read enable. The
 README gives the reason for each and the test that catches 22.
+
+Top
+---
+
+The top's stages ran from its floorplan, on the partition's routed
+abstract and views, between 17:33 and 20:33. The flow's progress lines:
+
+::
+
+   cts: after repair: slow setup WNS 0.000 TNS 0.00, slow hold WNS 0.043 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.045 TNS 0.00
+   route: global route repaired (2): slow setup WNS 0.000 TNS 0.00, slow hold WNS 0.185 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.046 TNS 0.00
+   detail: router violations 0, antenna nets 0
+   eco: 6_1_eco: extracted: slow setup WNS -0.001 TNS -0.00, slow hold WNS 0.227 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.081 TNS 0.00
+   eco: 6_2_eco: extracted: slow setup WNS -0.892 TNS -13.13, slow hold WNS -0.082 TNS -0.08, fast setup WNS 0.000 TNS 0.00, fast hold WNS -0.149 TNS -0.20
+   eco: 6_3_eco: extracted: slow setup WNS -0.980 TNS -3.39, slow hold WNS 0.245 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.057 TNS 0.00
+   eco: 6_eco: extracted: slow setup WNS 0.000 TNS 0.00, slow hold WNS 0.244 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.080 TNS 0.00
+   fix: 6_fix: router violations 0, antenna nets 0
+
+The third round's list of misses before it holds the capture unit's word
+registers, eight AXI4-Lite read-data registers, ls_sel[2] of two
+partitions and jtag_tdo, up to 0.906 ns short of setup in the func and
+shift modes (78 endpoint misses over both). The third round left 8, at
+-0.980 ns worst, and the sizing round (9 cells added or resized) closed
+them; the stage checks found no new miss in any round. In R30 the third
+round had closed them already. Which 8 endpoints remained was not read.

@@ -11,11 +11,11 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of release 2.1 (run R30)](runs/ajka_agc_route.png)
+![Routed top level of release 2.2 (run R31)](runs/ajka_agc_route.png)
 
-![Routed agc_quad of release 2.1 (run R30)](runs/agc_quad_route.png)
+![Routed agc_quad of release 2.2 (run R31)](runs/agc_quad_route.png)
 
-![Placement density map of agc_quad, release 2.1 (placed in run R29, taken unchanged by R30): no 40 um bin above 60 %](runs/agc_quad_density.png)
+![Placement density map of agc_quad, release 2.2 (run R31): peak 58 %, no 40 um bin above 60 %](runs/agc_quad_density.png)
 
 The specification is in `doc/spec.rst`, the port and register view in
 `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`
@@ -34,7 +34,10 @@ fresh clone with an empty build folder, is laying both levels out anew
 (`runs/r31_release.rst`). At the commit that wrote this paragraph, its
 partition had passed both sign-off runs (SIGNOFF PASS agc_quad, 29 checks,
 the lock check not applicable in that clone; setup +0.118 ns, hold
-+0.049 ns, final utilization 53.30 %), and its top was in its ECO rounds.
++0.049 ns, final utilization 53.30 %), and its top was routed (the
+flow's last timing: setup 0.000 ns where the lockup latches borrow, hold
++0.080 ns at the fast corner) and in its sign-off runs. The pictures above
+are R31's layouts.
 Until R31 ends with SIGNOFF PASS at both levels, the layouts and figures
 below are release 2.1's, whose RTL has this defect.
 
