@@ -87,10 +87,10 @@ The partition's sign-off runs:
    SIGNOFF PASS agc_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check was not applicable in these two runs: the clone lay in a
-folder beside which the command finds no lock, and it reports "there is
-no ../shared/lock, so nothing was compared". The lock was made reachable
-from the clone's folder after they ended, so the top's runs compare it,
-and ``signoff run signoff/agc_quad.toml --only lock`` in R31's clone then
+folder beside which the command finds no lock, and it says that nothing
+was compared. The lock was made reachable from the clone's folder after
+they ended, so the top's runs compare it, and
+``signoff run signoff/agc_quad.toml --only lock`` in R31's clone then
 passed (2 of 2 items). The partition's own runs were not repeated with the
 lock compared.
 
