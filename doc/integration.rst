@@ -134,23 +134,24 @@ inside the block is built to the insertion delay of the top's clk_core sinks
 pins adds directly to the paths between the two clocks, which are timed as
 synchronous.
 
-Table 5 gives the clk_core arrival from the pin in release 2.1 (run R30),
+Table 5 gives the clk_core arrival from the pin in release 2.2 (run R31),
 as the project's skew check measured it on the final extracted layout (the
 extraction scaled per corner as sign-off scales it). Each sink's arrival is
 the midpoint of its early and late arrival, and the sign-off limit of 4.5 ns
-at the slow corner holds for that midpoint. Release 2.1's insertion is
-0.29 ns longer at the slow corner than release 2.0's (3.894 ns), and 3.44
-ns shorter than release 1.1's (6.735 ns).
+at the slow corner holds for that midpoint. Release 2.2's insertion is
+0.485 ns shorter at the slow corner than release 2.1's (4.186 ns, run R30),
+mainly because the partition's own tree came out shorter (2.296 to
+2.463 ns at its tree stage, against 2.668 to 2.836 ns).
 
-.. table:: Table 5. clk_core insertion delay, release 2.1 (run R30)
+.. table:: Table 5. clk_core insertion delay, release 2.2 (run R31)
 
    ======================  ===================  ===================  =========
    Corner                  Top's own registers  Partition registers  Spread of
                                                 and SRAM clock pins  all sinks
    ======================  ===================  ===================  =========
-   slow (1.08 V, 125 C)    3.961 to 4.186 ns    3.619 to 4.097 ns    0.567 ns
-   typical (1.20 V, 25 C)  2.505 to 2.731 ns    2.385 to 2.709 ns    0.346 ns
-   fast (1.32 V, -40 C)    1.733 to 1.912 ns    1.678 to 1.935 ns    0.257 ns
+   slow (1.08 V, 125 C)    3.442 to 3.701 ns    3.268 to 3.638 ns    0.433 ns
+   typical (1.20 V, 25 C)  2.186 to 2.389 ns    2.141 to 2.400 ns    0.259 ns
+   fast (1.32 V, -40 C)    1.504 to 1.671 ns    1.499 to 1.691 ns    0.192 ns
    ======================  ===================  ===================  =========
 
 With the 5 % derates of the block's timing, each sink arrives early and
@@ -159,22 +160,22 @@ and the latest sink at each corner. The chip's hold checks against the
 block should take the earliest sink's early arrival, and its setup checks
 the latest sink's late arrival.
 
-.. table:: Table 6. Early and late clk_core arrival, release 2.1 (run R30)
+.. table:: Table 6. Early and late clk_core arrival, release 2.2 (run R31)
 
    ======================  ==================  ==================
    Corner                  Earliest sink,      Latest sink,
                            early / late        early / late
    ======================  ==================  ==================
-   slow (1.08 V, 125 C)    3.438 / 3.800 ns    3.977 / 4.395 ns
-   typical (1.20 V, 25 C)  2.266 / 2.504 ns    2.594 / 2.867 ns
-   fast (1.32 V, -40 C)    1.595 / 1.762 ns    1.839 / 2.032 ns
+   slow (1.08 V, 125 C)    3.104 / 3.431 ns    3.516 / 3.886 ns
+   typical (1.20 V, 25 C)  2.034 / 2.248 ns    2.280 / 2.520 ns
+   fast (1.32 V, -40 C)    1.424 / 1.574 ns    1.607 / 1.776 ns
    ======================  ==================  ==================
 
-The earliest sink is a register of u_quad2's track 0 (x_m1) at every
-corner. The latest is a register of the pass-through's second stage
-(u_pt_stage2) at the slow and typical corners, and a window SRAM's clock
-pin in u_quad0 at the fast corner. The clk_cfg port registers lie within
-0.284 ns of the clk_cfg mean at the slow corner (sign-off's port skew,
+The earliest sink is a register of u_quad2's track 0 (drop_q1) at every
+corner. The latest is a register of the capture unit (u_capture) at the
+slow corner, a register of u_quad0's track 2 at the typical corner, and a
+window SRAM's clock pin in u_quad0 at the fast corner. The clk_cfg port registers lie within
+0.391 ns of the clk_cfg mean at the slow corner (sign-off's port skew,
 limit 0.5 ns).
 
 5 Scan
@@ -299,37 +300,39 @@ release (Ajka-AGC Specification, section 4.2).
 The specification allows 2 % static drop per rail at 1.25 times the
 power-virus power, shared 1.2 % to the partition and 0.8 % to the top
 (Ajka-AGC Specification, section 7.2). Table 11 gives the worst static drop
-of each rail at the virus power, from the sign-off runs of release 2.1
-(run R30): the partition at its own 90.5 mW, the top with the four
-partitions drawing theirs at their supply pins (406.7 mW in all).
+of each rail at the virus power, from the sign-off runs of release 2.2
+(run R31): the partition at its own 87.7 mW, the top with the four
+partitions drawing theirs at their supply pins (395.0 mW in all).
 
-.. table:: Table 11. Static IR drop, release 2.1 (run R30)
+.. table:: Table 11. Static IR drop, release 2.2 (run R31)
 
    ========  ====  ==================  =====================  ================
    Level     Rail  At virus power      At 1.25 x virus power  Share at 1.25 x
    ========  ====  ==================  =====================  ================
-   agc_quad  VDD   0.168 % (2.02 mV)   0.210 %                1.2 %
-   agc_quad  VSS   0.176 % (2.12 mV)   0.220 %                1.2 %
-   ajka_agc  VDD   0.441 % (5.30 mV)   0.552 %                0.8 %
-   ajka_agc  VSS   0.459 % (5.51 mV)   0.574 %                0.8 %
-   Sum       VDD   0.609 %             0.762 %                2.0 %
-   Sum       VSS   0.636 %             0.795 %                2.0 %
+   agc_quad  VDD   0.184 % (2.21 mV)   0.230 %                1.2 %
+   agc_quad  VSS   0.181 % (2.17 mV)   0.226 %                1.2 %
+   ajka_agc  VDD   0.429 % (5.15 mV)   0.536 %                0.8 %
+   ajka_agc  VSS   0.440 % (5.28 mV)   0.550 %                0.8 %
+   Sum       VDD   0.613 %             0.766 %                2.0 %
+   Sum       VSS   0.621 %             0.776 %                2.0 %
    ========  ====  ==================  =====================  ================
 
 Each sum adds the worst figures of the two levels, wherever they lie, and
 scales them linearly to 1.25 times the power. Both levels are within their
-shares, and ``make ir-maps`` drew the maps of both levels from these runs.
-The partition's worst drop lies beside its SRAM column (x 600 to 700 um,
-y 600 to 700 um). Its own run leaves out the top's TopMetal1 pairs in the
+shares, and the script of ``make ir-maps`` drew the maps of both levels
+from these runs.
+The partition's run reports its worst VDD node at (810, 390) um, beside
+a clock buffer of track 2, and its worst VSS node at (609, 310) um, beside
+a delay buffer of a window SRAM's clock. Its own run leaves out the top's TopMetal1 pairs in the
 spans that it keeps free for them, so its figure is conservative. The
-top's lies at its west end (x 0 to 100 um, y 300 to 400 um), west of the
-westmost taps (``make hot-spots``, 50 um squares).
+top's run reports both worst nodes at its west end, VDD at (76, 189) um
+and VSS at (74, 231) um, west of the westmost taps.
 
 9 Hand-off views
 ================
 
 ``make views`` builds the views of both levels from the final layouts of
-release 2.1 (build/agc_quad and build/ajka_agc) into build/views/agc_quad
+release 2.2 (build/agc_quad and build/ajka_agc) into build/views/agc_quad
 and build/views/ajka_agc. Table 12 lists them.
 
 .. table:: Table 12. Hand-off views
@@ -371,13 +374,10 @@ extraction. Table 13 lists the make targets that an integrator uses.
    ``view-diff OLD_VIEWS=DIR``       Pin and timing arc changes against the views in DIR
    ================================  ==============================================================
 
-Release 2.1 replaces every view of both levels. Its ports, outlines and
+Release 2.2 replaces every view of both levels. Its ports, outlines and
 the flow's floorplan and pin steps are those of release 2.0, whose
 abstracts kept every pin at its release 1.1 position and layer, the supply
-pins included (754 pins at the top and 898 in the partition). Release 2.1's
-views were not compared with release 2.0's by ``make view-diff``, because
-release 2.0's views are not on the build machine, so the change of its
-timing arcs is not given here. Release 2.0 replaced every view of release
+pins included (754 pins at the top and 898 in the partition). Release 2.2's views have not been compared with release 2.1's by ``make view-diff``, so the change of its timing arcs is not given here. Release 2.0 replaced every view of release
 1.1, and every timing arc of both Liberty views moved then, mainly because
 the clock insertion fell. Table 14 gives the range of that change of the
 top's arcs for each kind and corner (R28's views against R22's). A positive change
@@ -398,7 +398,7 @@ that leaves later.
 The setup constraints grow because each input is captured earlier after
 the clock pin's edge. The top's sign-off run times every port against the
 budgets of Table 4, which count from the mean arrival at the block's
-registers, not from the pin, and meets them (runs R28 and R30). The chip's clock
+registers, not from the pin, and meets them (runs R28, R30 and R31). The chip's clock
 must therefore reach the pin earlier by the insertion delay of Table 5,
 not by release 1.1's. The clock tree path arcs of the top's
 model run to the partitions' clk_core pins as well as to the registers, so
@@ -441,9 +441,9 @@ standard-cell rows, at least 20 um from every SRAM and partition, so an ECO
 net runs at most about 150 um to its nearest group. Every spare is FIXED.
 The gates and ties are dont_touch, and the spare flops stand outside every
 scan chain and clock tree. Table 16 gives the count of each level in
-release 2.1 (check-spares, run R30).
+release 2.2 (check-spares, run R31).
 
-.. table:: Table 16. Spare-cell groups, release 2.1 (run R30)
+.. table:: Table 16. Spare-cell groups, release 2.2 (run R31)
 
    ========  ======  =====  ==========  ==========================================
    Level     Groups  Cells  Cell area   Regions
@@ -463,32 +463,33 @@ changes.
 11 Status
 =========
 
-Release 2.1 was built by one ``make signoff`` from a clean checkout and
-judged by the ordinary and the release runs of the sign-off command (run
-R30). Its build folder held both levels' synthesis and the partition's
-stages up to routing from an earlier run of the same inputs, which the
-stages' content stamps took unchanged. The partition's later stages and
-the top from its floorplan on ran in R30.
-Release 2.1 lays both levels out on release 2.0's outlines, supply taps,
-port budgets and limits, with three RTL mends: the baseline window
-restarts in two steps after a BIST hold, the MBIST fail flags take no
-reset, and the TAP updates its run bit, fail register, instruction and
-done bit on the falling edge of TCK. Both configurations give SIGNOFF PASS
-in both kinds of run: agc_quad with 30 checks (setup +0.123 ns, hold
-+0.054 ns), ajka_agc with 31 (setup 0.000 ns where the scan lockup latches
-borrow time, hold +0.105 ns, DRC and LVS clean). Every project check
-passes, among them flat timing on both standard-cell Liberty revisions,
-the partition's timing under the top's TopMetal1 straps, the clk_core
-insertion limit and the partition's final utilization (53.7 %). The
-release runs leave out the kit's extra DRC rules, as the command does
-above 10,000 cells, and the ordinary runs of the same build pass them. The
-kit's minimum-density rules are left to the chip's fill.
+Release 2.2 was built by one ``make signoff`` from a clean checkout with
+an empty build folder and judged by the ordinary and the release runs of
+the sign-off command (run R31). It lays both levels out on release 2.0's
+outlines, supply taps, port budgets and limits, with four RTL mends
+against release 2.0: the baseline window restarts in two steps after a
+BIST hold, the MBIST fail flags take no reset, the TAP updates its run
+bit, fail register, instruction and done bit on the falling edge of TCK,
+and a window SRAM is read only while the track's read flag is set, so that
+its two ports never address one word at one edge. Both configurations give
+SIGNOFF PASS in both kinds of run: agc_quad with 29 checks (setup
++0.118 ns, hold +0.049 ns; the lock check was not applicable where R31's
+clone lay, and a lock-only run there passed), ajka_agc with 31 (setup 0.000 ns where the scan lockup latches borrow time, hold +0.075 ns,
+DRC and LVS clean). The project checks that had ended when this section
+was written pass, among them flat timing on both standard-cell Liberty
+revisions, the partition's timing under the top's TopMetal1 straps, the
+clk_core insertion limit and the partition's final utilization (53.3 %);
+check-mbist-gates, check-virus-power, check-density, the IR maps, the hot
+spots and the views were still running in R31. The release runs leave out the kit's extra DRC
+rules, as the command does above 10,000 cells, and the ordinary runs of
+the same build pass them. The kit's minimum-density rules are left to the
+chip's fill.
 
 The partition's timing views carry the 5 % derates and assume at most
 0.25, 0.35 and 0.45 ns of slew at its clock pin at the fast, typical and
 slow corners, and check-quad-clock-slew holds the top's tree to that slew.
 The partition's abstract view gives its TopMetal1 supply straps at their
 exact shapes, so the slots between them are free for the top's straps.
-Releases 1.1 (run R22) and 2.0 (run R28) stay rebuildable from their own
-commits. The project's open items (some design review findings) are
+Releases 1.1 (run R22), 2.0 (run R28) and 2.1 (run R30) stay rebuildable
+from their own commits. The project's open items (some design review findings) are
 listed in signoff/pending and in the README.

@@ -127,3 +127,115 @@ shift modes (78 endpoint misses over both). The third round left 8, at
 -0.980 ns worst, and the sizing round (9 cells added or resized) closed
 them; the stage checks found no new miss in any round. In R30 the third
 round had closed them already. Which 8 endpoints remained was not read.
+
+Sign-off
+--------
+
+``make signoff`` (scripts/signoff.sh) ran the partition's lane beside the
+top's build, and then the top's sign-off and release runs beside the own
+checks. Their summary lines:
+
+::
+
+   signoff: PASS agc_quad (2261 s)
+   SIGNOFF PASS agc_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: PASS agc_quad_release (858 s)
+   SIGNOFF PASS agc_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: PASS ajka_agc (4357 s)
+   SIGNOFF PASS ajka_agc: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: PASS ajka_agc_release (1153 s)
+   SIGNOFF PASS ajka_agc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's ordinary run compared the lock (2 of 2 items passed). Every
+check's line of the four runs is in runs/r31_signoff.txt. Table 2 sets the
+figures beside release 2.1's.
+
+.. list-table:: Table 2. Sign-off figures, release 2.1 (R30) and 2.2 (R31)
+   :header-rows: 1
+
+   * - Figure
+     - R30
+     - R31
+   * - agc_quad setup slack, slow
+     - +0.123 ns
+     - +0.118 ns
+   * - agc_quad hold slack, fast
+     - +0.054 ns
+     - +0.049 ns
+   * - agc_quad static IR drop at virus power (worst rail)
+     - 0.176 % (2.12 mV, VSS)
+     - 0.184 % (2.21 mV, VDD)
+   * - agc_quad power at test=virus
+     - 90.45 mW
+     - 87.75 mW
+   * - agc_quad cell area
+     - 546,680 um2
+     - 540,310 um2
+   * - agc_quad final utilization
+     - 53.74 %
+     - 53.30 %
+   * - ajka_agc setup slack, slow
+     - 0.000 ns (scan lockup latches borrow)
+     - 0.000 ns (scan lockup latches borrow)
+   * - ajka_agc hold slack
+     - +0.105 ns
+     - +0.075 ns
+   * - ajka_agc static IR drop at virus power (worst rail)
+     - 0.459 % (5.51 mV, VSS)
+     - 0.440 % (5.28 mV, VSS)
+   * - ajka_agc power at test=virus
+     - 406.7 mW
+     - 395.0 mW
+   * - clk_cfg port skew, slow
+     - 0.284 ns
+     - 0.391 ns
+   * - clk_core insertion, slow (check-skew, midpoint)
+     - 4.186 ns
+     - 3.701 ns
+   * - clk_core spread over all sinks, slow
+     - 0.567 ns
+     - 0.433 ns
+
+The top's insertion fell by 0.485 ns against R30, mainly in the
+partition's own tree (2.296 to 2.463 ns at R31's tree stage, against 2.668
+to 2.836 ns in R29's, which R30 reused). The clk_cfg port skew rose to
+0.391 ns, within the 0.5 ns limit; its cause was not traced.
+
+The mutants check passed its bars at both levels, with survivors 8, 10, 22
+and 90 in the partition and 8, 16, 20, 109 and 111 at the top. The top's
+109 and 111 make the same changes as R30's 108 and 110 (v_m2 without
+reset, cap_read_en stuck at 1) under new numbers. Partition 22 is new:
+the read flag stuck at 1 in track 3's read enable.
+
+Own checks
+----------
+
+These own checks had passed when this record was written, each as a step
+of R31's ``make signoff``: check-xreset, test-random-start (96 of 96
+runs), test-sram-conflict, test-mbist-fault, test-bist-hold (commit
+``8a87b73``'s bench), check-scan-quad, check-scan-top (8 chains, 5,140
+shift cycles, chain lengths as in R30), check-floorplan on the placed
+partition (58 %), check-final-floorplan (53.3 %), check-spares (44 and 75
+groups), check-strip-guides, check-flat-timing (setup 0.000 ns, hold
++0.056 ns, 6 of 6 sessions), check-flat-timing-kit (hold +0.025 ns),
+check-skew (3.701 ns, spread 0.433 ns, slow), check-quad-clock-slew
+(0.049 ns slow), check-quad-tm1-cover (setup +0.109 ns under the straps,
++0.118 ns bare, hold +0.048 ns) and every selftest. check-mbist-gates,
+check-virus-power, check-density, the IR maps, the hot spots and the views
+were still running.
+
+The IR maps in runs/ir were drawn by scripts/ir_map.py, the script of
+``make ir-maps``, from R31's two sign-off runs, outside ``make signoff``:
+
+::
+
+   rail           agc_quad          ajka_agc               sum
+   VDD       0.184 (0.230)     0.429 (0.536)     0.613 (0.766)
+   VSS       0.181 (0.226)     0.440 (0.550)     0.621 (0.776)
+   limit     0.960 (1.200)     0.640 (0.800)     1.600 (2.000)
+
+Not run
+-------
+
+``make view-diff`` against release 2.1's views (R30's build is on the
+build machine) was not run, since R31's views step had not ended.

@@ -23,75 +23,55 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-**Release 2.2 (commit `8a87b73`) is not signed off yet.** It changes one
-line of RTL: a window SRAM's read port is enabled only while the track's
-read flag is set (Ajka-AGC Specification, section 3.5). With release 2.1's
-RTL, a bist_hold of one or two clk_core cycles at the partition's port
-could let both ports of a window SRAM address one word at one edge, which
-the macro does not define; `make test-bist-hold` fails on release 2.1's
-RTL and passes on 2.2's. Run R31, one `make signoff` of `8a87b73` in a
-fresh clone with an empty build folder, is laying both levels out anew
-(`runs/r31_release.rst`). At the commit that wrote this paragraph, its
-partition had passed both sign-off runs (SIGNOFF PASS agc_quad, 29 checks,
-the lock check not applicable in that clone; setup +0.118 ns, hold
-+0.049 ns, final utilization 53.30 %), and its top was routed (the
-flow's last timing: setup 0.000 ns where the lockup latches borrow, hold
-+0.080 ns at the fast corner) and in its sign-off runs. The pictures above
-are R31's layouts.
-Until R31 ends with SIGNOFF PASS at both levels, the layouts and figures
-below are release 2.1's, whose RTL has this defect.
+**Release 2.2 passes sign-off at both levels; six of its own checks had
+not ended at this commit.** One `make signoff` of commit `8a87b73` in a
+fresh clone with an empty build folder gave SIGNOFF PASS at both levels,
+in their ordinary sign-off runs and in their `--release` runs (run R31,
+`runs/r31_release.rst`). Every stage of both levels ran in R31. Of the 31
+steps of the sign-off script, 25 had passed and none had failed at this
+commit; check-mbist-gates, check-virus-power, check-density, the IR maps,
+the hot spots and the views were still running, so the release is not
+yet signed off with every own check. The clone lay where the sign-off
+command found no lock, so the partition's two runs report the lock check
+as not applicable (29 checks); the lock was reachable for the top's two
+runs, which compared it (31 checks), and a lock-only run of the
+partition's configuration in that clone passed.
 
-**Release 2.1 is signed off.** One `make signoff` of commit `5a61b1e` in a
-fresh clone gave SIGNOFF PASS at both levels, in their ordinary sign-off
-runs and in their `--release` runs, with all 31 steps of the sign-off
-script passing (run R30, `runs/r30_release.rst`). Its build folder was a
-copy of run R29's, and the content stamps took both levels' synthesis and
-the partition's stages up to routing from R29 unchanged. The partition's
-ECO rounds and later stages, and the top from its floorplan on, ran anew
-in R30.
-
-Release 2.1 mends three defects that release 2.0's RTL has: the running
-sum S stayed off by a constant after a BIST hold shorter than the track
-pipeline (an aborted BIST run holds the tracks for about 5 cycles),
-MBIST_STATUS could read done = 1 with every fail flag 0 when a core reset
-followed the end of a run, and the TAP updated the run bit and the
-instruction on the rising edge that leaves Update-DR and Update-IR rather
-than on the falling edge in them. Release 2.0 (commit `8bf2284`, run R28)
-stays signed off for its own layouts and RTL only.
-
-R29 laid out release 2.1 first (`runs/r29_release.rst`). Its partition
-passed sign-off but ended at 54.23 % utilization against the
-specification's 52 +/- 2 %, and its top did not end. R30's partition
-merges nearby RESET_B tie cells in its first ECO round, which took 987 tie
-cells (7,163 um2) out and brought the final utilization to 53.74 %.
+Release 2.2 changes one line of RTL against release 2.1: a window SRAM's
+read port is enabled only while the track's read flag is set (Ajka-AGC
+Specification, section 3.5). With release 2.1's RTL, a bist_hold of one or
+two clk_core cycles at the partition's port could let both ports of a
+window SRAM address one word at one edge, which the macro does not define;
+`make test-bist-hold` fails on release 2.1's RTL and passes on 2.2's.
+Release 2.1 (commit `5a61b1e`, run R30) stays signed off for its own
+layouts and RTL only.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 14 of 14 steps on
-commit `4f25483`, and earlier on `fd1654c`, which adds one check to the top
-testbench and the MBIST test to `make test-random-start` (see the open
-items). Later commits change the README only.
+commit `5216908`. Later commits change documents, pictures and run
+records only.
 
-The table gives the targets with release 2.0's and release 2.1's figures.
+The table gives the targets with release 2.1's and release 2.2's figures.
 
-| Target | Specification | Release 2.0 (R28) | Release 2.1 (R30) |
+| Target | Specification | Release 2.1 (R30) | Release 2.2 (R31) |
 |---|---|---|---|
-| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 3.894 ns | **4.186 ns**, on the final extracted layouts (midpoint; early 3.977 ns, late 4.395 ns at that pin) |
-| clk_core insertion, typical / fast | | 2.523 / 1.791 ns | 2.731 / 1.935 ns |
-| clk_core spread over all sinks, slow / typical / fast (`check-skew`) | at most 0.7 ns | 0.536 / 0.331 / 0.262 ns | 0.567 / 0.346 / 0.257 ns |
-| Partition's own insertion, slow, tree stage | share of 2.9 ns | 2.439 to 2.591 ns | 2.668 to 2.836 ns |
+| clk_core insertion, pin to every sink, slow corner (`check-skew`) | at most 4.5 ns | 4.186 ns | **3.701 ns**, on the final extracted layouts (midpoint; early 3.516 ns, late 3.886 ns at that pin) |
+| clk_core insertion, typical / fast | | 2.731 / 1.935 ns | 2.400 / 1.691 ns |
+| clk_core spread over all sinks, slow / typical / fast (`check-skew`) | at most 0.7 ns | 0.567 / 0.346 / 0.257 ns | 0.433 / 0.259 / 0.192 ns |
+| Partition's own insertion, slow, tree stage | share of 2.9 ns | 2.668 to 2.836 ns | 2.296 to 2.463 ns |
 | Partition peak 40 um bin at placement (`check-floorplan`) | at most 60 % | 58 % | 58 % |
 | Spare-cell groups (`check-spares`) | on a 150 um lattice | 44 in agc_quad (528 cells, 7,105 um2), 75 at the top (900 cells, 12,111 um2) | the same; 251 spare flops flat, none clocked or in a chain |
-| agc_quad sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 30 checks in both | PASS, 30 checks in both |
-| agc_quad setup / hold | met | +0.116 / +0.044 ns | +0.123 / +0.054 ns |
-| ajka_agc sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 31 checks in both | PASS, 31 checks in both |
-| ajka_agc setup / hold | met | 0.000 (scan lockup latches borrow) / +0.064 ns | 0.000 (scan lockup latches borrow) / +0.105 ns |
-| clk_cfg port registers from their mean, slow (sign-off) | at most 0.5 ns | 0.181 ns | 0.284 ns |
-| Flat setup / hold, sign-off's Liberty (`check-flat-timing`) | met | 0.000 (lockup latches) / +0.055 ns, 6 of 6 sessions | 0.000 (lockup latches) / +0.054 ns, 6 of 6 sessions |
-| Flat timing on the kit's Liberty 0.1.4 (`check-flat-timing-kit`) | met | 0.000 / +0.022 ns, 6 of 6 sessions | 0.000 / +0.021 ns, 6 of 6 sessions |
-| agc_quad under the top's TopMetal1 (`check-quad-tm1-cover`) | met | setup +0.103 ns (bare +0.116 ns), hold +0.045 ns | setup +0.104 ns (bare +0.123 ns), hold +0.053 ns |
-| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.160 / 0.445 / 0.605 % | 0.176 / 0.459 / 0.636 % (worst rail, VSS) |
-| Power at test=virus, partition / top | | 88.86 / 399.1 mW | 90.45 / 406.7 mW |
-| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | within the views' slew | 0.051 / 0.036 / 0.026 ns (slow / typical / fast) | 0.051 / 0.034 / 0.025 ns |
-| Final utilization of the partition (`check-final-floorplan`) | 52 +/- 2 % | 53.7 %, pass | 53.7 % (53.74), pass |
+| agc_quad sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 30 checks in both | PASS, 29 checks in both (lock not applicable in R31's clone; a lock-only run there passed) |
+| agc_quad setup / hold | met | +0.123 / +0.054 ns | +0.118 / +0.049 ns |
+| ajka_agc sign-off, `make signoff` and `--release` | SIGNOFF PASS | PASS, 31 checks in both | PASS, 31 checks in both (lock compared) |
+| ajka_agc setup / hold | met | 0.000 (scan lockup latches borrow) / +0.105 ns | 0.000 (scan lockup latches borrow) / +0.075 ns |
+| clk_cfg port registers from their mean, slow (sign-off) | at most 0.5 ns | 0.284 ns | 0.391 ns |
+| Flat setup / hold, sign-off's Liberty (`check-flat-timing`) | met | 0.000 (lockup latches) / +0.054 ns, 6 of 6 sessions | 0.000 (lockup latches) / +0.056 ns, 6 of 6 sessions |
+| Flat timing on the kit's Liberty 0.1.4 (`check-flat-timing-kit`) | met | 0.000 / +0.021 ns, 6 of 6 sessions | 0.000 / +0.025 ns, 6 of 6 sessions |
+| agc_quad under the top's TopMetal1 (`check-quad-tm1-cover`) | met | setup +0.104 ns (bare +0.123 ns), hold +0.053 ns | setup +0.109 ns (bare +0.118 ns), hold +0.048 ns |
+| Static IR drop at virus power, partition / top / sum | 0.96 / 0.64 / 1.6 % | 0.176 / 0.459 / 0.636 % (worst rail, VSS) | 0.184 / 0.440 / 0.621 % (worst rails: partition VDD, top and sum VSS) |
+| Power at test=virus, partition / top | | 90.45 / 406.7 mW | 87.75 / 395.0 mW |
+| Clock slew at the partitions' clk_core (`check-quad-clock-slew`) | within the views' slew | 0.051 / 0.034 / 0.025 ns (slow / typical / fast) | 0.049 / 0.034 / 0.024 ns |
+| Final utilization of the partition (`check-final-floorplan`) | 52 +/- 2 % | 53.7 % (53.74), pass | 53.3 % (53.30), pass |
 
 RTL freeze is declared at commit `3d22cde`. Two changes followed, each
 called for by a report: the clock gates in front of registers with an
@@ -113,6 +93,15 @@ a test that fails on release 2.0's RTL and passes on 2.1's
 - The TAP's run bit, fail-register clear, instruction and MBIST_STATUS
   done bit change on the falling edge of TCK, so a run starts while TCK
   stops low in Update-DR (`+test=tap_update`).
+
+Release 2.2 mends one more defect, of release 2.1's RTL (commit
+`8a87b73`), with a test that fails on release 2.1's RTL and passes on
+2.2's (`runs/r31_release.rst`):
+
+- A window SRAM is read only while the track's read flag is set, so after
+  a restart no read of the new window meets the old window's last writes,
+  whatever the hold's length or spacing (`make test-bist-hold`, short
+  holds at slot 0).
 
 What release 2.0 closes, each with the run or check that shows it:
 
@@ -158,15 +147,16 @@ What release 2.0 closes, each with the run or check that shows it:
   eighth review (section 8) records P1 to P16 against the plan of release
   2.0.
 
-Own checks of `make signoff` in run R30, all passing (31 steps with the
-four sign-off runs): check-xreset, test-random-start, test-sram-conflict,
+Own checks of `make signoff` in run R31 (31 steps with the four sign-off
+runs), passed unless named as still running above: check-xreset, test-random-start, test-sram-conflict,
 test-mbist-fault, test-bist-hold, check-scan-quad, check-scan-top,
 check-floorplan on the placed partition (58 %), check-final-floorplan
-(53.7 %), check-spares, check-strip-guides, check-flat-timing,
+(53.3 %), check-spares, check-strip-guides, check-flat-timing,
 check-flat-timing-kit, check-skew, check-quad-clock-slew,
 check-quad-tm1-cover, every selftest, check-mbist-gates,
 check-virus-power, check-density, and the IR maps, hot spots and views;
-figures in `runs/r30_release.rst`.
+figures in `runs/r31_release.rst`. R31's test-bist-hold step ran commit
+`8a87b73`'s bench, before the short holds were added; CI runs them.
 
 Open, each written with its figure and cause in `signoff/pending` and in
 the design review record:
@@ -176,7 +166,7 @@ the design review record:
   and Metal5 carries only the macro grids over the window SRAMs, against
   the requirements' partition grid on Metal5 and TopMetal1. With Metal5
   straps beside the rails, pdngen made no progress in 30 minutes. Static IR
-  drop is met without them (0.176 % of 0.96 %, R30), and the
+  drop is met without them (0.184 % of 0.96 %, R31), and the
   Specification (Table 15) and the integration notes (section 1) describe
   the grid that is built.
 - The partition's route stage judges its timing repairs before the
@@ -226,13 +216,14 @@ the design review record:
   checks that the samples just before a hold of one or two cycles read b
   from the old window. Icarus cannot compile the top bench (unpacked
   structs in the reference model), so it runs in Verilator only.
-- The hand-off views of release 2.1 were not compared with release 2.0's
-  (`make view-diff`), because release 2.0's build is not on the build
+- The hand-off views of release 2.2 have not been compared with release
+  2.1's (`make view-diff`), although R30's views are on the build
   machine. The integration notes say so (section 9).
-- The partition's final utilization of 53.74 % leaves 0.26 points to the
-  window's upper end. The tree stage alone ends at 53.00 % and routing at
-  53.99 %, and only the ECO's merge of reset ties brings it back, so the
-  flow still has no utilization budget by stage (finding P9).
+- The partition's final utilization of 53.30 % (R31) leaves 0.70 points
+  to the window's upper end. The tree stage alone ends at 52.78 % and
+  routing at 53.62 %, and the ECO's merge of reset ties takes it back to
+  53.25 %, so the flow still has no utilization budget by stage (finding
+  P9).
 
 - The eighth review's findings P7 to P10 and P13 (review_r14): the
   partition's tree stage leaves 51 bins above 60 % (peak 92 %) with no
@@ -266,13 +257,16 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 | 1.0 | `ce11eaa` | first layouts of both levels (run R20) | no: check-quad-tm1-cover and check-flat-timing-kit failed |
 | 1.1 | `0abefe7` | timing ECO on 1.0's routed layouts (run R22) | yes, both levels, every own check; replaced by 2.0 |
 | 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | yes, both levels, every own check (run R28); its RTL has the three defects above, replaced by 2.1 |
-| 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | yes, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R30); its RTL lets both window SRAM ports meet after a short hold |
-| 2.2 | `8a87b73` | window read only with the read flag set, both levels laid out anew (run R31) | not yet: R31 has not ended |
+| 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | yes, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R30); its RTL lets both window SRAM ports meet after a short hold, replaced by 2.2 |
+| 2.2 | `8a87b73` | window read only with the read flag set, both levels laid out anew from an empty build folder (run R31) | SIGNOFF PASS at both levels in `make signoff` from a clean checkout and in `--release` (run R31); 25 of the 31 steps of the sign-off script passed at this commit, six still running |
 
 `make signoff` at HEAD builds release 2.2. Release 2.1 is rebuilt with
 `make signoff` at its commit `5a61b1e`. Release 2.0 is
 rebuilt with `make signoff` at its commit `8bf2284`: release 2.1's RTL and
-the partition's tree, route and ECO stages differ from it.
+the partition's tree, route and ECO stages differ from it. The ECO rounds
+in HEAD (`flow/agc_quad/5_eco.tcl`, `flow/ajka_agc/6_eco.tcl` and
+`flow/ajka_agc/6_fix.tcl`) are stages of the flow, and R31 ran each of
+them.
 
 Release 1.1 is rebuilt from its own commit: `git checkout 0abefe7`, then
 `make signoff`, which builds release 1.0, applies the ECOs in
@@ -285,9 +279,9 @@ named above), the constraints' budgets, the die and partition outlines,
 the supply taps, the locked limits and every target of release 1.1, and
 adds three: clk_core insertion of at most 4.5 ns at the slow corner, no
 40 um bin of the placed partition above 60 %, and spare-cell groups at
-both levels (Ajka-AGC Specification, sections 6.4 and 8.2). Release 2.1
-keeps all of these. At HEAD, `signoff/agc_quad.toml` and
-`signoff/ajka_agc.toml` judge release 2.1's layouts in
+both levels (Ajka-AGC Specification, sections 6.4 and 8.2). Releases 2.1
+and 2.2 keep all of these. At HEAD, `signoff/agc_quad.toml` and
+`signoff/ajka_agc.toml` judge release 2.2's layouts in
 `build/agc_quad` and `build/ajka_agc`. The rows of `runs/signoff.csv` named
 agc_quad_eco and ajka_agc_eco are release 1.1's records.
 
