@@ -377,7 +377,27 @@ extraction. Table 13 lists the make targets that an integrator uses.
 Release 2.2 replaces every view of both levels. Its ports, outlines and
 the flow's floorplan and pin steps are those of release 2.0, whose
 abstracts kept every pin at its release 1.1 position and layer, the supply
-pins included (754 pins at the top and 898 in the partition). Release 2.2's views have not been compared with release 2.1's by ``make view-diff``, so the change of its timing arcs is not given here. Release 2.0 replaced every view of release
+pins included (754 pins at the top and 898 in the partition).
+
+Release 2.2's views were compared with release 2.1's by the script of
+``make view-diff`` at its threshold of 10 ps: R30's views against views
+that ``make views`` wrote from R31's layouts into a folder of their own.
+No pin moved at either level, the outlines are the same, and the
+obstruction shapes differ (8,121 against 7,902 at the top, 5,921 against
+5,932 in the partition). Nearly every timing arc moved by more than
+10 ps. At the top's slow corner, the clock-to-output arcs moved by -1.59
+to +1.42 ns (clk_cfg to axi_rdata[12] the most later), the setup
+constraints by -0.39 to +1.01 ns, the hold constraints by -1.05 to
++0.31 ns, and TDO after the falling edge of TCK by +1.28 to +1.51 ns; the
+typical and fast corners moved by about 0.6 and 0.4 times as much. The
+model's clk_core insertion (max clock tree path) fell by 0.49 to 0.52 ns,
+and clk_cfg's by 0.29 to 0.36 ns. The causes of the largest increases,
+TDO and axi_rdata[12], were not traced; the top's sign-off runs met every
+port budget of Table 4 (run R31). In the partition's slow view the outputs
+moved by -0.55 to +0.02 ns, and the input constraints by up to +1.09 ns
+(setup) and -1.06 ns (hold), the largest at scan_in pins.
+
+Release 2.0 replaced every view of release
 1.1, and every timing arc of both Liberty views moved then, mainly because
 the clock insertion fell. Table 14 gives the range of that change of the
 top's arcs for each kind and corner (R28's views against R22's). A positive change

@@ -237,5 +237,15 @@ The IR maps in runs/ir were drawn by scripts/ir_map.py, the script of
 Not run
 -------
 
-``make view-diff`` against release 2.1's views (R30's build is on the
-build machine) was not run, since R31's views step had not ended.
+``make view-diff`` was not run as a make target. Its script compared
+R30's views with views that ``make views`` wrote from R31's layouts into a
+folder outside R31's build, while R31's own views step had not ended:
+
+::
+
+   view-diff: agc_quad pins moved 0, arcs moved beyond 10 ps: slow 2310, typ 2280, fast 2267
+   view-diff: ajka_agc pins moved 0, arcs moved beyond 10 ps: slow 2144, typ 2102, fast 2087
+
+The integration notes (section 9) give the ranges. The largest increase at
+the top is TDO after the falling edge of TCK, +1.51 ns at the slow corner,
+whose cause was not traced.

@@ -216,9 +216,11 @@ the design review record:
   checks that the samples just before a hold of one or two cycles read b
   from the old window. Icarus cannot compile the top bench (unpacked
   structs in the reference model), so it runs in Verilator only.
-- The hand-off views of release 2.2 have not been compared with release
-  2.1's (`make view-diff`), although R30's views are on the build
-  machine. The integration notes say so (section 9).
+- Release 2.2's views, compared with release 2.1's outside `make signoff`
+  (integration notes, section 9), move TDO after the falling edge of TCK
+  1.28 to 1.51 ns later and clk_cfg to axi_rdata[12] 1.42 ns later at the
+  slow corner. The top's sign-off runs meet every port budget, and the
+  cause was not traced.
 - The partition's final utilization of 53.30 % (R31) leaves 0.70 points
   to the window's upper end. The tree stage alone ends at 52.78 % and
   routing at 53.62 %, and the ECO's merge of reset ties takes it back to
