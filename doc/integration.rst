@@ -499,8 +499,8 @@ DRC and LVS clean). The project checks that had ended when this section
 was written pass, among them flat timing on both standard-cell Liberty
 revisions, the partition's timing under the top's TopMetal1 straps, the
 clk_core insertion limit and the partition's final utilization (53.3 %);
-check-mbist-gates, check-virus-power, check-density, the IR maps, the hot
-spots and the views were still running in R31. The release runs leave out the kit's extra DRC
+check-density, the IR maps, the hot spots and the views were still
+running in R31. The release runs leave out the kit's extra DRC
 rules, as the command does above 10,000 cells, and the ordinary runs of
 the same build pass them. The kit's minimum-density rules are left to the
 chip's fill.

@@ -220,9 +220,11 @@ groups), check-strip-guides, check-flat-timing (setup 0.000 ns, hold
 +0.056 ns, 6 of 6 sessions), check-flat-timing-kit (hold +0.025 ns),
 check-skew (3.701 ns, spread 0.433 ns, slow), check-quad-clock-slew
 (0.049 ns slow), check-quad-tm1-cover (setup +0.109 ns under the straps,
-+0.118 ns bare, hold +0.048 ns) and every selftest. check-mbist-gates,
-check-virus-power, check-density, the IR maps, the hot spots and the views
-were still running.
++0.118 ns bare, hold +0.048 ns), every selftest, check-mbist-gates (every
+SRAM passed March C- with no fail flag) and check-virus-power (test=virus
+above test=sustained: agc_quad 91.78 against 86.98 mW, ajka_agc 49.40
+against 20.50 mW). check-density,
+the IR maps, the hot spots and the views were still running.
 
 The IR maps in runs/ir were drawn by scripts/ir_map.py, the script of
 ``make ir-maps``, from R31's two sign-off runs, outside ``make signoff``:
