@@ -319,8 +319,8 @@ partitions drawing theirs at their supply pins (395.0 mW in all).
 
 Each sum adds the worst figures of the two levels, wherever they lie, and
 scales them linearly to 1.25 times the power. Both levels are within their
-shares, and the script of ``make ir-maps`` drew the maps of both levels
-from these runs.
+shares, and ``make ir-maps`` drew the maps of both levels from these runs
+(a step of R31's ``make signoff``).
 The partition's run reports its worst VDD node at (810, 390) um, beside
 a clock buffer of track 2, and its worst VSS node at (609, 310) um, beside
 a delay buffer of a window SRAM's clock. Its own run leaves out the top's TopMetal1 pairs in the
@@ -495,12 +495,9 @@ its two ports never address one word at one edge. Both configurations give
 SIGNOFF PASS in both kinds of run: agc_quad with 29 checks (setup
 +0.118 ns, hold +0.049 ns; the lock check was not applicable where R31's
 clone lay, and a lock-only run there passed), ajka_agc with 31 (setup 0.000 ns where the scan lockup latches borrow time, hold +0.075 ns,
-DRC and LVS clean). The project checks that had ended when this section
-was written pass, among them flat timing on both standard-cell Liberty
+DRC and LVS clean). Every project check passes, among them flat timing on both standard-cell Liberty
 revisions, the partition's timing under the top's TopMetal1 straps, the
-clk_core insertion limit and the partition's final utilization (53.3 %);
-check-density, the IR maps, the hot spots and the views were still
-running in R31. The release runs leave out the kit's extra DRC
+clk_core insertion limit and the partition's final utilization (53.3 %). The release runs leave out the kit's extra DRC
 rules, as the command does above 10,000 cells, and the ordinary runs of
 the same build pass them. The kit's minimum-density rules are left to the
 chip's fill.

@@ -386,7 +386,7 @@ stage does not produce.
      - 546,680 / 384,960 (sign-off's cell area)
    * - R31
      - both
-     - release 2.2 (window read only with the read flag set): make signoff of 8a87b73 in a fresh clone into an empty build folder; agc_quad and ajka_agc sign-off and release runs SIGNOFF PASS (29 checks, lock not applicable in that clone; 31 checks); final utilization 53.30 %; insertion 3.701 ns, spread 0.433 ns (slow); 27 of 31 steps passed when recorded, four still running
+     - release 2.2 (window read only with the read flag set): make signoff of 8a87b73 in a fresh clone into an empty build folder; agc_quad and ajka_agc sign-off and release runs SIGNOFF PASS (29 checks, lock not applicable in that clone; 31 checks); final utilization 53.30 %; insertion 3.701 ns, spread 0.433 ns (slow); all 31 steps passed
      - +0.118 (agc_quad), 0.000 (ajka_agc, lockup latches borrow)
      - 0
      - +0.049 (agc_quad), +0.075 (ajka_agc)

@@ -224,10 +224,15 @@ check-skew (3.701 ns, spread 0.433 ns, slow), check-quad-clock-slew
 SRAM passed March C- with no fail flag) and check-virus-power (test=virus
 above test=sustained: agc_quad 91.78 against 86.98 mW, ajka_agc 49.40
 against 20.50 mW). check-density,
-the IR maps, the hot spots and the views were still running.
+the IR maps, the hot spots and the views passed after this record was
+first written; the script's last line:
 
-The IR maps in runs/ir were drawn by scripts/ir_map.py, the script of
-``make ir-maps``, from R31's two sign-off runs, outside ``make signoff``:
+::
+
+   signoff: 31 passed, 0 failed
+
+The IR maps in runs/ir are those of the ir_maps step of R31's
+``make signoff``, which printed:
 
 ::
 
