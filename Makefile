@@ -19,6 +19,7 @@ include flow/settings.mk
 -include scripts/handoff.mk
 -include scripts/view_diff.mk
 -include scripts/density.mk
+-include scripts/antenna.mk
 include scripts/spares.mk
 -include scripts/strip_guides.mk
 -include scripts/tree_budget.mk

@@ -32,6 +32,7 @@ step sram_conflict make test-sram-conflict
 step mbist_fault make test-mbist-fault
 step pdn_selftest make check-pdn-selftest
 step view_diff_selftest make check-view-diff-selftest
+step antenna_selftest make check-antenna-selftest
 
 wait "$flow_job"
 step quad_flow sh -c "test \"\$(cat $out/quad_flow.status 2>/dev/null)\" = 0 || { tail -n 40 $out/quad_flow_make.log; false; }"

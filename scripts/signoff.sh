@@ -57,6 +57,7 @@ partition_lane() {
   step mbist_fault make test-mbist-fault
   step bist_hold make test-bist-hold
   step scan_quad make check-scan-quad
+  step antenna_quad make check-antenna-quad
 }
 partition_lane &
 lane=$!
@@ -103,7 +104,7 @@ step skew make check-skew
 step quad_clock_slew make check-quad-clock-slew
 step quad_tm1_cover make check-quad-tm1-cover
 step selftest make check-selftest check-flat-selftest check-floorplan-selftest check-tm1-cover-selftest check-pdn-selftest check-hot-spots-selftest \
-  check-density-selftest
+  check-density-selftest check-antenna-selftest
 step spares_selftest make check-spares-selftest
 step tree_budget_selftest make check-tree-budget-selftest check-pin-distance-selftest
 step stage_selftest make check-stage-selftest
@@ -111,6 +112,7 @@ step strip_guides_selftest make check-strip-guides-selftest
 step mbist_gates make check-mbist-gates
 step virus_power make check-virus-power
 step density make check-density
+step antenna make check-antenna
 step ir_maps make ir-maps
 step hot_spots make hot-spots
 step views make views
@@ -125,10 +127,10 @@ for level in agc_quad agc_quad_release ajka_agc ajka_agc_release; do
   echo "signoff: $level ${verdict:-no verdict}"
 done
 # A lane that stops early leaves steps without a status file, so the run
-# passes only with all 31 steps passed.
+# passes only with all 33 steps passed.
 passed=$(grep -lx PASS "$log"/*.status | wc -l)
 failed=$(grep -Lx PASS "$log"/*.status | wc -l)
 failures=$(grep -Lx PASS "$log"/*.status | xargs -r -n 1 basename | sed 's/\.status$//' | tr '\n' ' ')
 [ -n "$failures" ] && echo "signoff: failed steps: $failures"
 echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 31 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 33 ]
