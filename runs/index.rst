@@ -393,3 +393,12 @@ stage does not produce.
      - 0
      - clean (extra rules only in the ordinary runs)
      - 540,310 / 383,219 (sign-off's cell area)
+   * - R32
+     - agc_quad (top in progress)
+     - diodes beside every pin at a block edge and the gates behind it, from an empty build folder by make targets; agc_quad sign-off run SIGNOFF PASS (30 checks, lock compared); check-antenna-quad PASS (one gate at 200.41 listed); final utilization 53.5 %; top not finished when recorded
+     - +0.114 (agc_quad)
+     - 0
+     - +0.050 (agc_quad)
+     - 0
+     - clean (agc_quad)
+     - 542,670 (sign-off's cell area, agc_quad)

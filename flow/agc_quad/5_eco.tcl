@@ -391,6 +391,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 sram_hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Delay cells in front of SRAM pins and buffers on port nets need diodes
+source flow/diodes.tcl
+diodes_insert agc_quad diode_$to placed
+
 # Only new and resized cells move, so that the routing of the rest holds.
 set changed {}
 set locked  {}
@@ -407,7 +411,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+diodes_release
 global_connect
+diodes_audit agc_quad
 
 set moved {}
 foreach inst [$block getInsts] {

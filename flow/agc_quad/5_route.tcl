@@ -107,45 +107,22 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Port diodes
+# Block edge diodes
 # ----------------------------------------------------------------------------
 
-# The abstract of this block carries no antenna values, so the top's wires on
-# an input pin count against the gate behind it unseen by check_antennas.
-# Every input net therefore gets a diode beside its first load.
-#
 # With no wire estimate before global routing, the diodes are judged on pin
 # loads alone. Hold repair in this stage releases scan_en and test_mode, so
 # the shift case counts too.
+source flow/diodes.tcl
 set misses_before [stage_misses {func shift}]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set load ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set load [$iterm getInst]
-            break
-        }
-    }
-    if {$load eq ""} continue
-    # Numbered, not named after the port, because a bracket in an instance
-    # name is lost in the SPEF and the diode's net then goes unannotated.
-    set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
-    $diode setLocation {*}[$load getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
-}
+diodes_insert agc_quad edge_diode
 global_connect
 set_placement_padding -global -left 1 -right 1
 spare_padding
 detailed_placement
-puts "route: $diodes port diodes"
-stage_no_new_misses "route port diodes" $misses_before [stage_misses {func shift}]
+diodes_release
+diodes_audit agc_quad
+stage_no_new_misses "route diodes" $misses_before [stage_misses {func shift}]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -189,10 +166,22 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# repair_timing can leave an endpoint short of hold (RSZ-0064). Once it left
+# a flop-to-flop path 0.0001 ns short with 6.7 ns of setup to spare, so any
+# endpoint still below zero gets one delay cell in front of its pin.
+source flow/eco_procs.tcl
+set hold_cells [eco_hold_round 0.0 sg13g2_dlygate4sd1_1 1.0 {{0 0} {1 1}} route_hold]
+puts "route: $hold_cells delay cells in front of pins that hold repair left short"
+
 global_route -start_incremental
+diodes_insert agc_quad edge_diode
+global_connect
 detailed_placement
+diodes_release
 global_route -end_incremental -congestion_report_file $congestion
 global_connect
+diodes_audit agc_quad
 
 estimate_parasitics -global_routing
 slack_line "global route repaired again"

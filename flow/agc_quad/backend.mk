@@ -37,7 +37,7 @@ $(QUAD_BUILD)/4_cts.odb: $(QUAD_BUILD)/4_cts.stamp
 route-quad: $(QUAD_BUILD)/5_route.odb
 
 $(QUAD_BUILD)/5_route.stamp: $(QUAD_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(QUAD_BUILD)/4_cts.odb $(QUAD_SCRIPTS)/5_route.tcl flow/stage_checks.tcl flow/spares.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
+	$(call stamp,$(QUAD_BUILD)/4_cts.odb $(QUAD_SCRIPTS)/5_route.tcl flow/diodes.tcl flow/eco_procs.tcl flow/stage_checks.tcl flow/spares.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
 
 $(QUAD_BUILD)/5_route.odb: $(QUAD_BUILD)/5_route.stamp
 	$(call quad_stage,$(QUAD_SCRIPTS)/5_route.tcl,$(QUAD_BUILD)/5_route.log,route)
@@ -49,7 +49,7 @@ $(QUAD_BUILD)/5_route.odb: $(QUAD_BUILD)/5_route.stamp
 eco-quad: $(QUAD_BUILD)/5_eco.odb
 
 $(QUAD_BUILD)/5_eco.stamp: $(QUAD_BUILD)/5_route.odb FORCE
-	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/5_eco.tcl $(QUAD_SCRIPTS)/extract.tcl $(QUAD_SCRIPTS)/tm1_straps.txt flow/stage_checks.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
+	$(call stamp,$(QUAD_BUILD)/5_route.odb $(QUAD_SCRIPTS)/5_eco.tcl flow/diodes.tcl $(QUAD_SCRIPTS)/extract.tcl $(QUAD_SCRIPTS)/tm1_straps.txt flow/stage_checks.tcl $(QUAD_FUNC),$(FLOW_SETTINGS))
 
 # Three rounds. Cells that a round adds have no extracted wires while it
 # repairs, and a fanout buffer sized there for a bare net missed setup by

@@ -53,43 +53,13 @@ set_global_routing_layer_adjustment TopMetal1 0.00
 no_signals_over_partitions
 
 # ----------------------------------------------------------------------------
-# Partition boundary diodes
+# Block edge diodes
 # ----------------------------------------------------------------------------
 
-# The partition's abstract carries no antenna values, so a top wire on one of
-# its output pins is judged against no diffusion, and check_antennas passes
-# nets that break the rule in the merged GDS. Each top gate that a partition
-# drives therefore gets a diode beside it. The partition's inputs need none
-# here, because the partition puts a diode beside the first gate of each.
-# With a diode at each of the 2,552 input pins as well, global routing still
-# had overflow after 176 extra iterations.
-proc boundary_diodes {} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
-    set count  0
-    foreach quad [instances_of agc_quad] {
-        foreach iterm [$quad getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            set places {}
-            if {[$iterm isOutputSignal]} {
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                        lappend places [[$load getInst] getLocation]
-                    }
-                }
-            }
-            foreach place $places {
-                set diode [odb::dbInst_create $block $master boundary_diode_$count]
-                $diode setLocation {*}$place
-                $diode setPlacementStatus PLACED
-                [$diode findITerm A] connect $net
-                incr count
-            }
-        }
-    }
-    return $count
-}
+# The partition puts diodes at its own input pins and their gates. With a
+# diode at each of the 2,552 partition input pins here as well, global
+# routing still had overflow after 176 extra iterations.
+source flow/diodes.tcl
 
 # The diodes are loads too: a partition pin that drives four capture
 # multiplexers and a port buffer then drove ten pins against Liberty's
@@ -103,11 +73,12 @@ if {$start ne "3_place.odb"} {
     estimate_parasitics -placement
     set misses_start [stage_misses {func shift}]
 
-    set diodes [boundary_diodes]
+    diodes_insert ajka_agc edge_diode
     global_connect
     detailed_placement
+    diodes_release
     check_placement -verbose
-    puts "route: $diodes boundary diodes"
+    diodes_audit ajka_agc
     estimate_parasitics -placement
     set cells_before [llength [$block getInsts]]
     repair_design -slew_margin 25 -cap_margin 25

@@ -332,28 +332,9 @@ if {$mode eq "shift"} {
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal {*}$sizing_only
 }
 
-# A new gate on a net that a partition drives gets a diode beside it, as in
-# the route stage, because the partition's abstract has no antenna values
-# and check_antennas passes such a net.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL"} continue
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "agc_quad"} {
-                set diode [odb::dbInst_create $block $diode_master diode_${result}_$diodes]
-                $diode setLocation {*}[$inst getLocation]
-                $diode setPlacementStatus PLACED
-                [$diode findITerm A] connect $net
-                incr diodes
-                break
-            }
-        }
-    }
-}
+# New gates on partition outputs and new drivers of SRAM pins need diodes
+source flow/diodes.tcl
+set diodes [diodes_insert ajka_agc diode_$result placed]
 
 # Only new and resized cells move, so that the routing of the rest holds.
 set changed {}
@@ -371,8 +352,10 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+diodes_release
 check_placement -verbose
 global_connect
+diodes_audit ajka_agc
 
 set moved [dict create]
 foreach inst [$block getInsts] {
@@ -401,7 +384,7 @@ foreach net [$block getNets] {
     }
 }
 global_route -end_incremental
-puts "eco: $result: [llength $changed] cells added or resized, $diodes boundary diodes, [dict size $moved] moved, $rerouted nets to route again"
+puts "eco: $result: [llength $changed] cells added or resized, $diodes diodes, [dict size $moved] moved, $rerouted nets to route again"
 
 # ----------------------------------------------------------------------------
 # Detailed route

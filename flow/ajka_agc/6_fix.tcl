@@ -68,7 +68,11 @@ if {$step eq "hold"} {
     no_signals_over_partitions
     global_route -start_incremental
     set delays [eco_hold_round 0.03 sg13g2_dlygate4sd1_1 0.3 {{0 0} {1 1}} fix_hold]
+    source flow/diodes.tcl
+    diodes_insert ajka_agc diode_$result placed
     lassign [eco_place_changes] changed moved rerouted
+    diodes_release
+    diodes_audit ajka_agc
     global_route -end_incremental
     puts "fix: $result: $delays delay cells in front of data pins below 0.03 ns of hold, $rerouted nets to route again"
 }
@@ -188,6 +192,8 @@ if {$step eq "buffers"} {
         buffer_driver $iterm
     }
     puts "fix: $result: [dict size $drivers] drivers of slew or capacitance misses (wires read 25% heavier) get $added sg13g2_buf_8"
+    source flow/diodes.tcl
+    diodes_insert ajka_agc diode_$result placed
 
 
     # Placement and routing of the new cells
@@ -203,8 +209,10 @@ if {$step eq "buffers"} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    diodes_release
     check_placement -verbose
     global_connect
+    diodes_audit ajka_agc
 
     set rerouted 0
     foreach net [$block getNets] {

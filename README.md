@@ -13,7 +13,7 @@ once and placed four times under the top `ajka_agc`.
 
 ![Routed top level of release 2.2 (run R31)](runs/ajka_agc_route.png)
 
-![Routed agc_quad of release 2.2 (run R31)](runs/agc_quad_route.png)
+![Routed agc_quad with the block edge diodes (run R32)](runs/agc_quad_route.png)
 
 ![Placement density map of agc_quad, release 2.2 (run R31): peak 58 %, no 40 um bin above 60 %](runs/agc_quad_density.png)
 
@@ -23,7 +23,31 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-**Release 2.2 is signed off.** One `make signoff` of commit `8a87b73` in a
+**HEAD is not signed off.** Release 2.2's merged top GDS breaks the kit's
+antenna rule on 23 nets, the worst at u_quad0's cfg_ctrl[18] with a ratio
+of 466 on Metal3 against 200, once a diode or driver counts only from the
+metal level that joins it. Neither the sign-off command nor the kit's own
+antenna deck counts so, and release 2.2's partition had diodes only beside
+the first gate of each input, before its repairs. `make check-antenna`
+and `make check-antenna-quad` now run a copy of the kit's deck that does
+(with a self-test that fails on a diode joined only above the long wire),
+and the flow puts a diode beside every pin at a block edge and every gate
+behind it (Ajka-AGC Specification, section 6.5). The miss stands in
+`signoff/pending` (antenna_strict) until a run of both levels passes.
+
+Run R32 (`runs/r32_diodes.rst`, from commit `a640dc1` with the diode
+flow that the next commit holds) built the partition with the diodes from
+an empty build folder. Its sign-off run gave SIGNOFF PASS with 30 checks,
+the lock compared (setup +0.114 ns, hold +0.050 ns, 87.63 mW at
+test=virus, cell area 542,670 um2, utilization 53.5 %), and
+`make check-antenna-quad` passed on its GDS with one gate at 200.41 listed
+as standing. R32's top layout had not finished when this status was
+written, so the top's antenna check, its sign-off runs and the project's
+top-level checks have not run on layouts with the diodes, and
+`make signoff` of HEAD has not run.
+
+Release 2.2 passed sign-off before the antenna fault was known. One
+`make signoff` of commit `8a87b73` in a
 fresh clone with an empty build folder gave SIGNOFF PASS at both levels,
 in their ordinary sign-off runs and in their `--release` runs (run R31,
 `runs/r31_release.rst`). Every stage of both levels ran in R31. Of the 31
@@ -40,8 +64,9 @@ Specification, section 3.5). With release 2.1's RTL, a bist_hold of one or
 two clk_core cycles at the partition's port could let both ports of a
 window SRAM address one word at one edge, which the macro does not define;
 `make test-bist-hold` fails on release 2.1's RTL and passes on 2.2's.
-Release 2.1 (commit `5a61b1e`, run R30) stays signed off for its own
-layouts and RTL only.
+Release 2.1 (commit `5a61b1e`, run R30) passed sign-off for its own
+layouts and RTL. Its layouts carry release 2.2's diode scheme and were not
+judged by `make check-antenna`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 14 of 14 steps on
 commit `5216908`. Later commits change documents, pictures and run
@@ -158,6 +183,14 @@ figures in `runs/r31_release.rst`. R31's test-bist-hold step ran commit
 Open, each written with its figure and cause in `signoff/pending` and in
 the design review record:
 
+- The antenna rule on the merged top GDS (antenna_strict): release 2.2
+  breaks it on 23 nets (worst 466 on Metal3), and no top layout with the
+  block edge diodes has been judged yet. In R32's partition, 12 of 1,946
+  edge pins have no diode within 40 um of them (the nearest 40 to 50 um
+  off), and each ECO round adds another diode for eight to ten port pins
+  whose nearest free site lies past 40 um, so that such a pin gathers
+  diodes that do not count (`runs/r32_diodes.rst`).
+
 - The partition's grid has no Metal5 straps over its logic
   (quad_grid_metal5): its Metal1 rails join the TopMetal1 straps straight,
   and Metal5 carries only the macro grids over the window SRAMs, against
@@ -257,9 +290,11 @@ draws a 20 um landing on each, and the landings are the block's supply pins.
 | 1.1 | `0abefe7` | timing ECO on 1.0's routed layouts (run R22) | yes, both levels, every own check; replaced by 2.0 |
 | 2.0 | `8bf2284` | both levels placed and clocked anew (runs R24 to R28) | yes, both levels, every own check (run R28); its RTL has the three defects above, replaced by 2.1 |
 | 2.1 | `5a61b1e` | the three RTL mends, both levels laid out anew (runs R29 and R30) | yes, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R30); its RTL lets both window SRAM ports meet after a short hold, replaced by 2.2 |
-| 2.2 | `8a87b73` | window read only with the read flag set, both levels laid out anew from an empty build folder (run R31) | **yes**, both levels in `make signoff` from a clean checkout and in `--release`, every own check (run R31) |
+| 2.2 | `8a87b73` | window read only with the read flag set, both levels laid out anew from an empty build folder (run R31) | SIGNOFF PASS at both levels in `make signoff` from a clean checkout and in `--release`, every own check of its time (run R31); its merged top GDS breaks the antenna rule on 23 nets (`make check-antenna`), so it is not signed off |
 
-`make signoff` at HEAD builds release 2.2. Release 2.1 is rebuilt with
+`make signoff` at HEAD builds release 2.2's RTL with the block edge
+diodes, which no finished run has judged at the top yet. Release 2.2's
+layouts are rebuilt with `make signoff` at its commit `8a87b73`. Release 2.1 is rebuilt with
 `make signoff` at its commit `5a61b1e`. Release 2.0 is
 rebuilt with `make signoff` at its commit `8bf2284`: release 2.1's RTL and
 the partition's tree, route and ECO stages differ from it. The ECO rounds
@@ -321,7 +356,7 @@ to 40 cycles (`make test-bist-hold`); the top bench from random starts
 (`make test-random-start`); the four-state reset simulation; the SRAM
 port-conflict assertion and the TAP with failing memories
 (`make test-sram-conflict`, `make test-mbist-fault`); the selftests of
-the grid check and of the view comparison; the partition
+the grid check, of the view comparison and of the antenna check; the partition
 flow from synthesis through placement with its constraint, supply and
 floorplan checks, the 60 % local density limit among them, and the early
 sign-off run; and the early sign-off run of the top on its synthesized
@@ -342,7 +377,7 @@ repair.
 `make signoff` builds the partition, then runs the partition's sign-off and
 release runs and the RTL-level checks beside the top's layout, and the
 top's sign-off and release runs beside the top's own checks. It passes
-with all 31 steps passed and writes a log for each under
+with all 33 steps passed and writes a log for each under
 `build/signoff/steps/`.
 
 | Target | Result |
@@ -376,6 +411,8 @@ with all 31 steps passed and writes a log for each under
 | `make hot-spots` | power, clock-tree and IR-drop hot spots of the sign-off runs in `build/hot_spots/` |
 | `make check-density` | the kit's maximum-density rules on the merged top GDS (minimum rules listed, not judged) |
 | `make check-density-selftest` | the density check on a solid TopMetal1 window |
+| `make check-antenna`, `make check-antenna-quad` | the kit's antenna rules on each level's merged GDS, with a diffusion counted only from the metal level that joins it (Ajka-AGC Specification, section 6.5) |
+| `make check-antenna-selftest` | the antenna check on small layouts of the kit's inverter, with and without a diode |
 | `make signoff` | both levels to GDS, both sign-off runs and every own check (hours, outside CI) |
 
 ## Layout of the repository
