@@ -6,7 +6,7 @@ R32 Diodes at Every Block Edge
 ==============================
 
 R32 builds both levels with the diodes of the Ajka-AGC Specification,
-section 6.5, from an empty build folder on a new machine, with 8 OpenROAD
+section 6.5 (the flow of commit ``e7941c7``), from an empty build folder on a new machine, with 8 OpenROAD
 threads as every run. It was started at 14:21 UTC on 2026-12-29 by make
 targets one level at a time, not by ``make signoff``. Synthesis, placement
 and the clock tree of the partition ran before the diode step was written

@@ -35,9 +35,8 @@ and the flow puts a diode beside every pin at a block edge and every gate
 behind it (Ajka-AGC Specification, section 6.5). The miss stands in
 `signoff/pending` (antenna_strict) until a run of both levels passes.
 
-Run R32 (`runs/r32_diodes.rst`, from commit `a640dc1` with the diode
-flow that the next commit holds) built the partition with the diodes from
-an empty build folder. Its sign-off run gave SIGNOFF PASS with 30 checks,
+Run R32 (`runs/r32_diodes.rst`, the flow of commit `e7941c7`) built the
+partition with the diodes from an empty build folder. Its sign-off run gave SIGNOFF PASS with 30 checks,
 the lock compared (setup +0.114 ns, hold +0.050 ns, 87.63 mW at
 test=virus, cell area 542,670 um2, utilization 53.5 %), and
 `make check-antenna-quad` passed on its GDS with one gate at 200.41 listed
