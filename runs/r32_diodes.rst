@@ -127,3 +127,37 @@ The partition's ordinary sign-off run (``signoff run signoff/agc_quad.toml
    * - Diodes
      - not counted
      - 1,666 (9,068 um2)
+
+The partition's ``--release`` run (``--out build/release/agc_quad``) gave
+the same figures and ``SIGNOFF PASS agc_quad: 30 passed``, and
+``make check-scan-quad`` passed on its final netlist.
+
+Top
+---
+
+The top's stages started at 17:16 on the partition's routed views. Its
+diodes at the route stage:
+
+::
+
+   diodes: ajka_agc: 1319 added (port 0, port_load 0, quad_load 866, sram 453)
+   diodes: ajka_agc: quad_load  1251 pins with a diode, median 7.4 um, 90% within 21.7 um, farthest 38.8 um
+   diodes: ajka_agc: sram        564 pins with a diode, median 4.8 um, 90% within 16.1 um, farthest 38.6 um
+   diodes: ajka_agc: 36 pins without a diode within 40.0 um
+
+The 36 are gates behind partition outputs (cap_raw, pt_east_data and two
+unnamed nets) whose diodes stand 40.2 to 44.1 um off. The detailed route
+left two nets over the antenna ratio in OpenROAD's own check after two
+repair rounds (cfg_ta[97] at 555 on Metal3, from a top register), which
+the first ECO round's repair cleared. The flow's progress lines so far:
+
+::
+
+   detail: router violations 0, antenna nets 2
+   eco: 6_1_eco: extracted: slow setup WNS 0.000 TNS 0.00, slow hold WNS 0.305 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.069 TNS 0.00
+   eco: 6_2_eco: extracted: slow setup WNS -0.722 TNS -8.52, slow hold WNS 0.233 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.041 TNS 0.00
+   eco: 6_3_eco: router violations 0, antenna nets 1
+   eco: 6_3_eco: extracted: slow setup WNS -0.071 TNS -0.49, slow hold WNS 0.296 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.045 TNS 0.00
+
+The sizing round and the fix stage were running when this record was
+written.

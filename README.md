@@ -40,10 +40,11 @@ partition with the diodes from an empty build folder. Its sign-off run gave SIGN
 the lock compared (setup +0.114 ns, hold +0.050 ns, 87.63 mW at
 test=virus, cell area 542,670 um2, utilization 53.5 %), and
 `make check-antenna-quad` passed on its GDS with one gate at 200.41 listed
-as standing. R32's top layout had not finished when this status was
-written, so the top's antenna check, its sign-off runs and the project's
-top-level checks have not run on layouts with the diodes, and
-`make signoff` of HEAD has not run.
+as standing. The partition's `--release` run also gave SIGNOFF PASS with 30 checks,
+and `make check-scan-quad` passed on its netlist. R32's top layout was in
+its last ECO rounds when this status was written, so the top's antenna
+check, its sign-off runs and the project's top-level checks have not run
+on layouts with the diodes, and `make signoff` of HEAD has not run.
 
 Release 2.2 passed sign-off before the antenna fault was known. One
 `make signoff` of commit `8a87b73` in a
@@ -67,9 +68,8 @@ Release 2.1 (commit `5a61b1e`, run R30) passed sign-off for its own
 layouts and RTL. Its layouts carry release 2.2's diode scheme and were not
 judged by `make check-antenna`.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed 14 of 14 steps on
-commit `5216908`. Later commits change documents, pictures and run
-records only.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed 15 of 15 steps,
+the antenna check's self-test among them, on commit `790768a`.
 
 The table gives the targets with release 2.1's and release 2.2's figures.
 
