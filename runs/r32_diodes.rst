@@ -159,5 +159,15 @@ the first ECO round's repair cleared. The flow's progress lines so far:
    eco: 6_3_eco: router violations 0, antenna nets 1
    eco: 6_3_eco: extracted: slow setup WNS -0.071 TNS -0.49, slow hold WNS 0.296 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.045 TNS 0.00
 
-The sizing round and the fix stage were running when this record was
-written.
+   eco: 6_eco: router violations 0, antenna nets 0
+   eco: 6_eco: extracted: slow setup WNS 0.000 TNS 0.00, slow hold WNS 0.295 TNS 0.00, fast setup WNS 0.000 TNS 0.00, fast hold WNS 0.079 TNS 0.00
+   fix: 6_fix_1: 29 drivers of slew or capacitance misses (wires read 25% heavier) get 31 sg13g2_buf_8
+   diodes: ajka_agc: 32 added (port 0, port_load 0, quad_load 29, sram 3)
+   fix: 6_fix_1: router violations 0, antenna nets 0
+   fix: 6_fix: 0 delay cells in front of data pins below 0.03 ns of hold, 29 nets to route again
+   fix: 6_fix: router violations 0, antenna nets 0
+
+The top's final GDS was written at 19:41, and every stage check passed.
+At the fix stage 29 gates behind partition outputs still have no diode
+within 40 um. ``make check-antenna`` on the merged GDS and the top's
+sign-off run were started at 19:46.

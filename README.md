@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level of release 2.2 (run R31)](runs/ajka_agc_route.png)
+![Routed top level with the block edge diodes (run R32)](runs/ajka_agc_route.png)
 
 ![Routed agc_quad with the block edge diodes (run R32)](runs/agc_quad_route.png)
 
@@ -41,10 +41,11 @@ the lock compared (setup +0.114 ns, hold +0.050 ns, 87.63 mW at
 test=virus, cell area 542,670 um2, utilization 53.5 %), and
 `make check-antenna-quad` passed on its GDS with one gate at 200.41 listed
 as standing. The partition's `--release` run also gave SIGNOFF PASS with 30 checks,
-and `make check-scan-quad` passed on its netlist. R32's top layout was in
-its last ECO rounds when this status was written, so the top's antenna
-check, its sign-off runs and the project's top-level checks have not run
-on layouts with the diodes, and `make signoff` of HEAD has not run.
+and `make check-scan-quad` passed on its netlist. R32's top layout was
+finished at 19:41 with every stage check passed, and its antenna check
+and sign-off run were still running when this status was written. The
+top's release run and the project's top-level checks have not run on
+layouts with the diodes, and `make signoff` of HEAD has not run.
 
 Release 2.2 passed sign-off before the antenna fault was known. One
 `make signoff` of commit `8a87b73` in a
