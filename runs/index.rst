@@ -394,8 +394,8 @@ stage does not produce.
      - clean (extra rules only in the ordinary runs)
      - 540,310 / 383,219 (sign-off's cell area)
    * - R32
-     - agc_quad (top laid out, not yet judged)
-     - diodes beside every pin at a block edge and the gates behind it, from an empty build folder by make targets; agc_quad sign-off run SIGNOFF PASS (30 checks, lock compared); check-antenna-quad PASS (one gate at 200.41 listed); final utilization 53.5 %; top GDS written with every stage check passed, its antenna check and sign-off not finished when recorded
+     - both
+     - diodes beside every pin at a block edge and the gates behind it, from an empty build folder by make targets; agc_quad sign-off run SIGNOFF PASS (30 checks, lock compared); check-antenna-quad PASS (one gate at 200.41 listed); final utilization 53.5 %; top GDS written with every stage check passed; check-antenna FAIL on two gates (259.95 and 232.36, release 2.2: 23 nets, 466); top sign-off not finished when recorded
      - +0.114 (agc_quad)
      - 0
      - +0.050 (agc_quad)

@@ -171,3 +171,38 @@ The top's final GDS was written at 19:41, and every stage check passed.
 At the fix stage 29 gates behind partition outputs still have no diode
 within 40 um. ``make check-antenna`` on the merged GDS and the top's
 sign-off run were started at 19:46.
+
+``make check-antenna`` on the merged top GDS (1,682 s of deck time on 4
+threads):
+
+::
+
+   Ant.b_Metal3     259.95  200    FAIL    ajka_agc  4229.965  1286.000
+   Ant.b_Metal2     232.36  200    FAIL    ajka_agc  2042.125  1289.995
+   check-antenna: FAIL: metal markers over ratio 220: Ant.b_Metal2 (2), Ant.b_Metal3 (10), Ant.b_Metal4 (14), Ant.b_Metal5 (14), Ant.b_TopMetal1 (14), Ant.b_TopMetal2 (14)
+
+The 68 markers belong to six gates, each marked on both of its gate
+polygons at every level from the first one over the limit. Two fail. At
+(617.485, 1270.88) um in u_quad3 stands hold13021, an
+sg13g2_dlygate4sd3_1 on the port net bist_addr[5], and at (784.525,
+1274.875) um in u_quad1 hold12324 on cfg_level[64]; both nets carry their
+edge diode (edge_diode_38 and edge_diode_307), which the check does not
+count at the failing level, so the router joined each above it. Both lie
+in the north band under the partition's pins, where the top's strip
+wires arrive. The other four stand from 200.41 to 203.43: the partition's
+gain unit gate of the partition's own check and three top-level gates.
+The locations of the top's markers were mapped to cells by a short
+OpenROAD script on the final databases.
+
+.. list-table:: Table 2. Antenna check of the merged top GDS
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (R31)
+     - R32
+   * - Nets or gates over 220
+     - 23 nets
+     - 2 gates
+   * - Worst ratio
+     - 466 (Metal3)
+     - 259.95 (Metal3)

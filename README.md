@@ -42,8 +42,13 @@ test=virus, cell area 542,670 um2, utilization 53.5 %), and
 `make check-antenna-quad` passed on its GDS with one gate at 200.41 listed
 as standing. The partition's `--release` run also gave SIGNOFF PASS with 30 checks,
 and `make check-scan-quad` passed on its netlist. R32's top layout was
-finished at 19:41 with every stage check passed, and its antenna check
-and sign-off run were still running when this status was written. The
+finished at 19:41 with every stage check passed. `make check-antenna` on
+its merged GDS fails on two gates where release 2.2 failed on 23 nets:
+hold delay cells on the port nets bist_addr[5] of u_quad3 (259.95 from
+Metal3) and cfg_level[64] of u_quad1 (232.36 from Metal2), each with its
+diode on the net but not joined at that level; four more gates stand at
+200.42 to 203.43. The top's sign-off run was still running when this
+status was written. The
 top's release run and the project's top-level checks have not run on
 layouts with the diodes, and `make signoff` of HEAD has not run.
 
@@ -184,8 +189,10 @@ Open, each written with its figure and cause in `signoff/pending` and in
 the design review record:
 
 - The antenna rule on the merged top GDS (antenna_strict): release 2.2
-  breaks it on 23 nets (worst 466 on Metal3), and no top layout with the
-  block edge diodes has been judged yet. In R32's partition, 12 of 1,946
+  breaks it on 23 nets (worst 466 on Metal3), and R32's top with the
+  block edge diodes on two gates (259.95 and 232.36 against 200), whose
+  diodes the router joined above the level that carries the wire. A
+  diode beside a gate does not yet guarantee a join at Metal1 or Metal2. In R32's partition, 12 of 1,946
   edge pins have no diode within 40 um of them (the nearest 40 to 50 um
   off), and each ECO round adds another diode for eight to ten port pins
   whose nearest free site lies past 40 um, so that such a pin gathers
