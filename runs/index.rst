@@ -395,7 +395,7 @@ stage does not produce.
      - 540,310 / 383,219 (sign-off's cell area)
    * - R32
      - both
-     - diodes beside every pin at a block edge and the gates behind it, from an empty build folder by make targets; agc_quad sign-off run SIGNOFF PASS (30 checks, lock compared); check-antenna-quad PASS (one gate at 200.41 listed); final utilization 53.5 %; top GDS written with every stage check passed; check-antenna FAIL on two gates (259.95 and 232.36, release 2.2: 23 nets, 466); top sign-off not finished when recorded
+     - diodes beside every pin at a block edge and the gates behind it, from an empty build folder by make targets; agc_quad sign-off run SIGNOFF PASS (30 checks, lock compared); check-antenna-quad PASS (one gate at 200.41 listed); final utilization 53.5 %; top GDS written with every stage check passed; check-antenna FAIL on two gates (259.95 and 232.36, release 2.2: 23 nets, 466); ajka_agc sign-off SIGNOFF FAIL (electrical: slew at two capture SRAM inputs, 0.855 ns against 0.595 ns)
      - +0.114 (agc_quad)
      - 0
      - +0.050 (agc_quad)

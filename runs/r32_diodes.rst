@@ -206,3 +206,21 @@ OpenROAD script on the final databases.
    * - Worst ratio
      - 466 (Metal3)
      - 259.95 (Metal3)
+
+The top's ordinary sign-off run (``signoff run signoff/ajka_agc.toml -j 8``
+in the working checkout):
+
+::
+
+   FAIL  electrical   22 of 28 items passed, 270 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_capture/u_sram_raw/u_macro/A_MEN 0.8551 ns (at most 0.5952), u_capture/u_sram_det/u_macro/A_DIN[49] 0.7653 ns (at most 0.5952)
+           fail slew/func/typ_1p20V_25C: 1 pins over; worst u_capture/u_sram_raw/u_macro/A_MEN 0.5331 ns (at most 0.476)
+   PASS  slack        63 of 63 items passed, 270 s
+   SIGNOFF FAIL ajka_agc (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+The shift and bist modes fail at the same pins. Hold slack is +0.078 ns
+and power at test=virus 394.25 mW, cell area 386,680 um2. Release 2.2 met
+the slew limit at these pins, so the diodes beside the capture SRAMs'
+pins are taken as the cause; the drivers and wire loads of the two nets
+were not read. The top's release run, the project's top-level checks and
+``make signoff`` did not run in R32.

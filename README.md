@@ -47,8 +47,12 @@ its merged GDS fails on two gates where release 2.2 failed on 23 nets:
 hold delay cells on the port nets bist_addr[5] of u_quad3 (259.95 from
 Metal3) and cfg_level[64] of u_quad1 (232.36 from Metal2), each with its
 diode on the net but not joined at that level; four more gates stand at
-200.42 to 203.43. The top's sign-off run was still running when this
-status was written. The
+200.42 to 203.43. The top's sign-off run gave SIGNOFF FAIL (30 of
+31 checks passed): the diodes beside the capture SRAMs' pins leave two of
+them over the slew limit at the slow corner (A_MEN of u_sram_raw 0.855 ns
+and A_DIN[49] of u_sram_det 0.765 ns against 0.595 ns), listed as
+electrical in `signoff/pending`; hold slack +0.078 ns, 394.3 mW at
+test=virus. The
 top's release run and the project's top-level checks have not run on
 layouts with the diodes, and `make signoff` of HEAD has not run.
 
@@ -192,7 +196,12 @@ the design review record:
   breaks it on 23 nets (worst 466 on Metal3), and R32's top with the
   block edge diodes on two gates (259.95 and 232.36 against 200), whose
   diodes the router joined above the level that carries the wire. A
-  diode beside a gate does not yet guarantee a join at Metal1 or Metal2. In R32's partition, 12 of 1,946
+  diode beside a gate does not yet guarantee a join at Metal1 or Metal2.
+- The slew limit at two capture SRAM inputs in R32's top (electrical):
+  A_MEN of u_sram_raw at 0.855 ns and A_DIN[49] of u_sram_det at
+  0.765 ns against 0.595 ns at the slow corner, after the SRAM pins took
+  their diodes; the route stage's design rule repair after the diodes and
+  the ECO rounds did not mend them. In R32's partition, 12 of 1,946
   edge pins have no diode within 40 um of them (the nearest 40 to 50 um
   off), and each ECO round adds another diode for eight to ten port pins
   whose nearest free site lies past 40 um, so that such a pin gathers
