@@ -181,16 +181,18 @@ threads):
    Ant.b_Metal2     232.36  200    FAIL    ajka_agc  2042.125  1289.995
    check-antenna: FAIL: metal markers over ratio 220: Ant.b_Metal2 (2), Ant.b_Metal3 (10), Ant.b_Metal4 (14), Ant.b_Metal5 (14), Ant.b_TopMetal1 (14), Ant.b_TopMetal2 (14)
 
-The 68 markers belong to six gates, each marked on both of its gate
-polygons at every level from the first one over the limit. Two fail. At
+Each gate is marked on both of its gate polygons at every level from the
+first one over the limit. Two gates fail. At
 (617.485, 1270.88) um in u_quad3 stands hold13021, an
 sg13g2_dlygate4sd3_1 on the port net bist_addr[5], and at (784.525,
 1274.875) um in u_quad1 hold12324 on cfg_level[64]; both nets carry their
 edge diode (edge_diode_38 and edge_diode_307), which the check does not
 count at the failing level, so the router joined each above it. Both lie
 in the north band under the partition's pins, where the top's strip
-wires arrive. The other four stand from 200.41 to 203.43: the partition's
-gain unit gate of the partition's own check and three top-level gates.
+wires arrive. The other markers stand from 200.41 to 203.43: the partition's
+gain unit gate of the partition's own check and gates at (2579.1 to
+2580.1, 1342.9) and (4836.2, 1543.3) um of the top, which were not
+mapped to cells.
 The locations of the top's markers were mapped to cells by a short
 OpenROAD script on the final databases.
 

@@ -46,8 +46,8 @@ finished at 19:41 with every stage check passed. `make check-antenna` on
 its merged GDS fails on two gates where release 2.2 failed on 23 nets:
 hold delay cells on the port nets bist_addr[5] of u_quad3 (259.95 from
 Metal3) and cfg_level[64] of u_quad1 (232.36 from Metal2), each with its
-diode on the net but not joined at that level; four more gates stand at
-200.42 to 203.43. The top's sign-off run gave SIGNOFF FAIL (30 of
+diode on the net but not joined at that level; the other markers stand at
+200.41 to 203.43. The top's sign-off run gave SIGNOFF FAIL (30 of
 31 checks passed): the diodes beside the capture SRAMs' pins leave two of
 them over the slew limit at the slow corner (A_MEN of u_sram_raw 0.855 ns
 and A_DIN[49] of u_sram_det 0.765 ns against 0.595 ns), listed as
