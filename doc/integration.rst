@@ -507,12 +507,15 @@ The partition's timing views carry the 5 % derates and assume at most
 slow corners, and check-quad-clock-slew holds the top's tree to that slew.
 The partition's abstract view gives its TopMetal1 supply straps at their
 exact shapes, so the slots between them are free for the top's straps.
-Release 2.2's merged GDS breaks the kit's antenna rule on 23 nets once a
-diode counts only from the metal level that joins it (worst ratio 466 on
-Metal3 against 200, at u_quad0's cfg_ctrl[18]), which the sign-off command
-does not judge. The flow at the head of the repository places a diode at
-every block edge pin (Ajka-AGC Specification, section 6.5), and
-``make check-antenna`` judges the merged GDS. Its layouts are not a
-release yet. Releases 1.1 (run R22), 2.0 (run R28) and 2.1 (run R30) stay rebuildable
+The partition's abstract view gives each input pin the gate area that its
+net reaches inside (ANTENNAGATEAREA) and no diffusion area, so that a
+top's antenna check judges its own wire into the pin; a top should still
+put a diode beside each input pin on its side of the edge, as ajka_agc
+does (Ajka-AGC Specification, section 6.5). Release 2.2's merged GDS
+breaks the kit's antenna rule on 23 nets once a diode counts only from the
+metal level that joins it (worst ratio 466 on Metal3 against 200, at
+u_quad0's cfg_ctrl[18]), which the sign-off command does not judge.
+``make check-antenna`` judges the merged GDS of the flow at the head of
+the repository, whose layouts are not a release yet. Releases 1.1 (run R22), 2.0 (run R28) and 2.1 (run R30) stay rebuildable
 from their own commits. The project's open items (some design review findings) are
 listed in signoff/pending and in the README.

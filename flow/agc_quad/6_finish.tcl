@@ -73,6 +73,93 @@ proc exact_top_obstructions {lef} {
     puts "views: [llength $rects] exact TopMetal1 obstructions in [file tail $lef]"
 }
 
+# write_abstract_lef gives the pins no antenna values, so the top's
+# check_antennas and repair_antennas, and sign-off's antenna check, could
+# not judge a top wire into a partition input. Each input pin gets the gate
+# area that its net reaches inside the partition, summed from the cells'
+# ANTENNAGATEAREA in the kit's cell LEF. SRAM pins carry no such value and
+# add nothing; a pin whose net reaches no cell gate keeps no value. The
+# partition's diodes are left out of the view (no ANTENNADIFFAREA), since a
+# diode inside counts only from the level that joins it there, which the
+# top cannot see. The partition's own wire on the net is not in the view.
+proc cell_gate_areas {lef} {
+    set areas [dict create]
+    set handle [open $lef]
+    set macro {}
+    set pin {}
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+            set pin {}
+        } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+            dict set areas $macro $pin [expr {[dict exists $areas $macro $pin] ? [dict get $areas $macro $pin] + $area : $area}]
+        }
+    }
+    close $handle
+    if {![dict size $areas]} {
+        error "views: no ANTENNAGATEAREA in $lef"
+    }
+    return $areas
+}
+
+proc input_gate_areas {lef} {
+    set cells [cell_gate_areas $::env(CELL_LEF)]
+    set block [ord::get_db_block]
+    set gates [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set area 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[dict exists $cells [$master getName] $pin]} {
+                set area [expr {$area + [dict get $cells [$master getName] $pin]}]
+            }
+        }
+        if {$area > 0} {
+            dict set gates [$bterm getName] $area
+        }
+    }
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set out {}
+    set pin {}
+    set written 0
+    foreach line $lines {
+        lappend out $line
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            set input 0
+            continue
+        }
+        if {$pin ne "" && [regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+            set input 1
+            continue
+        }
+        if {$pin ne "" && $input && [regexp {^\s*USE\s+SIGNAL\s*;} $line] && [dict exists $gates $pin]} {
+            lappend out "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" [dict get $gates $pin]]
+            incr written
+            set pin {}
+        }
+    }
+    if {$written != [dict size $gates]} {
+        error "views: $written of [dict size $gates] input pins found in $lef for ANTENNAGATEAREA"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    set inputs 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {POWER GROUND}} {
+            incr inputs
+        }
+    }
+    puts "views: ANTENNAGATEAREA on $written of $inputs input pins in [file tail $lef]"
+}
+
 # With both corners loaded, the fast view would take the slow corner's
 # clock-to-output and hide hold misses at the top, so each corner's view is
 # written in a session of its own, started with VIEW_CORNER set.
@@ -111,6 +198,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     if {$corner eq "slow"} {
         write_abstract_lef $views/agc_quad.lef
         exact_top_obstructions $views/agc_quad.lef
+        input_gate_areas $views/agc_quad.lef
     }
     puts "views: $corner written"
     exit

@@ -56,10 +56,15 @@ no_signals_over_partitions
 # Block edge diodes
 # ----------------------------------------------------------------------------
 
-# The partition puts diodes at its own input pins and their gates. With a
-# diode at each of the 2,552 partition input pins here as well, global
-# routing still had overflow after 176 extra iterations.
+# The partition puts diodes at its own input pins and their gates; the top
+# puts one beside each gate that a partition output drives, each SRAM input
+# and, on its side of the edge, each partition input pin (pin_diodes.tcl).
+# Each diode takes the nearest free site and stays FIRM while the rest is
+# legalized: dropped at the pins and legalized among the placed cells, a
+# diode at each of the 2,552 partition input pins once left global routing
+# with overflow after 176 extra iterations.
 source flow/diodes.tcl
+source [file join [file dirname [info script]] pin_diodes.tcl]
 
 # The diodes are loads too: a partition pin that drives four capture
 # multiplexers and a port buffer then drove ten pins against Liberty's
@@ -74,11 +79,13 @@ if {$start ne "3_place.odb"} {
     set misses_start [stage_misses {func shift}]
 
     diodes_insert ajka_agc edge_diode
+    pin_diodes_insert pin_diode
     global_connect
     detailed_placement
     diodes_release
     check_placement -verbose
     diodes_audit ajka_agc
+    pin_diodes_audit
     estimate_parasitics -placement
     set cells_before [llength [$block getInsts]]
     repair_design -slew_margin 25 -cap_margin 25

@@ -334,7 +334,9 @@ if {$mode eq "shift"} {
 
 # New gates on partition outputs and new drivers of SRAM pins need diodes
 source flow/diodes.tcl
+source [file join [file dirname [info script]] pin_diodes.tcl]
 set diodes [diodes_insert ajka_agc diode_$result placed]
+incr diodes [pin_diodes_insert pin_diode_$result placed]
 
 # Only new and resized cells move, so that the routing of the rest holds.
 set changed {}
@@ -356,6 +358,7 @@ diodes_release
 check_placement -verbose
 global_connect
 diodes_audit ajka_agc
+pin_diodes_audit
 
 set moved [dict create]
 foreach inst [$block getInsts] {

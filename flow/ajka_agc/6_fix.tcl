@@ -69,10 +69,13 @@ if {$step eq "hold"} {
     global_route -start_incremental
     set delays [eco_hold_round 0.03 sg13g2_dlygate4sd1_1 0.3 {{0 0} {1 1}} fix_hold]
     source flow/diodes.tcl
+    source [file join [file dirname [info script]] pin_diodes.tcl]
     diodes_insert ajka_agc diode_$result placed
+    pin_diodes_insert pin_diode_$result placed
     lassign [eco_place_changes] changed moved rerouted
     diodes_release
     diodes_audit ajka_agc
+    pin_diodes_audit
     global_route -end_incremental
     puts "fix: $result: $delays delay cells in front of data pins below 0.03 ns of hold, $rerouted nets to route again"
 }
@@ -154,24 +157,70 @@ if {$step eq "buffers"} {
     }
 
     # Each driver gets sg13g2_buf_8 beside it for each group of up to eight of
-    # its loads, taken in order of x, so that no buffer breaks the fanout
-    # limit of 8. SRAM pins stay on the driver: the hold time of the capture
-    # SRAMs' data pins grows as their edge sharpens, and the buffers' edges
-    # put A_DIN[2] and A_DIN[27] of u_sram_det 0.039 and 0.026 ns below hold
-    # at the fast corner (run R25).
+    # its cell loads, taken in order of x, so that no buffer breaks the
+    # fanout limit of 8, and one more for its SRAM pins. The hold time of the
+    # capture SRAMs' data pins grows as their edge sharpens; the hold session
+    # below puts a delay cell in front of any that the buffer leaves short.
+    # Each antenna diode on the net goes with the load nearest to it, and
+    # stays on the driver where that is a partition pin; diodes_insert then
+    # adds those that are missing. No diode is removed: after
+    # odb::dbInst_destroy in the same session, repair_antennas crashed
+    # (signal 11 in RepairAntennas::setDiodeLoc).
     set added 0
     proc buffer_driver {iterm} {
         global added
-        set loads {}
+        set loads  {}
+        set diodes {}
         foreach load [[$iterm getNet] getITerms] {
-            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+            if {![$load isInputSignal]} continue
+            set inst   [$load getInst]
+            set master [$inst getMaster]
             lassign [$load getAvgXY] found x y
-            lappend loads [list $x "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set entry [list $x $y "[$inst getName]/[[$load getMTerm] getName]"]
+            if {[diode_is_diode $inst]} {
+                lappend diodes $entry
+            } elseif {[$master getName] eq "agc_quad"} {
+                lappend loads [concat $entry quad]
+            } elseif {[$master isBlock]} {
+                lappend loads [concat $entry sram]
+            } else {
+                lappend loads [concat $entry cell]
+            }
         }
-        set loads [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
+        # The diodes that go with each load
+        set with [dict create]
+        foreach diode $diodes {
+            lassign $diode dx dy name
+            set best {}
+            set best_distance -1
+            foreach load $loads {
+                lassign $load x y load_name
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $load_name
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} {
+                dict lappend with $best $name
+            }
+        }
+        set groups {}
+        foreach kind {cell sram} {
+            set pins [lmap load [lsort -integer -index 0 [lsearch -all -inline -index 3 $loads $kind]] {lindex $load 2}]
+            for {set first 0} {$first < [llength $pins]} {incr first 8} {
+                lappend groups [lrange $pins $first [expr {$first + 7}]]
+            }
+        }
         set location [lmap value [[$iterm getInst] getLocation] {um $value}]
-        for {set first 0} {$first < [llength $loads]} {incr first 8} {
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lrange $loads $first [expr {$first + 7}]]] \
+        foreach group $groups {
+            set pins $group
+            foreach pin $group {
+                if {[dict exists $with $pin]} {
+                    lappend pins {*}[dict get $with $pin]
+                }
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
                 -location $location -buffer_name fix_buffer_$added -net_name fix_buffer_net_$added
             incr added
         }
@@ -187,14 +236,15 @@ if {$step eq "buffers"} {
     no_signals_over_partitions
     global_route -start_incremental
 
+    source flow/diodes.tcl
+    source [file join [file dirname [info script]] pin_diodes.tcl]
     set drivers [violating_drivers $check_report]
     dict for {name iterm} $drivers {
         buffer_driver $iterm
     }
     puts "fix: $result: [dict size $drivers] drivers of slew or capacitance misses (wires read 25% heavier) get $added sg13g2_buf_8"
-    source flow/diodes.tcl
     diodes_insert ajka_agc diode_$result placed
-
+    pin_diodes_insert pin_diode_$result placed
 
     # Placement and routing of the new cells
 
@@ -213,6 +263,7 @@ if {$step eq "buffers"} {
     check_placement -verbose
     global_connect
     diodes_audit ajka_agc
+    pin_diodes_audit
 
     set rerouted 0
     foreach net [$block getNets] {
@@ -231,7 +282,13 @@ if {$step eq "buffers"} {
         }
     }
     global_route -end_incremental
-    puts "fix: $result: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
+    set new_cells 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]]} {
+            incr new_cells
+        }
+    }
+    puts "fix: $result: $new_cells cells added, $rerouted nets to route again"
 
 }
 

@@ -151,7 +151,7 @@ TOP_INPUTS_congestion := $(TOP_LOAD) $(TOP_SCRIPTS)/5_route.tcl $(TOP_BUILD)/3_p
                          $(TOP_TREE_VIEWS) $(TOP_CONSTRAINTS)
 TOP_INPUTS_cts        := $(TOP_LOAD) $(TOP_SCRIPTS)/4_cts.tcl flow/stage_checks.tcl $(TOP_BUILD)/3_place.odb \
                          $(TOP_TREE_VIEWS) $(TOP_CONSTRAINTS)
-TOP_INPUTS_route      := $(TOP_LOAD) $(TOP_SCRIPTS)/5_route.tcl flow/diodes.tcl flow/stage_checks.tcl $(TOP_BUILD)/4_cts.odb \
+TOP_INPUTS_route      := $(TOP_LOAD) $(TOP_SCRIPTS)/5_route.tcl flow/diodes.tcl $(TOP_SCRIPTS)/pin_diodes.tcl flow/stage_checks.tcl $(TOP_BUILD)/4_cts.odb \
                          $(TOP_TREE_VIEWS) $(TOP_CONSTRAINTS)
 
 $(foreach stage,congestion cts route,$(eval \
@@ -229,7 +229,7 @@ $(TOP_ROUTED_SPEF): $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_SCRIPTS)/extra
 	@test -s $@
 
 TOP_SHIFT := constraints/ajka_agc_shift.sdc constraints/ajka_agc_common.sdc
-TOP_ECO   := $(TOP_LOAD) $(TOP_SCRIPTS)/6_eco.tcl flow/diodes.tcl flow/stage_checks.tcl $(QUAD_ROUTED_VIEWS)
+TOP_ECO   := $(TOP_LOAD) $(TOP_SCRIPTS)/6_eco.tcl flow/diodes.tcl $(TOP_SCRIPTS)/pin_diodes.tcl flow/stage_checks.tcl $(QUAD_ROUTED_VIEWS)
 
 TOP_INPUTS_eco_1 := $(TOP_ECO) $(TOP_SHIFT) $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef
 TOP_INPUTS_eco_2 := $(TOP_ECO) $(TOP_CONSTRAINTS) $(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_1_eco.spef \
@@ -277,7 +277,7 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco_4.sum
 # What the repair round cannot mend on extracted wires (weak drivers of
 # long wires, lockup latches on a clock trunk, the last router shorts) is
 # mended on its routed database (6_fix.tcl).
-TOP_INPUTS_fix := $(TOP_LOAD) $(TOP_SCRIPTS)/6_fix.tcl flow/diodes.tcl flow/stage_checks.tcl flow/eco_procs.tcl $(TOP_SDC) \
+TOP_INPUTS_fix := $(TOP_LOAD) $(TOP_SCRIPTS)/6_fix.tcl flow/diodes.tcl $(TOP_SCRIPTS)/pin_diodes.tcl flow/stage_checks.tcl flow/eco_procs.tcl $(TOP_SDC) \
                   $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef
 
 $(TOP_BUILD)/stamps/fix.sum: $(TOP_INPUTS_fix) top-force
