@@ -402,3 +402,12 @@ stage does not produce.
      - 0
      - clean (agc_quad)
      - 542,670 (sign-off's cell area, agc_quad)
+   * - R33
+     - ajka_agc
+     - a diode on the top's side of every partition input pin and gate areas on the partition view's inputs, top rebuilt from its floorplan on R32's partition by make targets; check-antenna PASS (34 markers of 200.41 to 202.45 standing); agc_quad sign-off SIGNOFF PASS (30 checks); ajka_agc sign-off SIGNOFF PASS (31 checks) after the cell area and excepted endpoints were recorded anew
+     - 0.000 (ajka_agc, lockup latches borrow)
+     - 0
+     - +0.096 (ajka_agc)
+     - 0
+     - clean
+     - 395,730 (sign-off's cell area, ajka_agc)

@@ -38,10 +38,10 @@ ajka_agc,bench_cycles,4351
 ajka_agc,bench_gain_loop_cycles,7
 ajka_agc,bench_passthrough_cycles,3
 ajka_agc,bench_samples_per_cycle,16
-ajka_agc,cell_area_um2,381401
+ajka_agc,cell_area_um2,395730
 ajka_agc,core_area_um2,7.97565e+06
 ajka_agc,die_area_um2,8.01383e+06
-ajka_agc,excepted_endpoints,256
+ajka_agc,excepted_endpoints,288
 ajka_agc,exceptions,21
 ajka_agc,hold_slack_ns,0.063736
 ajka_agc,max_delays_ns,57.27

@@ -11,7 +11,7 @@ adds an AXI4-Lite register file, a 256-cycle capture buffer, memory BIST of all
 formatter's 128-bit bus. The partition `agc_quad` (four tracks) is hardened
 once and placed four times under the top `ajka_agc`.
 
-![Routed top level with the block edge diodes (run R32)](runs/ajka_agc_route.png)
+![Routed top level with the block edge and partition pin diodes (run R33)](runs/ajka_agc_route.png)
 
 ![Routed agc_quad with the block edge diodes (run R32)](runs/agc_quad_route.png)
 
@@ -23,38 +23,47 @@ and the review record in `doc/design_review.rst`.
 
 ## Status
 
-**HEAD is not signed off.** Release 2.2's merged top GDS breaks the kit's
-antenna rule on 23 nets, the worst at u_quad0's cfg_ctrl[18] with a ratio
-of 466 on Metal3 against 200, once a diode or driver counts only from the
-metal level that joins it. Neither the sign-off command nor the kit's own
-antenna deck counts so, and release 2.2's partition had diodes only beside
-the first gate of each input, before its repairs. `make check-antenna`
-and `make check-antenna-quad` now run a copy of the kit's deck that does
-(with a self-test that fails on a diode joined only above the long wire),
-and the flow puts a diode beside every pin at a block edge and every gate
-behind it (Ajka-AGC Specification, section 6.5). The miss stands in
-`signoff/pending` (antenna_strict) until a run of both levels passes.
+**HEAD's layouts pass sign-off at both levels (run R33), but HEAD has not
+been through one `make signoff`, and its layouts are not a release yet.**
+Release 2.2's merged top GDS breaks the kit's antenna rule on 23 nets, the
+worst at u_quad0's cfg_ctrl[18] with a ratio of 466 on Metal3 against 200,
+once a diode or driver counts only from the metal level that joins it.
+Neither the sign-off command nor the kit's own antenna deck counts so.
+`make check-antenna` and `make check-antenna-quad` run a copy of the kit's
+deck that does (with a self-test that fails on a diode joined only above
+the long wire). The flow puts a diode beside every pin at a block edge and
+every gate behind it, and at the top a second one on the top's side of each
+partition input pin, and the partition's abstract view gives each input
+pin the gate area behind it, so that sign-off's own antenna check now
+judges the top's wires into the partitions (Ajka-AGC Specification,
+section 6.5).
 
-Run R32 (`runs/r32_diodes.rst`, the flow of commit `e7941c7`) built the
-partition with the diodes from an empty build folder. Its sign-off run gave SIGNOFF PASS with 30 checks,
-the lock compared (setup +0.114 ns, hold +0.050 ns, 87.63 mW at
-test=virus, cell area 542,670 um2, utilization 53.5 %), and
-`make check-antenna-quad` passed on its GDS with one gate at 200.41 listed
-as standing. The partition's `--release` run also gave SIGNOFF PASS with 30 checks,
-and `make check-scan-quad` passed on its netlist. R32's top layout was
-finished at 19:41 with every stage check passed. `make check-antenna` on
-its merged GDS fails on two gates where release 2.2 failed on 23 nets:
-hold delay cells on the port nets bist_addr[5] of u_quad3 (259.95 from
-Metal3) and cfg_level[64] of u_quad1 (232.36 from Metal2), each with its
-diode on the net but not joined at that level; the other markers stand at
-200.41 to 203.43. The top's sign-off run gave SIGNOFF FAIL (30 of
-31 checks passed): the diodes beside the capture SRAMs' pins leave two of
-them over the slew limit at the slow corner (A_MEN of u_sram_raw 0.855 ns
-and A_DIN[49] of u_sram_det 0.765 ns against 0.595 ns), listed as
-electrical in `signoff/pending`; hold slack +0.078 ns, 394.3 mW at
-test=virus. The
-top's release run and the project's top-level checks have not run on
-layouts with the diodes, and `make signoff` of HEAD has not run.
+Run R33 (`runs/r33_pin_diodes.rst`, the flow of commit `8cc7a51`, by make
+targets in R32's build folder) rebuilt the top from its floorplan on R32's
+partition layout; the partition's finishing stage and views ran again.
+
+- `make check-antenna` on the merged top GDS: PASS, 34 markers from 200.41
+  to 202.45 listed as standing (five gates; release 2.2: 23 nets over
+  220, worst 466; R32: two gates, 259.95 and 232.36).
+  `make check-antenna-quad`: PASS, one gate at 200.41 standing.
+- agc_quad: SIGNOFF PASS with 30 checks in its ordinary run and in its
+  `--release` run, lock compared (setup +0.114 ns, hold +0.050 ns,
+  87.63 mW at test=virus, cell area 542,670 um2).
+- ajka_agc: SIGNOFF PASS with 31 checks in its ordinary run, lock compared
+  (setup 0.000 ns where scan lockup latches borrow, hold +0.096 ns,
+  394.3 mW at test=virus, cell area 395,730 um2). The first `--release`
+  run failed record only: the 3,915 diodes moved the cell area and the
+  excepted endpoints (288 against 256, from eight diodes on the scan_in
+  nets), and `signoff run --only placement,exceptions --record` wrote
+  both to `runs/signoff.csv`. The ordinary run's record check read that
+  file after it was written, and a second `--release` run gave SIGNOFF
+  PASS with 31 checks.
+- The top's own checks of the sign-off script run on R33 so far:
+  check-scan-top, check-floorplan (placement), check-final-floorplan,
+  check-spares, check-strip-guides, check-skew (insertion 3.677 ns, spread
+  0.450 ns at the slow corner), check-quad-clock-slew, check-flat-timing
+  (hold +0.050 ns), check-flat-timing-kit (hold +0.016 ns),
+  check-quad-tm1-cover, check-mbist-gates and check-virus-power passed.
 
 Release 2.2 passed sign-off before the antenna fault was known. One
 `make signoff` of commit `8a87b73` in a
@@ -189,23 +198,23 @@ check-virus-power, check-density, and the IR maps, hot spots and views;
 figures in `runs/r31_release.rst`. R31's test-bist-hold step ran commit
 `8a87b73`'s bench, before the short holds were added; CI runs them.
 
+Weak points of the diode scheme, found in the runs' audits and not in
+`signoff/pending`, since both levels' checks pass:
+
+- Diodes that do not count: in R32's partition, 12 of 1,946 edge pins
+  have no diode within 40 um of them (the nearest 40 to 50 um off), and
+  each ECO round adds another diode for eight to ten port pins whose
+  nearest free site lies past 40 um, so that such a pin gathers diodes
+  that do not count (`runs/r32_diodes.rst`). At the top (R33), 29 gates
+  behind partition outputs keep their nearest diode 41.3 to 41.8 um off
+  and each ECO and fix round adds 29 more; 492 partition input pins have
+  no diode on the top's side (the west inputs along the channels, and 105
+  of u_quad0's west inputs beside the pass-through registers). A diode
+  beside a gate does not guarantee a join at Metal1 or Metal2; only the
+  merged GDS's check shows it (`runs/r33_pin_diodes.rst`).
+
 Open, each written with its figure and cause in `signoff/pending` and in
 the design review record:
-
-- The antenna rule on the merged top GDS (antenna_strict): release 2.2
-  breaks it on 23 nets (worst 466 on Metal3), and R32's top with the
-  block edge diodes on two gates (259.95 and 232.36 against 200), whose
-  diodes the router joined above the level that carries the wire. A
-  diode beside a gate does not yet guarantee a join at Metal1 or Metal2.
-- The slew limit at two capture SRAM inputs in R32's top (electrical):
-  A_MEN of u_sram_raw at 0.855 ns and A_DIN[49] of u_sram_det at
-  0.765 ns against 0.595 ns at the slow corner, after the SRAM pins took
-  their diodes; the route stage's design rule repair after the diodes and
-  the ECO rounds did not mend them. In R32's partition, 12 of 1,946
-  edge pins have no diode within 40 um of them (the nearest 40 to 50 um
-  off), and each ECO round adds another diode for eight to ten port pins
-  whose nearest free site lies past 40 um, so that such a pin gathers
-  diodes that do not count (`runs/r32_diodes.rst`).
 
 - The partition's grid has no Metal5 straps over its logic
   (quad_grid_metal5): its Metal1 rails join the TopMetal1 straps straight,
