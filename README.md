@@ -63,7 +63,13 @@ partition layout; the partition's finishing stage and views ran again.
   check-spares, check-strip-guides, check-skew (insertion 3.677 ns, spread
   0.450 ns at the slow corner), check-quad-clock-slew, check-flat-timing
   (hold +0.050 ns), check-flat-timing-kit (hold +0.016 ns),
-  check-quad-tm1-cover, check-mbist-gates and check-virus-power passed.
+  check-quad-tm1-cover, check-mbist-gates, check-virus-power,
+  check-density, the IR maps (sum 0.604 % VDD, 0.561 % VSS against 1.6 %)
+  and the hot spots passed. The self-tests and the hand-off views were
+  still running when these figures were written, and check-xreset,
+  test-random-start, test-sram-conflict, test-mbist-fault, test-bist-hold
+  and check-scan-quad, whose inputs R33 did not change, were not run on
+  it outside CI.
 
 Release 2.2 passed sign-off before the antenna fault was known. One
 `make signoff` of commit `8a87b73` in a
@@ -88,7 +94,7 @@ layouts and RTL. Its layouts carry release 2.2's diode scheme and were not
 judged by `make check-antenna`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 15 of 15 steps,
-the antenna check's self-test among them, on commit `790768a`.
+the antenna check's self-test among them, on commit `84b4a0f`.
 
 The table gives the targets with release 2.1's and release 2.2's figures.
 
