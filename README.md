@@ -65,8 +65,8 @@ partition layout; the partition's finishing stage and views ran again.
   (hold +0.050 ns), check-flat-timing-kit (hold +0.016 ns),
   check-quad-tm1-cover, check-mbist-gates, check-virus-power,
   check-density, the IR maps (sum 0.604 % VDD, 0.561 % VSS against 1.6 %)
-  and the hot spots passed. The self-tests and the hand-off views were
-  still running when these figures were written, and check-xreset,
+  the hot spots, every self-test of the script and the hand-off views
+  (`make views`) passed: all 22 steps of the top's own lane. check-xreset,
   test-random-start, test-sram-conflict, test-mbist-fault, test-bist-hold
   and check-scan-quad, whose inputs R33 did not change, were not run on
   it outside CI.
