@@ -58,13 +58,13 @@ partition layout; the partition's finishing stage and views ran again.
   both to `runs/signoff.csv`. The ordinary run's record check read that
   file after it was written, and a second `--release` run gave SIGNOFF
   PASS with 31 checks.
-- The top's own checks of the sign-off script run on R33 so far:
+- The top's own checks of the sign-off script on R33:
   check-scan-top, check-floorplan (placement), check-final-floorplan,
   check-spares, check-strip-guides, check-skew (insertion 3.677 ns, spread
   0.450 ns at the slow corner), check-quad-clock-slew, check-flat-timing
   (hold +0.050 ns), check-flat-timing-kit (hold +0.016 ns),
   check-quad-tm1-cover, check-mbist-gates, check-virus-power,
-  check-density, the IR maps (sum 0.604 % VDD, 0.561 % VSS against 1.6 %)
+  check-density, the IR maps (sum 0.604 % VDD, 0.561 % VSS against 1.6 %),
   the hot spots, every self-test of the script and the hand-off views
   (`make views`) passed: all 22 steps of the top's own lane. check-xreset,
   test-random-start, test-sram-conflict, test-mbist-fault, test-bist-hold
